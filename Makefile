@@ -129,6 +129,7 @@ top-synth:
 include flow/erodium_smu/top.mk
 include tests/tests.mk
 include tests/flat.mk
+include tests/clock.mk
 
 # the test command that continuous integration runs
 .PHONY: test
