@@ -45,6 +45,8 @@ proc worse {slack worst} {
 
 # summary of the four sessions
 if {$::env(FLAT_STEP) eq "summary"} {
+  set used {}
+  set alone {}
   set rows {}
   set design_rows {}
   set lines {}
@@ -79,6 +81,50 @@ if {$::env(FLAT_STEP) eq "summary"} {
         $mode $group {*}[dict get $budgets $mode $group] {*}[dict get $worst SS] {*}[dict get $worst FF]]
     }
   }
+  # outside share used in func, port by port: the budget plus the slack of
+  # the slice alone less the flat slack, the worst over the eight instances
+  foreach corner {SS FF} {
+    foreach row [read_table $out_dir/func_$corner.alone.tsv] {
+      lassign $row group port slack
+      dict set alone $corner $port $slack
+      if {![dict exists $used $group $corner] || [worse $slack [lindex [dict get $used $group $corner] 0]]} {
+        dict set used $group $corner [list $slack - -]
+      }
+    }
+    foreach row [read_table $out_dir/func_$corner.bits.tsv] {
+      lassign $row group instance port slack
+      if {$slack eq "INF"} continue
+      if {![dict exists $alone $corner $port]} {
+        fail "func $corner: $port has no slack in the slice alone"
+      }
+      set budget [lindex [dict get $budgets func $group] 0]
+      if {![string is double -strict $budget]} {
+        fail "func $group has more than one budget"
+      }
+      set alone_slack [dict get $alone $corner $port]
+      if {![string is double -strict $alone_slack] || ![string is double -strict $slack]} {
+        fail "func $corner: $instance/$port has no finite slack"
+      }
+      set outside [expr {$corner eq "SS" ? $budget + $alone_slack - $slack : $slack - $alone_slack}]
+      lassign [dict get $used $group $corner] alone_worst worst_outside
+      if {$worst_outside eq "-" || ($corner eq "SS" ? $outside > $worst_outside : $outside < $worst_outside)} {
+        dict set used $group $corner [list $alone_worst [format %.1f $outside] $instance/$port]
+      }
+    }
+  }
+  set used_lines {}
+  foreach {group patterns direction} $groups {
+    foreach corner {SS FF} {
+      if {![dict exists $used $group $corner]} {
+        fail "func $corner: no slack for $group"
+      }
+    }
+    lappend used_lines [format "func   %-9s budget %5s ps  alone SS %7s FF %7s  outside used: setup %7s at %-24s hold %7s at %s" \
+      $group [lindex [dict get $budgets func $group] 0] \
+      [lindex [dict get $used $group SS] 0] [lindex [dict get $used $group FF] 0] \
+      {*}[lrange [dict get $used $group SS] 1 2] {*}[lrange [dict get $used $group FF] 1 2]]
+  }
+
   write_table $out_dir/slice_ports.tsv \
     {mode group instance budget_ps budget_pct setup_ss_ps setup_pin hold_ff_ps hold_pin} $rows
   write_table $out_dir/design.tsv {mode corner check slack_ps tns_ps point} $design_rows
@@ -107,8 +153,31 @@ if {$::env(FLAT_STEP) eq "summary"} {
       puts $target "  $line"
     }
     puts $target "each instance: $out_dir/slice_ports.tsv"
+    puts $target "outside share used, from the slice alone and flat (ps); hold outside is the earliest arrival above a minimum budget of 0"
+    foreach line $used_lines {
+      puts $target "  $line"
+    }
   }
   close $channel
+
+  # negative slack anywhere, the wraps and slice ports included
+  set negative 0
+  foreach row $design_rows {
+    if {[lindex $row 3] < 0} {
+      incr negative
+    }
+  }
+  foreach row $rows {
+    foreach slack [list [lindex $row 5] [lindex $row 7]] {
+      if {$slack ne "INF" && $slack < 0} {
+        incr negative
+      }
+    }
+  }
+  if {$negative} {
+    fail "$negative negative slacks"
+  }
+  puts "flat_timing: met"
   exit 0
 }
 
@@ -146,6 +215,68 @@ proc connected_leaves {net} {
   }
   $pins finish
   return $leaves
+}
+
+# the routed slice alone, under its own constraints, for the outside
+# share that each port uses in the flat run
+if {$::env(FLAT_STEP) eq "alone"} {
+  foreach path [list $slice_netlist $slice_spef] {
+    if {![file readable $path]} {
+      fail "missing $path; the routed slice must be written first"
+    }
+  }
+  suppress_msg 1212 1111
+  source flow/platform.tcl
+  source flow/smu_slice/config.tcl
+  foreach lib [stdcell_libs $corner] {
+    read_liberty $lib
+  }
+  read_liberty $macro_lib
+  read_verilog $slice_netlist
+  set text [capture {link_design -no_black_boxes smu_slice}]
+  if {[regexp {Error|Warning} $text]} {
+    fail "smu_slice does not link cleanly"
+  }
+  set text [capture {read_spef $slice_spef}]
+  if {[regexp {Error|Warning} $text]} {
+    fail "the slice parasitics do not read cleanly"
+  }
+  set ::clock_tree_built 1
+  set text [capture {
+    foreach sdc [set sdc_$mode] {
+      source $sdc
+    }
+  }]
+  if {[regexp {Error|Warning} $text]} {
+    fail "the slice's $mode constraints do not read cleanly"
+  }
+  set_propagated_clock [all_clocks]
+  set rows {}
+  foreach {group patterns direction} $groups {
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      set worst INF
+      # a port's own pin has no net in the timer, so the net is found by name
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        fail "$name has no net of its name in the slice netlist"
+      }
+      foreach leaf [connected_leaves $net] {
+        if {[$leaf is_top_level_port] || [get_property $leaf direction] ne [dict get {input input output output} $direction]} continue
+        set slack [get_property $leaf slack_$min_max]
+        if {[worse $slack $worst]} {
+          set worst $slack
+        }
+      }
+      if {$worst eq "INF"} {
+        fail "$name is not timed in the slice alone"
+      }
+      lappend rows [list $group $name [format %.1f $worst]]
+    }
+  }
+  write_table $prefix.alone.tsv {group port slack_ps} $rows
+  puts "flat_timing alone $mode $corner: [llength $rows] ports"
+  exit 0
 }
 
 # inputs
@@ -365,6 +496,7 @@ proc through_loads {pin instance direction} {
 
 # slice ports
 set rows {}
+set bit_rows {}
 foreach {group patterns direction} $groups {
   foreach instance $instances {
     set pins [get_pins [lmap pattern $patterns {string cat $instance/ $pattern}]]
@@ -389,6 +521,7 @@ foreach {group patterns direction} $groups {
           set pin_worst $slack
         }
       }
+      lappend bit_rows [list $group $instance $port [expr {$pin_worst eq "INF" ? "INF" : [format %.1f $pin_worst]}]]
       if {$pin_worst eq "INF"} {
         incr open
       } elseif {[worse $pin_worst $worst]} {
@@ -406,6 +539,7 @@ foreach {group patterns direction} $groups {
   }
 }
 write_table $prefix.tsv {group instance budget_ps budget_pct slack_ps pin pins unconstrained} $rows
+write_table $prefix.bits.tsv {group instance port slack_ps} $bit_rows
 
 # wrap paths
 set report [open $prefix.wrap.rpt w]

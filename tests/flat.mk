@@ -31,6 +31,14 @@ flat-timing:
 	    tail -1 $$log; \
 	  done; \
 	done
+	@for corner in SS FF; do \
+	  log=$(FLAT_OUT)/func_$${corner}_alone.log; \
+	  FLAT_STEP=alone FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) FLAT_NO_SPEF=$(NO_SPEF) \
+	  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	    timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "flat-timing: FAIL, see $$log"; exit 1; }; \
+	  tail -1 $$log; \
+	done
 	@FLAT_STEP=summary FLAT_OUT=$(FLAT_OUT) FLAT_NO_SPEF=$(NO_SPEF) tclsh scripts/flat_timing.tcl
 
 targets:
