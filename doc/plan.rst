@@ -361,6 +361,44 @@ After the first flat timing run the slice is rebudgeted once from the flat
 figures, and the budgets before and after are recorded with each port's flat
 slack in all eight instances.
 
+Rebudget
+~~~~~~~~
+
+The one rebudget starts from the first flat timing of both routed levels
+(run flat-1) and from the routed slice timed alone under its first budget.
+For each port, the outside delay that the flat design actually uses is the
+budget plus the slack of the slice alone less the flat slack. The worst of
+these over the port group's bits and the eight instances is taken. The new
+budget then lies halfway between that outside delay and the budget at which
+the slice alone would have no slack left, so the inside and the outside of
+the worst place keep equal margins. Minimum delays follow the same rule
+from the fast corner, where the outside is the flat hold slack less the
+hold slack of the slice alone. The budgets are rounded to 5 ps.
+
+===========================  ==========  ============  ==========  ==========  ============  ==========  ==========
+Ports                        Max before  Outside used  Alone (SS)  Max after   Outside min   Alone (FF)  Min after
+===========================  ==========  ============  ==========  ==========  ============  ==========  ==========
+``in_*``                     376         291.8         278.9       475         -3.1          13.3        -10
+``cfg_*``                    376         290.5         37.9        350         -2.1          13.1        -10
+``rst_n``                    376         123.6         141.2       320         -2.7          33.9        -20
+``out_valid``, ``out_data``  424         381.3         215.7       510         8.4           39.8        -15
+``west_in``                  706         677.3         9.3         695         62.1          12.5        25
+``east_in``                  706         700.2         10.6        710         56.8          10.4        25
+``west_out``                 706         709.5         10.3        715         7.4           60.9        -25
+``east_out``                 706         681.3         10.1        700         8.9           65.1        -30
+===========================  ==========  ============  ==========  ==========  ============  ==========  ==========
+
+All figures are in ps. Every minimum budget was 0 before. The scan ports
+follow ``in_*`` and ``out_*``, and in ``shift`` every port keeps its 4.0 ns
+maximum and takes the functional minimum. The slot inputs' outside reached
+3 ps below the first budget's minimum of 0, because the top's I2 flops are
+clocked up to that much ahead of the slices' mean arrival. The wrap from
+``u_slice0.west_out`` to ``u_slice7.east_in`` is the only path whose outside
+used more than its first budget (709.5 ps against 706), and the exchange
+stays near 75 % of the period in both directions. The flat slack of every
+port in all eight instances, before and after, is in the runs flat-1 and
+flat-2.
+
 Power
 -----
 

@@ -5,7 +5,7 @@ design = "designs/smu_slice.json"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# first budget, from the specification's budget table
+# budgets after the one rebudget from flat timing
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -14,55 +14,91 @@ load_ff = 4.0
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.376]
+input_ns = [-0.010, 0.475]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.376]
+input_ns = [-0.010, 0.350]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.376]
+input_ns = [-0.020, 0.320]
 
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.0, 0.424]
+output_ns = [-0.015, 0.510]
 
 [[timing.port]]
 name = "west_in"
 modes = ["func"]
-input_ns = [0.0, 0.706]
+input_ns = [0.025, 0.695]
 
 [[timing.port]]
 name = "east_in"
 modes = ["func"]
-input_ns = [0.0, 0.706]
+input_ns = [0.025, 0.710]
 
 [[timing.port]]
 name = "west_out"
 modes = ["func"]
-output_ns = [0.0, 0.706]
+output_ns = [-0.025, 0.715]
 
 [[timing.port]]
 name = "east_out"
 modes = ["func"]
-output_ns = [0.0, 0.706]
+output_ns = [-0.030, 0.700]
 
 # scan ports in functional mode, budgeted as the slot inputs and stencil outputs
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.376]
-output_ns = [0.0, 0.424]
+input_ns = [-0.010, 0.475]
+output_ns = [-0.015, 0.510]
 
+# shift: 4.0 ns on every port, with the functional hold budgets
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.025, 4.0]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [-0.010, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [-0.010, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.010, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = "west_out"
+modes = ["shift"]
+output_ns = [-0.025, 4.0]
+
+[[timing.port]]
+name = "east_out"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
 
 [[mode]]
 name = "func"
