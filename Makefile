@@ -104,7 +104,7 @@ view_corners := VIEW_STAGE=$(VIEW_STAGE) CORNER=SS $(OPENROAD) $(FLOW)/views.tcl
 
 .PHONY: slice-views
 slice-views: $(VIEW_STAGE)
-	$(call stage,views,$(view_sources_$(VIEW_STAGE)) $(platform) $(FLOW)/views.tcl $(func_sdc),$(BUILD)/views/smu_slice_tt.lib,{ $(view_corners); })
+	$(call stage,views,$(view_sources_$(VIEW_STAGE)) $(platform) flow/outputs.tcl $(FLOW)/views.tcl $(func_sdc),$(BUILD)/views/smu_slice_tt.lib,{ $(view_corners); })
 
 # the slice through global placement, held to its constraints in both
 # modes, its bank placement and its supply connections
@@ -135,3 +135,9 @@ include tests/clock.mk
 .PHONY: test
 test:
 	bash scripts/test.sh
+
+# sign-off from a clean checkout: both levels to GDS with their hand-off
+# views, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff: handoff
+	bash scripts/signoff.sh

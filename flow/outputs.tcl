@@ -26,3 +26,28 @@ proc write_netlist {file} {
   }
   write_verilog -remove_cells $physical_cells $file
 }
+
+# constraints for a timing view, without a driving cell on the clock ports
+# The parent drives the clock from its own tree, and write_timing_model
+# would count the port's driving cell into every arc.
+proc read_view_constraints {mode} {
+  rename ::set_driving_cell ::set_driving_cell_on_ports
+  proc ::set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni $clock_ports} {
+        lappend ports $port
+      }
+    }
+    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+  }
+  read_constraints $mode
+  rename ::set_driving_cell {}
+  rename ::set_driving_cell_on_ports ::set_driving_cell
+}

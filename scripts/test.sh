@@ -2,25 +2,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/test
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "build/test/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 15 "build/test/$name.log"
-  fi
-}
+STEP_LOGS=build/test
+source scripts/steps.sh
 
 # a PARTIAL or OPEN verdict exits 0; FAIL and ERROR do not
 signoff_step() {
@@ -40,8 +23,4 @@ step floorplan make check-floorplan
 step scan_shift make scan-shift
 step four_state make four-state
 
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

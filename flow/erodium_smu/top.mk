@@ -1,6 +1,6 @@
 TOP_BUILD := build/erodium_smu
 TOP_FLOW := flow/erodium_smu
-TOP_OPENROAD := DESIGN=erodium_smu openroad -no_init -exit -threads 4
+TOP_OPENROAD := DESIGN=erodium_smu openroad -no_init -exit -threads 8
 
 top_views := $(addprefix build/smu_slice/views/,smu_slice.lef smu_slice_ss.lib smu_slice_ff.lib)
 top_platform := flow/platform.tcl $(TOP_FLOW)/config.tcl flow/openroad.tcl $(TOP_FLOW)/views.tcl $(top_views)
@@ -67,3 +67,31 @@ check-top-floorplan: top-repair
 	@$(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/check_floorplan.log 2>&1 \
 	  || { grep FAIL $(TOP_BUILD)/check_floorplan.log | head -40; exit 1; }
 	@tail -1 $(TOP_BUILD)/check_floorplan.log
+
+# the top's timing views and abstract, one corner a session
+top_view_corners := CORNER=SS $(TOP_OPENROAD) $(TOP_FLOW)/handoff.tcl \
+  && CORNER=FF $(TOP_OPENROAD) $(TOP_FLOW)/handoff.tcl \
+  && CORNER=TT $(TOP_OPENROAD) $(TOP_FLOW)/handoff.tcl
+
+.PHONY: top-views handoff
+top-views: BUILD := $(TOP_BUILD)
+top-views: top-final
+	$(call stage,views,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef build/smu_slice/views/smu_slice_tt.lib $(top_platform) flow/outputs.tcl $(TOP_FLOW)/handoff.tcl $(top_func_sdc),$(TOP_BUILD)/views/erodium_smu_tt.lib,{ $(top_view_corners); })
+
+# what chip integration takes, for each level: GDS, abstract, Liberty at
+# SS, TT and FF, netlist, SPEF and the constraints of both modes
+HANDOFF := build/handoff
+handoff: slice-views top-views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/smu_slice $(HANDOFF)/erodium_smu $(HANDOFF)/constraints
+	cp build/smu_slice/views/smu_slice.gds build/smu_slice/views/smu_slice.lef \
+	  build/smu_slice/views/smu_slice_ss.lib build/smu_slice/views/smu_slice_tt.lib \
+	  build/smu_slice/views/smu_slice_ff.lib build/smu_slice/views/smu_slice.v $(HANDOFF)/smu_slice/
+	cp build/smu_slice/final.spef $(HANDOFF)/smu_slice/smu_slice.spef
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/erodium_smu/erodium_smu.gds
+	cp $(TOP_BUILD)/views/erodium_smu.lef $(TOP_BUILD)/views/erodium_smu_ss.lib \
+	  $(TOP_BUILD)/views/erodium_smu_tt.lib $(TOP_BUILD)/views/erodium_smu_ff.lib $(HANDOFF)/erodium_smu/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/erodium_smu/erodium_smu.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/erodium_smu/erodium_smu.spef
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	@ls -l $(HANDOFF)/*

@@ -21,27 +21,6 @@ read_liberty $macro_lib
 read_db $build_dir/$stage.odb
 set_parasitics
 
-# constraints, without a driving cell on clk
-# The top drives clk from its own tree, and write_timing_model would count the
-# port's driving cell into every arc: the functional constraints with the free
-# scan enable are sourced with set_driving_cell kept off the clock port.
-rename set_driving_cell set_driving_cell_on_ports
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend ports $port
-    }
-  }
-  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
-}
-
 # parasitics, extracted once the slice is routed, then the constraints,
 # whose port budgets count from the register nearest the mean clock arrival
 set spef $build_dir/$stage.spef
@@ -51,7 +30,7 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-read_constraints flow
+read_view_constraints flow
 report_clock_properties
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+STEP_LOGS=build/signoff_logs
+source scripts/steps.sh
+
+# only SIGNOFF PASS counts; an OPEN verdict exits 0 but signs off nothing
+signed_off() {
+  signoff run "$@" && tail -n 1 "$STEP_LOGS/$name.log" | grep -q "SIGNOFF PASS"
+}
+
+name=slice_signoff
+step $name signed_off signoff/smu_slice.toml --record -j 8 --out build/signoff/smu_slice
+name=top_signoff
+step $name signed_off signoff/erodium_smu.toml --record -j 8 --out build/signoff/erodium_smu
+
+# the project's own checks on the final layouts
+step slice_scan_shift make scan-shift DB=build/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice
+step top_scan_shift make scan-shift DB=build/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
+step four_state make four-state
+step flat_timing make flat-timing
+step slice_targets make targets LEVEL=smu_slice DB=build/smu_slice/final.odb
+step top_targets make targets LEVEL=erodium_smu DB=build/erodium_smu/final.odb
+step slice_clock_tree make clock-tree LEVEL=smu_slice
+step top_clock_tree make clock-tree LEVEL=erodium_smu
+
+finish
