@@ -403,13 +403,34 @@ Power
 -----
 
 The IR-drop limit of 3 % per rail is shared as 1.0 % inside the slice and
-2.0 % in the top, because the drops of the two levels add. Each bank is taken
-at 2 mW. For the top's analysis each slice instance is taken at its own
-workload power: 16 mW for its eight banks plus its logic power from the
-sustained workload, so the analysed current includes all eight slices (about
-128 mW of banks alone, or 203 mA at 0.63 V). The slice's first sign-off run
-gives 66.3 mW a slice at TT with the workload's activity, banks included, or
-530 mW and 842 mA for the eight. The top's grid and bump pitch (30 um on each
-rail) were first sized for an estimated 24 mW a slice and must be checked
-again at this load. SLVT cells are at most 25 % of
-the cells of each level.
+2.0 % in the top, because the drops of the two levels add. SLVT cells are at
+most 25 % of the cells of each level.
+
+Each bank is taken at 2 mW on top of what its typical Liberty view gives.
+That view charges 1.345 pJ for each edge on each of the two clock pins, or
+about 5.9 mW at 1.0625 GHz with the workload's activity, so sign-off takes a
+bank at about 7.9 mW and a slice at 66.3 mW (62.9 mW of it in the banks).
+This is nearly four times the 2 mW a bank that the limit intends, and the
+grid is sized for it all the same. At 2 mW a bank a slice would draw about
+19 mW.
+
+Sign-off analyses the top with each slice at its own run's power, 530 mW
+for the eight, or 842 mA at 0.63 V over a die of 0.064 mm2. The top's grid
+follows the current into the slices:
+
+* M9 straps 4 um wide every 30 um on each rail, under the bumps.
+* M8 straps 2 um wide every 5.4 um on each rail.
+* M7 straps 0.544 um wide every 5.4 um on each rail over the strips, and
+  every 2.7 um over the slices, where they join the slices' M6 supply pins.
+
+Bumps land on the M9 straps every 30 um on each rail, the ground bumps half a
+pitch off the power bumps in both directions, so neighbours of opposite rails
+are 21 um apart. A bump's 12 um pad joins the strap under it along its
+width, and the drop analysis feeds it at points 1 um apart along that
+length. With one feed point a bump, 5.4 um M7 straps everywhere and 1.6 um
+M8 and M9 straps, the drop was 2.78 % on VDD and 2.23 % on VSS (run
+top-route-1). Trials of the grid on the placed top put most of that drop in
+the M7 straps and their vias down to the slice pins, and in M9 beside the
+feed point. Denser M7 over the slices, wider M8 and M9, and the pads'
+length brought the estimate near 1 %. The top's figure is in run
+top-route-2.

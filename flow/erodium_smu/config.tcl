@@ -1,7 +1,6 @@
 set design erodium_smu
 set build_dir build/erodium_smu
-# the top shares the machine with the slice runs, so it keeps to four threads
-set threads 4
+set threads 8
 
 # synthesis, with the slice as a black box
 set rtl_files [lsort [glob rtl/smu_*.sv rtl/erodium_smu.sv]]
@@ -39,14 +38,19 @@ set north_rows 16
 set tap_distance 25
 
 # power
-# With each slice at 24 mW (its banks' 16 mW and an estimate of its logic),
-# point sources on the M9 straps and M7 and M8 pairs every 5.4 um, the top's
-# static drop was 1.2% for bumps every 30 um on each rail, 1.3% at 40 um
-# (pad-sized sources) and 2.2% at 60 um: 30 um keeps about half of the top's
-# 2% share for the slices' logic power, which is not yet known.
+# Each slice draws 66.3 mW in its sign-off run, about 105 mA a slice. With
+# bumps every 30 um on each rail, M7 straps every 5.4 um and one feed point
+# a bump, the top's drop was 2.8%. Most of it lay in the M7 straps and their
+# vias down to the slices' M6 pins, and in M9 next to the feed point. M7
+# straps every 2.7 um over the slices, wider M8 and M9 straps, and each bump
+# fed over the 12 um of strap under its pad bring it near 1%.
 set strap_pitch 5.4
+set slice_strap_pitch 2.7
+set m8_width 2.0
+set m9_width 4.0
 set bump_pitch 30.0
-set slice_power_mw 24.0
+set bump_pad 12.0
+set slice_power_mw 66.3
 set supply_volts 0.63
 
 # routing

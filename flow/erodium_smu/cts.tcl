@@ -31,9 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # trees for clk and reg_clk
+# Left to its defaults, the clusterer hung eleven cfg_boundary flops spread
+# over 140 um of the strip on one leaf buffer, whose far pins reached 60.5 ps
+# of slew at TT, and left 100 um wires into leaf buffers (123 ps at their
+# inputs). Clusters are held to 40 um across, and branches are buffered
+# every 80 um.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 16 \
+  -distance_between_buffers 80 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # slice trunk

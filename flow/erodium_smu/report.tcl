@@ -94,7 +94,7 @@ report_to $dir/repair_strips.txt {
   }
 }
 
-# static drop from the bumps, each slice at its planned power
+# static drop from the bumps, each slice at its sign-off power
 # the platform gives M8 and M9 no resistance: the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
