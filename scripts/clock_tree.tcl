@@ -4,10 +4,8 @@ set modes {func shift}
 set corners {SS TT FF}
 set columns {clock sinks macro_pins macro_min_ps macro_max_ps insertion_min_ps insertion_mean_ps insertion_max_ps skew_ps slew_ps slew_pin limit_ps over}
 
-proc fail {message} {
-  puts "clock-tree: FAIL: $message"
-  exit 1
-}
+set check_name clock-tree
+source scripts/sta_session.tcl
 
 proc read_table {path} {
   if {![file readable $path]} {
@@ -17,15 +15,6 @@ proc read_table {path} {
   set lines [split [string trim [read $channel]] \n]
   close $channel
   return [list [split [lindex $lines 0] \t] [lmap line [lrange $lines 1 end] {split $line \t}]]
-}
-
-proc write_table {path header rows} {
-  set channel [open $path w]
-  puts $channel [join $header \t]
-  foreach row $rows {
-    puts $channel [join $row \t]
-  }
-  close $channel
 }
 
 # summary of the six sessions
@@ -85,17 +74,6 @@ set corner $::env(CLOCK_TREE_CORNER)
 set db $::env(CLOCK_TREE_DB)
 set spef $::env(CLOCK_TREE_SPEF)
 set prefix $out_dir/${mode}_$corner
-
-proc capture {script} {
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $script} result]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$code} {
-    fail [string trim "[lindex [split [string trim $text] \n] end] $result"]
-  }
-  return $text
-}
 
 proc ps {time} {
   format %.1f [expr {$time * 1e12}]
@@ -175,20 +153,14 @@ foreach lib [[ord::get_db] getLibs] {
 
 # parasitics
 # one extraction corner in ASAP7, so the one SPEF serves every corner
-set text [capture {read_spef $spef}]
-if {[regexp {Error|Warning} $text]} {
-  fail "$spef does not read cleanly"
-}
+cleanly "$spef does not read cleanly" {read_spef $spef}
 
 # constraints
 set ::clock_tree_built 1
-set text [capture {
+cleanly "the $mode constraints do not read cleanly" {
   foreach sdc [set sdc_$mode] {
     source $sdc
   }
-}]
-if {[regexp {Error|Warning} $text]} {
-  fail "the $mode constraints do not read cleanly"
 }
 set clocks [all_clocks]
 if {![llength $clocks]} {
@@ -196,33 +168,7 @@ if {![llength $clocks]} {
 }
 set_propagated_clock $clocks
 
-# scan enable at its endpoints
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift the gated registers would see no clock: the case is moved from the
-# port to the pins where its fanout ends, and the gates' SE is left free.
-set scan_enable [[sta::top_instance] find_pin scan_en]
-if {$scan_enable ne "NULL" && [sta::pin_case_logic_value $scan_enable] eq "1"} {
-  set held {}
-  foreach pin [get_pins -hierarchical *] {
-    dict set held $pin [sta::pin_sim_logic_value $pin]
-  }
-  unset_case_analysis [get_ports scan_en]
-  set driven {}
-  dict for {pin value} $held {
-    if {$value ne [sta::pin_sim_logic_value $pin]} {
-      dict set driven [$pin instance] [get_property $pin direction] $pin $value
-    }
-  }
-  set ends 0
-  dict for {instance directions} $driven {
-    if {[dict exists $directions output] || [get_property $instance is_clock_gate]} continue
-    dict for {pin value} [dict get $directions input] {
-      set_case_analysis $value $pin
-      incr ends
-    }
-  }
-  puts "scan enable held at $ends pins"
-}
+hold_scan_enable_at_ends
 
 # full search
 # the path iterators below read arrivals but start no search of their own

@@ -15,10 +15,8 @@ set wraps {
   {u_slice0 west_out u_slice7 east_in}
 }
 
-proc fail {message} {
-  puts "flat_timing: FAIL: $message"
-  exit 1
-}
+set check_name flat_timing
+source scripts/sta_session.tcl
 
 proc read_table {path} {
   if {![file readable $path]} {
@@ -28,15 +26,6 @@ proc read_table {path} {
   set lines [lrange [split [string trim [read $channel]] \n] 1 end]
   close $channel
   return [lmap line $lines {split $line \t}]
-}
-
-proc write_table {path header rows} {
-  set channel [open $path w]
-  puts $channel [join $header \t]
-  foreach row $rows {
-    puts $channel [join $row \t]
-  }
-  close $channel
 }
 
 proc worse {slack worst} {
@@ -192,17 +181,6 @@ set slice_spef [string map [list CORNER $corner] $::env(SLICE_SPEF)]
 set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
 set prefix $out_dir/${mode}_$corner
 
-proc capture {script} {
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $script} result]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$code} {
-    fail $result
-  }
-  return $text
-}
-
 # leaf pins and ports of a net, across the hierarchy
 proc connected_leaves {net} {
   set leaves {}
@@ -233,22 +211,13 @@ if {$::env(FLAT_STEP) eq "alone"} {
   }
   read_liberty $macro_lib
   read_verilog $slice_netlist
-  set text [capture {link_design -no_black_boxes smu_slice}]
-  if {[regexp {Error|Warning} $text]} {
-    fail "smu_slice does not link cleanly"
-  }
-  set text [capture {read_spef $slice_spef}]
-  if {[regexp {Error|Warning} $text]} {
-    fail "the slice parasitics do not read cleanly"
-  }
+  cleanly "smu_slice does not link cleanly" {link_design -no_black_boxes smu_slice}
+  cleanly "the slice parasitics do not read cleanly" {read_spef $slice_spef}
   set ::clock_tree_built 1
-  set text [capture {
+  cleanly "the slice's $mode constraints do not read cleanly" {
     foreach sdc [set sdc_$mode] {
       source $sdc
     }
-  }]
-  if {[regexp {Error|Warning} $text]} {
-    fail "the slice's $mode constraints do not read cleanly"
   }
   set_propagated_clock [all_clocks]
   set rows {}
@@ -302,10 +271,7 @@ read_liberty $macro_lib
 # both levels, linked flat
 read_verilog $slice_netlist
 read_verilog $top_netlist
-set text [capture {link_design -no_black_boxes erodium_smu}]
-if {[regexp {Error|Warning} $text]} {
-  fail "erodium_smu does not link cleanly"
-}
+cleanly "erodium_smu does not link cleanly" {link_design -no_black_boxes erodium_smu}
 if {[llength [get_cells -hierarchical -quiet -filter "ref_name == smu_slice" *]] != 8} {
   fail "erodium_smu does not hold eight smu_slice modules"
 }
@@ -321,14 +287,11 @@ puts "linked: [llength [get_cells -hierarchical *]] instances"
 if {$no_spef} {
   puts "flat_timing: development run without parasitics, not a result"
 } else {
-  set text [capture {
+  cleanly "the parasitics do not read cleanly" {
     read_spef $top_spef
     foreach instance $instances {
       read_spef -path $instance $slice_spef
     }
-  }]
-  if {[regexp {Error|Warning} $text]} {
-    fail "the parasitics do not read cleanly"
   }
   set text [capture {report_parasitic_annotation -report_unannotated}]
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
@@ -362,13 +325,10 @@ if {$no_spef} {
 
 # top constraints
 set ::clock_tree_built 1
-set text [capture {
+cleanly "the $mode constraints do not read cleanly" {
   foreach sdc [set sdc_$mode] {
     source $sdc
   }
-}]
-if {[regexp {Error|Warning} $text]} {
-  fail "the $mode constraints do not read cleanly"
 }
 set_propagated_clock [all_clocks]
 foreach reference [lsort [array names ::clock_arrival::chosen]] {
@@ -427,34 +387,7 @@ if {$period eq ""} {
   fail "no clock period in the slice constraints of $mode"
 }
 
-# scan enable at its endpoints
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the
-# gated registers would go untimed in shift: the scan enable is held instead
-# at the pins where its fanout ends, the clock gates' SE left free.
-if {[sta::pin_case_logic_value [[sta::top_instance] find_pin scan_en]] eq "1"} {
-  set held {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[$pin is_leaf]} {
-      dict set held $pin [sta::pin_sim_logic_value $pin]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set driven {}
-  dict for {pin value} $held {
-    if {$value ne [sta::pin_sim_logic_value $pin]} {
-      dict set driven [$pin instance] [get_property $pin direction] $pin $value
-    }
-  }
-  set ends 0
-  dict for {instance directions} $driven {
-    if {[dict exists $directions output] || [string match ICG* [get_property $instance ref_name]]} continue
-    dict for {pin value} [dict get $directions input] {
-      set_case_analysis $value $pin
-      incr ends
-    }
-  }
-  puts "scan enable held at $ends pins"
-}
+hold_scan_enable_at_ends
 capture {check_setup -verbose}
 
 # whole design
