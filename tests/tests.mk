@@ -1,15 +1,16 @@
 # gate-level scan shift and four-state reset checks
 
 DB ?= build/smu_slice/place.odb
+SLICE_DB ?= build/smu_slice/final.v
 SCAN_SHIFT_OUT ?= build/scan_shift
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/erodium_smu.json"))["files"]))')
 
 .PHONY: scan-shift four-state
 
-# trace and shift every slice scan chain in a gate netlist (.odb or .v)
+# trace and shift every scan chain of a slice or top netlist (.odb or .v)
 scan-shift:
-	python3 scripts/scan_shift.py $(DB) --out $(SCAN_SHIFT_OUT)
+	python3 scripts/scan_shift.py $(DB) --slice $(SLICE_DB) --out $(SCAN_SHIFT_OUT)
 
 # no control output unknown after the minimum reset
 four-state:
