@@ -42,31 +42,43 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# leaf buffers to their registers
+# buffers to the middle of their loads
 # The tree builder left some leaf buffers up to 55 um from the registers
-# that they drive, which gave 93 ps of clock slew there once routed: each
-# buffer that drives registers moves to the middle of its loads before the
-# placement is legalized.
-foreach inst [$block getInsts] {
+# that they drive (93 ps of clock slew there once routed), and moving only
+# the leaves left their parents behind: one branch buffer drove eleven
+# leaves 50 um away, and its registers came 51 ps after the mean. Every
+# buffer of the tree moves to the middle of its loads, the deepest first,
+# so that each one follows the branch that it drives. Clock gates stay put.
+set levels {}
+set queue [list [list [$block findNet clk] 0]]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net level
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match ICG* $master] ? "GCLK" : [string match BUFx* $master] ? "Y" : ""}]
+    if {$output eq "" || [[$inst findITerm $output] getNet] eq "NULL"} continue
+    lappend levels [list $inst [expr {$level + 1}]]
+    lappend queue [list [[$inst findITerm $output] getNet] [expr {$level + 1}]]
+  }
+}
+foreach item [lsort -integer -decreasing -index 1 $levels] {
+  set inst [lindex $item 0]
   if {![string match BUFx* [[$inst getMaster] getName]]} continue
   set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set registers 0
   set x 0
   set y 0
   set loads 0
-  foreach iterm [$net getITerms] {
+  foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    }
     lassign [$iterm getAvgXY] -> load_x load_y
     set x [expr {$x + $load_x}]
     set y [expr {$y + $load_y}]
     incr loads
   }
-  if {$registers} {
+  if {$loads} {
     $inst setLocation [expr {round($x / $loads)}] [expr {round($y / $loads)}]
   }
 }

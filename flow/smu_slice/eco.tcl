@@ -8,11 +8,19 @@ set ::clock_tree_built 1
 read_constraints flow
 report_summary eco_routed
 
+# a cell's place, master and the nets on its pins
+proc cell_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets
+}
+
 set block [ord::get_db_block]
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] \
-    [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  dict set placed [$inst getName] [cell_state $inst]
 }
 
 # repair on the extracted parasitics
@@ -31,19 +39,26 @@ global_route -start_incremental
 # nets over the slew limit on their routed wires
 # repair_design estimates a touched net's wire from its placement, which
 # read under the limit for a 59-load select net whose routed wire gave
-# 379 ps at SS. Each such net is split from the extracted figures: its
-# loads farther from the driver than the median get a buffer of their own,
-# placed at their centre.
+# 379 ps at SS. Each such net is mended from the extracted figures. A net
+# up to 10 % over the limit behind a buffer gets the largest buffer.
+# Otherwise the loads farther from the driver than the median get a buffer
+# of their own, placed at their centre.
 sta::redirect_string_begin
 report_check_types -max_slew -violators -scene ss
 set slew_report [sta::redirect_string_end]
 set slow_nets {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
-  dict set slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+foreach {line pin limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+  set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set over [expr {$slew / $limit - 1}]
+  if {![dict exists $slow_nets $name] || $over > [dict get $slow_nets $name]} {
+    dict set slow_nets $name $over
+  }
 }
 set split_master [lindex [get_lib_cells */BUFx8_ASAP7_75t_R] 0]
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set splits 0
-foreach name [dict keys $slow_nets] {
+set upsized 0
+dict for {name over} $slow_nets {
   set net [$block findNet $name]
   set driver ""
   set loads {}
@@ -51,11 +66,19 @@ foreach name [dict keys $slow_nets] {
     lassign [$iterm getAvgXY] -> x y
     if {[$iterm isOutputSignal]} {
       set driver [list $x $y]
+      set driver_inst [$iterm getInst]
     } else {
       lappend loads [list [$iterm getName] $x $y]
     }
   }
-  if {$driver eq "" || [llength $loads] < 4} continue
+  if {$driver eq ""} continue
+  set driver_master [[$driver_inst getMaster] getName]
+  if {$over <= 0.10 && [string match BUFx* $driver_master] && $driver_master ne [$strong_master getName]} {
+    $driver_inst swapMaster $strong_master
+    incr upsized
+    continue
+  }
+  if {[llength $loads] < 4} continue
   lassign $driver driver_x driver_y
   set loads [lsort -real -index 3 [lmap load $loads {
     lassign $load pin x y
@@ -69,60 +92,34 @@ foreach name [dict keys $slow_nets] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name slew_split_[incr splits] -net_name slew_split_net_$splits
 }
-puts "eco: $splits of [dict size $slow_nets] nets over the slew limit split"
+puts "eco: [dict size $slow_nets] nets over the slew limit, $upsized drivers upsized, $splits split"
 
 repair_design -slew_margin $eco_slew_margin_pct
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
 detailed_placement
 
-# reroute the nets of new, moved and resized cells and of their neighbours
-# An old wire beside a changed cell can leave a neighbour's pin without an
-# access point (DRT-1231 on a flop's SI), so cells within a site or two of
-# a changed one have their nets routed again too.
-set changed {}
+# every signal net routed again from its global route
+# Rerouting only the nets of changed cells and of their neighbours stopped
+# the router with DRT-1231 on a flop's SE pin once its net's driver was
+# resized, in every variant tried; the whole design is routed again
+# instead, which keeps the guides and costs about eight minutes.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq
-      [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-  lappend changed $inst
-}
-set reach [ord::microns_to_dbu 0.5]
-set boxes [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-}]
-set rerouted {}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
-  if {$inst ni $changed} {
-    incr neighbours
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted [$net getName] $net
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [cell_state $inst]} {
+    incr changed
   }
 }
-puts "eco: [llength $changed] cells changed, $neighbours beside them"
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-puts "eco: [dict size $rerouted] nets rerouted"
+puts "eco: $changed cells changed, $rerouted nets routed again"
 global_route -end_incremental
+
 detailed_route -output_drc $build_dir/reports/eco_violations.rpt -verbose 1
 check_placement -verbose
 global_connect
