@@ -42,6 +42,61 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -distance_between_buffers 80 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# leaves held to 40 um
+# The clusterer still hung registers spread along the strip on one leaf:
+# seventeen register-file flops over 124 um reached 72.7 ps of slew at TT.
+# A leaf's sinks are taken west to east in groups no wider than 40 um, and
+# each group after the first gets a copy of the leaf buffer, fed from the
+# same net and placed at the group's centre.
+set leaf_span [ord::microns_to_dbu 40]
+set leaf_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] -> x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > $leaf_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group [lrange $groups 1 end] {
+    set net [odb::dbNet_create $block [$inst getName]_copy_$leaf_copies]
+    $net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$leaf_copies]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+  if {[llength $groups] > 1} {
+    set first [lindex $groups 0]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $first {lindex $sink 1}]] / [llength $first]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $first {lindex $sink 2}]] / [llength $first]}]
+    $inst setLocation $x $y
+  }
+}
+puts "leaves: $leaf_copies copies of leaf buffers"
+
 # slice trunk
 # A balanced binary tree along the south strip: each buffer sits midway
 # between the two pins or buffers that it drives, under the slices' pins.
@@ -83,19 +138,8 @@ set root_net [$block findNet clk]
 [$trunk_root findITerm A] connect $root_net
 
 # the top's tree behind a delay, one buffer at a time, until the slices'
-# registers, their mean clock tree path after their pins, and the top's
-# registers take the clock together
-proc clock_tree_path {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach type {min max} {
-    regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type] $text -> value
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
+# registers, at their mean arrival after their pins as the slice's own
+# session measures it, and the top's registers take the clock together
 proc slice_arrival {slice_pins} {
   set total 0
   foreach iterm $slice_pins {
@@ -104,7 +148,8 @@ proc slice_arrival {slice_pins} {
   }
   return [expr {$total / [llength $slice_pins]}]
 }
-set slice_insertion [clock_tree_path [dict get $slice_libs ss]]
+source build/smu_slice/views/smu_slice_clock.tcl
+set slice_insertion $slice_register_arrival_ps
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set port_box [[$block findBTerm clk] getBBox]
 set tree_loads [lsearch -all -inline -not -exact [$root_net getITerms] [$trunk_root findITerm A]]

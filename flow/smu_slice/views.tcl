@@ -39,6 +39,16 @@ report_worst_slack -min -digits 1
 set lib_name [string tolower ${design}_$corner]
 write_timing_model -library_name $lib_name -cell_name $design $view_dir/$lib_name.lib
 if {$corner eq "SS"} {
+  # the registers' mean clock arrival from the clk pin, against which the
+  # top balances its own tree: the view's clock tree paths give only the
+  # earliest sink (a bank, clocked early on purpose) and the latest. It is
+  # taken with the constraints' driving cell back on clk, as sign-off
+  # takes it, since an ideal edge gave 28 ps less.
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set channel [open $view_dir/${design}_clock.tcl w]
+  puts $channel "# written by flow/smu_slice/views.tcl"
+  puts $channel [format "set slice_register_arrival_ps %.1f" [mean_clock_arrival clk]]
+  close $channel
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_netlist $view_dir/$design.v
   if {[file exists $build_dir/$stage.gds]} {
