@@ -13,7 +13,7 @@ Block
 ===========================  =================================================
 Item                         Value
 ===========================  =================================================
-Outline                      487.8 x 130.7 um (placed top; estimate)
+Outline                      487.8 x 130.7 um
 Slices                       eight ``smu_slice`` abreast in ``R0``, 60.3 um
                              pitch, 2.1 um channels
 Ingest pins                  south edge, slice ``s``'s 128 bits under slice
@@ -23,7 +23,11 @@ Output pins                  north edge, slice ``s``'s 897 pins above slice
 Register port, clocks,       south edge, center
 resets, scan
 Routing                      signals on M1 to M7; M8 and M9 carry power only
-Power                        VDD and VSS on the M9 mesh, fed from bumps
+Power                        VDD and VSS on M9 straps 4 um wide, 30 um apart
+                             on each rail; bumps every 30 um along them, the
+                             ground bumps half a pitch off in both directions
+Supply current               842 mA at 0.63 V with each slice at its sign-off
+                             power (banks at 7.9 mW each, an estimate)
 ===========================  =================================================
 
 Clocks and resets
@@ -56,10 +60,26 @@ Every port assumes a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
 Views
 -----
 
-The hand-off views of each level are the GDS, LEF, Liberty at SS, TT and
-FF, netlist, SPEF and SDC. At present only the slice's LEF, Liberty and
-netlist exist, written by ``make slice-views`` from its latest database; the
-top is built with them. Liberty views are written one corner per session from
-an SDC without a driving cell on the clock port, because the timing model
-would otherwise count that cell into every arc. The GDS, SPEF and the top's
-views come with the routed layouts.
+``make handoff`` writes the hand-off views of both levels into
+``build/handoff``:
+
+=====================  ==========================================  ==========================================
+View                   ``smu_slice``                               ``erodium_smu``
+=====================  ==========================================  ==========================================
+GDS                    ``smu_slice.gds`` (banks as empty cells)    ``erodium_smu.gds`` (slices merged)
+Abstract               ``smu_slice.lef``                           ``erodium_smu.lef``
+Liberty                ``smu_slice_ss.lib``, ``_tt``, ``_ff``      ``erodium_smu_ss.lib``, ``_tt``, ``_ff``
+Netlist                ``smu_slice.v``                             ``erodium_smu.v``
+Parasitics             ``smu_slice.spef``                          ``erodium_smu.spef``
+Constraints            ``constraints/smu_slice*.sdc``              ``constraints/erodium_smu*.sdc``
+=====================  ==========================================  ==========================================
+
+Liberty views are written one corner per session from an SDC without a
+driving cell on the clock port, because the timing model would otherwise
+count that cell into every arc. The bank has a typical view only, so every
+Liberty view of either level is an estimate in the banks' arcs. The slice's
+view stage also writes the mean clock arrival of its registers behind its
+``clk`` pin (273.9 ps at SS), which the top's tree is balanced against.
+The constraint files source ``/opt/signoff/sdc.tcl`` for the port budgets'
+reference register, which the integrating flow must provide or replace with
+its own mean clock arrival.

@@ -397,7 +397,7 @@ clocked up to that much ahead of the slices' mean arrival. The wrap from
 used more than its first budget (709.5 ps against 706), and the exchange
 stays near 75 % of the period in both directions. The flat slack of every
 port in all eight instances, before and after, is in the runs flat-1 and
-flat-2.
+flat-3.
 
 Power
 -----
@@ -431,6 +431,20 @@ length. With one feed point a bump, 5.4 um M7 straps everywhere and 1.6 um
 M8 and M9 straps, the drop was 2.78 % on VDD and 2.23 % on VSS (run
 top-route-1). Trials of the grid on the placed top put most of that drop in
 the M7 straps and their vias down to the slice pins, and in M9 beside the
-feed point. Denser M7 over the slices, wider M8 and M9, and the pads'
-length brought the estimate near 1 %. The top's figure is in run
-top-route-2.
+feed point. With the grid above, sign-off read 1.07 % on VDD and 1.25 % on
+VSS even with one feed point a bump (run top-route-2), which leaves the top
+within its 2.0 % with or without the pads' length. The slice's own drop at
+the same power is 0.93 %, so the two levels add to about 2.2 % of the 3 %
+per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its files under ``rtl/`` are those of commit ``6829eda``,
+and the bank model and testbench those of commit ``23124d1``. No run of the
+first full pass called for an RTL change: every fault that the layouts showed
+was met in the constraints, the floorplan, the grid or the flow. From here
+on, an RTL change needs a reason from a report, a review or a failing test,
+and the design review table records it with the run that covers it.
+Coverage of lines and branches (90 % at both levels) and the mutants run in
+continuous integration with every change.

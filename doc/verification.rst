@@ -100,19 +100,38 @@ Make target           Check
                       sides and heights, routing layers (``scripts/check_floorplan.tcl``)
 ``scan-shift``        traces every chain of a database's netlist and shifts an
                       alternating pattern and a walking one through it in Icarus with the
-                      kit's cell models (``scripts/scan_shift.py``)
+                      kit's cell models; at the top it follows each chain through the
+                      slice instances' own chains in the slice's netlist and shifts both
+                      netlists together (``scripts/scan_shift.py``)
 ``four-state``        a four-state Icarus run of the RTL in which ``out_valid``,
                       ``reg_ack``, ``reg_rdata`` and ``scan_out`` are never unknown after
                       both resets (``tests/four_state_tb.sv``)
+``flat-timing``       both levels' final netlists with the top's SPEF and each slice
+                      instance's SPEF by path, in ``func`` and ``shift`` at SS and FF, with
+                      each slice port's flat slack in all eight instances, the wraps, and
+                      the outside delay that each port group uses; fails on any negative
+                      slack (``scripts/flat_timing.tcl``)
+``clock-tree``        insertion delay, skew and the worst slew over every pin of each
+                      clock tree on a level's final layout, in both modes at SS, TT and
+                      FF; fails where a pin exceeds a clock-path slew limit that the
+                      constraints set (``scripts/clock_tree.tcl``)
+``targets``           utilization, SLVT share and channel widths of a level
+                      (``scripts/targets.tcl``)
 ====================  ==================================================================
 
 Each was seen to fail on a deliberately damaged copy: a bank flipped to
 ``R0``, an exchange pin moved south, a misspelt port in the SDC, a bank off
 its site, a supply pin disconnected, a scan connection cut, a scan enable
-tied low, and a reset removed from ``reg_ack``.
+tied low, a reset removed from ``reg_ack``, a top netlist with one scan
+input moved to another net, a top netlist with a slice's ``scan_out`` cut,
+flat timing tables with one negative slack, and a clock-path slew limit of
+20 ps.
 
 The scan check found both slice chains whole at placement and on the routed
-slice (907 and 906 stages). It traces one level's netlist, so the top's
-chains, which pass through the slices, have not been shifted yet. A chain cut into a closed loop is reported as flops in no chain,
+slice (907 and 906 stages), and all 18 of the top's chains whole on the
+routed top: 16 through one slice chain each and the top's own chains of
+2,598 flops on ``clk`` and 77 on ``reg_clk``. At the top the shift runs as
+up to three simulations, each holding the clocks of the slices that it
+does not check. A chain cut into a closed loop is reported as flops in no chain,
 without naming the chain. The four-state run drives idle inputs only, so a
 flop that reloads every cycle from an unreset source is not exercised.
