@@ -71,9 +71,10 @@ foreach inst [$block getInsts] {
   }
   lappend groups $group
   foreach group [lrange $groups 1 end] {
-    set net [odb::dbNet_create $block [$inst getName]_copy_$leaf_copies]
+    # instance and net names differ, since SPEF maps both through one table
+    set net [odb::dbNet_create $block clock_leaf_copy_$leaf_copies]
     $net setSigType CLOCK
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$leaf_copies]
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_copy_buffer_$leaf_copies]
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm Y] connect $net
     set x 0
