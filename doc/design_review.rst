@@ -109,7 +109,7 @@ column names the bench run or layout run that covers it. A run named as
        are hidden in their abstract, so the 2.0 % check could pass with the
        top's own cells alone.
      - serious
-     - Each slice instance is taken at 16 mW for its banks plus its own
-       workload logic power.
-     - top IR-drop check in run top-route-1, which takes each slice at its
-       own run's 66.3 mW and fails at 2.78 % (open)
+     - Each slice instance is taken at its own sign-off run's power
+       (66.3 mW, banks included), and the top's grid is sized for it.
+     - top IR-drop check: 2.78 % in run top-route-1, 0.92 % VDD and 1.07 %
+       VSS in run top-route-3

@@ -84,3 +84,69 @@ standard cells (banks and slices aside).
      - 
      - 
      - ``flat-1.rst``
+   * - slice-route-2
+     - ``bee50d4``
+     - slice
+     - GDS, rebudgeted, after four attempts
+     - +14.6
+     - 0
+     - +7.5
+     - 0
+     - 0 (router)
+     - 1,333
+     - ``slice-route-2.rst``
+   * - slice-signoff-2
+     - ``bee50d4``
+     - slice
+     - whole ``signoff`` run: PASS
+     - +15.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 1,333
+     - ``slice-route-2.rst``
+   * - top-route-2
+     - ``3813060``
+     - top
+     - GDS, whole ``signoff`` run: clock slew failed
+     - +9.5 (signoff)
+     - 0
+     - +3.8 (signoff)
+     - 0
+     - 0
+     - 2,472 own
+     - ``top-route-2.rst``
+   * - flat-2
+     - ``3813060``
+     - both, flat
+     - flat timing: failed
+     - -32.2
+     - -123.8
+     - -1.0
+     - 
+     - 
+     - 
+     - ``top-route-2.rst``
+   * - top-route-3
+     - ``20344ac``
+     - top
+     - GDS, whole ``signoff`` run: PASS
+     - +8.9 (signoff)
+     - 0
+     - +0.7 (signoff)
+     - 0
+     - 0
+     - 2,466 own
+     - ``top-route-3.rst``
+   * - flat-3
+     - ``20344ac``
+     - both, flat
+     - flat timing after the rebudget: failed
+     - -6.0
+     - -6.0
+     - -14.1
+     - 
+     - 
+     - 
+     - ``top-route-3.rst``
