@@ -57,9 +57,9 @@ full RTL, frozen, with its self-checking testbench, mutants and coverage at
 both levels; the constraint sets of both levels in both modes, rebudgeted once
 from flat timing; both levels from synthesis to GDS by `make`, with scan,
 clock trees, power grids, routing and the slice's ECO stage; the hand-off
-views of both levels (`make handoff`); the slice's sign-off; the project's own
-checks (floorplan targets, scan shift through both levels, four-state, flat
-timing, clock trees, targets). `signoff run --early` passes at both levels.
+views of both levels (`make handoff`); the sign-off of each level; the project's own
+checks (floorplan targets, scan shift through both levels, four-state, clock
+trees, targets), all passing on the final layouts except flat timing. `signoff run --early` passes at both levels.
 
 Open:
 
@@ -78,8 +78,8 @@ Open:
 Weaknesses: the bank clock buffers' outputs reach 122 ps of slew at SS and
 the top's split leaves up to 173 ps at their inputs (no clock-path slew limit
 is set, so `make clock-tree` only reports them); FF hold inside the top is
-thin (+0.7 ps alone); the DRC deck samples windows; the banks have a typical view only, so
-their arcs and power are estimates.
+thin (+0.7 ps alone); the DRC deck samples windows; the banks have a
+typical view only, so their arcs and power are estimates.
 
 ## Using it
 
