@@ -18,10 +18,12 @@ Slices                       eight ``smu_slice`` abreast in ``R0``, 60.3 um
                              pitch, 2.1 um channels
 Ingest pins                  south edge, slice ``s``'s 128 bits under slice
                              ``s``, facing the tile loader
+Slice scan chain pins        south edge, chains ``2s`` and ``2s+1`` among slice
+                             ``s``'s ingest pins, under its own scan pins
 Output pins                  north edge, slice ``s``'s 897 pins above slice
                              ``s``, facing the FMA array
 Register port, clocks,       south edge, center
-resets, scan
+resets, chains 16 and 17
 Routing                      signals on M1 to M7; M8 and M9 carry power only
 Power                        VDD and VSS on M9 straps 4 um wide, 30 um apart
                              on each rail; bumps every 30 um along them, the

@@ -122,7 +122,7 @@ for {set index 0} {$index < [llength $order]} {incr index} {
   }
 }
 
-# ports: each slice's ingest under it, its outputs above it, the rest at the south edge center
+# ports: each slice's ingest and scan under it, its outputs above it, the rest at the south edge center
 set level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set middle [expr {[llength $order] / 2}]
 set center_west [[[lindex $order $middle-1] getBBox] xMin]
@@ -164,6 +164,9 @@ foreach bterm [$block getBTerms] {
     set slice [expr {$bit / 896}]
   } elseif {[regexp {^out_valid\[([0-9]+)\]$} $name -> slice]} {
     set want north
+  } elseif {[regexp {^scan_(?:in|out)\[([0-9]+)\]$} $name -> chain] && $chain < 2 * $slice_count} {
+    set want south
+    set slice [expr {$chain / 2}]
   } else {
     set want south
     set slice ""
@@ -186,7 +189,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach {side count} [list south [expr {128 * $slice_count}] north [expr {897 * $slice_count}]] {
+foreach {side count} [list south [expr {132 * $slice_count}] north [expr {897 * $slice_count}]] {
   if {[dict get $slice_ports $side] != $count} {
     fail "[dict get $slice_ports $side] slice ports on the $side edge, not $count"
   }

@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
+source flow/erodium_smu/clock_balance.tcl
 load_stage scan
 read_constraints flow
 
@@ -138,55 +139,15 @@ set trunk_root [lindex $nodes 0 0]
 set root_net [$block findNet clk]
 [$trunk_root findITerm A] connect $root_net
 
-# the top's tree behind a delay, one buffer at a time, until the slices'
-# registers, at their mean arrival after their pins as the slice's own
-# session measures it, and the top's registers take the clock together
-proc slice_arrival {slice_pins} {
-  set total 0
-  foreach iterm $slice_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $slice_pins]}]
-}
+# the top's tree behind a delay until the slices' registers, at their mean
+# arrival after their pins as the slice's own session measures it, and the
+# top's registers take the clock together
 source build/smu_slice/views/smu_slice_clock.tcl
-set slice_insertion $slice_register_arrival_ps
-set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set port_box [[$block findBTerm clk] getBBox]
-set tree_loads [lsearch -all -inline -not -exact [$root_net getITerms] [$trunk_root findITerm A]]
-set delay_buffers 0
-estimate_parasitics -placement
-set lead [expr {[slice_arrival $slice_pins] + $slice_insertion - [mean_clock_arrival clk ss]}]
-while {$lead > 12} {
-  set buffer [odb::dbInst_create $block $delay_master clk_delay_buffer_$delay_buffers]
-  set net [odb::dbNet_create $block clk_delay_$delay_buffers]
-  $net setSigType CLOCK
-  foreach iterm $tree_loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [$port_box xCenter] [expr {[$port_box yMax] + [ord::microns_to_dbu 1]}]
-  $buffer setPlacementStatus PLACED
-  set tree_loads [list [$buffer findITerm A]]
-  incr delay_buffers
-  estimate_parasitics -placement
-  set lead [expr {[slice_arrival $slice_pins] + $slice_insertion - [mean_clock_arrival clk ss]}]
-}
-puts "balance: $delay_buffers delay buffers ahead of the top's tree"
+balance_root -placement $slice_register_arrival_ps
 
 global_connect
 detailed_placement
-
 estimate_parasitics -placement
-set register_arrival [mean_clock_arrival clk ss]
-foreach iterm $slice_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  set arrival [get_property $pin arrival_max_rise]
-  puts [format "balance: %s at %.1f ps, its registers at %.1f ps against the top's %.1f ps" \
-    [get_full_name $pin] $arrival [expr {$arrival + $slice_insertion}] $register_arrival]
-}
 
 # constraints against the built tree
 # The port budgets count from the register nearest the mean clock arrival,

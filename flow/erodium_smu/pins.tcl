@@ -55,10 +55,11 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort -stride 2 -integer -index 0 $slices]
 
-# register port, clocks, resets, scan and ingest_valid, south edge center, clk in the middle
+# register port, clocks, resets, the top's own scan chains and ingest_valid,
+# south edge center, clk in the middle
 set center_pins [concat \
   [bus reg_rdata 32] reg_ack [bus reg_wdata 32] [bus reg_addr 8] reg_write reg_req \
-  reg_rst_n reg_clk rst_n ingest_valid scan_en [bus scan_in 18] [bus scan_out 18]]
+  reg_rst_n reg_clk rst_n ingest_valid scan_en [bus scan_in 2 16] [bus scan_out 2 16]]
 set middle [expr {[llength $center_pins] / 2}]
 set center_pins [linsert $center_pins $middle clk]
 set center [expr {$die_width / 2}]
@@ -70,8 +71,15 @@ foreach name $center_pins {
 set window_west [expr {$center - ($middle + 1) * $center_pin_pitch}]
 set window_east [expr {$center + ($middle + 1) * $center_pin_pitch}]
 
-# ingest of slice s, south edge under it and clear of the center window
+# ingest and scan of slice s, south edge under it and clear of the center
+# window, the scan pins among the ingest pins under the slice's own
+# From the center window, the west slice's chain ran over 220 um of wire to
+# its first scan flop and missed setup by 6 ps in flat timing.
 set edge 1.0
+set slice_master_inst [lindex $slices 1]
+set scan_mterm [[$slice_master_inst getMaster] findMTerm {scan_in[0]}]
+set scan_box [lindex [[lindex [$scan_mterm getMPins] 0] getGeometry] 0]
+set slice_scan_x [ord::dbu_to_microns [$scan_box xMin]]
 dict for {slice inst} $slices {
   set box [$inst getBBox]
   set west [expr {[ord::dbu_to_microns [$box xMin]] + $edge}]
@@ -84,6 +92,9 @@ dict for {slice inst} $slices {
     }
   }
   set names [bus ingest_data 128 [expr {128 * $slice}]]
+  set scan_x [expr {[ord::dbu_to_microns [$box xMin]] + $slice_scan_x}]
+  set scan_index [expr {round(($scan_x - $west) / ($east - $west) * [llength $names])}]
+  set names [linsert $names $scan_index {*}[bus scan_in 2 [expr {2 * $slice}]] {*}[bus scan_out 2 [expr {2 * $slice}]]]
   set pitch [expr {($east - $west) / [llength $names]}]
   set index 0
   foreach name $names {
