@@ -328,17 +328,12 @@ slices, and a narrow north strip holds the output port buffers and the wrap
 repeaters. Signals route on M1 to M7, and M8 and M9 carry only power.
 
 Each slice builds its own clock tree from ``clk`` at its south edge, with the
-bank clock pins moved onto the register tree after it is built. The top's
-tree starts at ``clk`` in the middle of the south edge and has two parts: a
-binary trunk along the strip to the eight slice clock pins, and the tree
-builder's tree to the sixteen ingest clock gates and the ungated registers,
-behind a chain of delay buffers at the port. Both are balanced again on the
-global route's parasitics. Every clock gate and every leaf of ungated
-registers that takes the clock more than half a buffer (12 ps at SS) before
-the latest of them gets delay buffers in front of it. The chain is then
-trimmed until the top's registers take the clock within half a buffer of the
-slices' registers, which the slice's own view places 273.9 ps after its pin
-at SS.
+bank clock pins moved onto the register tree after it is built. The top
+builds a tree along the south strip to the eight slice clock pins and its own
+registers, and puts delay buffers ahead of its own tree at the port until
+the mean arrival at its registers is within half a buffer (12 ps at SS) of
+the slices' registers, which the slice's own view places 273.9 ps after its
+pin at SS.
 
 Budgets
 -------

@@ -90,34 +90,37 @@ Own checks
 
 These scripts cover what ``signoff`` does not.
 
-====================  ==================================================================
-Make target           Check
-====================  ==================================================================
-``ci-place``          the placed slice has no unconstrained endpoint, no constraint that
-                      matches nothing, no illegal macro and no unconnected supply pin, in
-                      both modes (``scripts/check_place.tcl``)
-``check-floorplan``   utilization, bank orientation and channel facing, keep-outs, pin
-                      sides and heights, routing layers (``scripts/check_floorplan.tcl``)
-``scan-shift``        traces every chain of a database's netlist and shifts an
-                      alternating pattern and a walking one through it in Icarus with the
-                      kit's cell models; at the top it follows each chain through the
-                      slice instances' own chains in the slice's netlist and shifts both
-                      netlists together (``scripts/scan_shift.py``)
-``four-state``        a four-state Icarus run of the RTL in which ``out_valid``,
-                      ``reg_ack``, ``reg_rdata`` and ``scan_out`` are never unknown after
-                      both resets (``tests/four_state_tb.sv``)
-``flat-timing``       both levels' final netlists with the top's SPEF and each slice
-                      instance's SPEF by path, in ``func`` and ``shift`` at SS and FF, with
-                      each slice port's flat slack in all eight instances, the wraps, and
-                      the outside delay that each port group uses; fails on any negative
-                      slack (``scripts/flat_timing.tcl``)
-``clock-tree``        insertion delay, skew and the worst slew over every pin of each
-                      clock tree on a level's final layout, in both modes at SS, TT and
-                      FF; fails where a pin exceeds a clock-path slew limit that the
-                      constraints set (``scripts/clock_tree.tcl``)
-``targets``           utilization, SLVT share and channel widths of a level
-                      (``scripts/targets.tcl``)
-====================  ==================================================================
+========================  ==================================================================
+Make target               Check
+========================  ==================================================================
+``ci-place``              the placed slice has no unconstrained endpoint, no constraint that
+                          matches nothing, no illegal macro and no unconnected supply pin, in
+                          both modes (``scripts/check_place.tcl``)
+``check-floorplan``       utilization, bank orientation and channel facing, keep-outs, pin
+                          sides and heights, routing layers (``scripts/check_floorplan.tcl``)
+``check-top-floorplan``   on the placed top: slice placement, channels, strip cells under
+                          their slices, each slice's ingest and scan ports under it and its
+                          outputs above it, routing layers (``scripts/check_top_floorplan.tcl``)
+``scan-shift``            traces every chain of a database's netlist and shifts an
+                          alternating pattern and a walking one through it in Icarus with the
+                          kit's cell models; at the top it follows each chain through the
+                          slice instances' own chains in the slice's netlist and shifts both
+                          netlists together (``scripts/scan_shift.py``)
+``four-state``            a four-state Icarus run of the RTL in which ``out_valid``,
+                          ``reg_ack``, ``reg_rdata`` and ``scan_out`` are never unknown after
+                          both resets (``tests/four_state_tb.sv``)
+``flat-timing``           both levels' final netlists with the top's SPEF and each slice
+                          instance's SPEF by path, in ``func`` and ``shift`` at SS and FF, with
+                          each slice port's flat slack in all eight instances, the wraps, and
+                          the outside delay that each port group uses; fails on any negative
+                          slack (``scripts/flat_timing.tcl``)
+``clock-tree``            insertion delay, skew and the worst slew over every pin of each
+                          clock tree on a level's final layout, in both modes at SS, TT and
+                          FF; fails where a pin exceeds a clock-path slew limit that the
+                          constraints set (``scripts/clock_tree.tcl``)
+``targets``               utilization, SLVT share and channel widths of a level
+                          (``scripts/targets.tcl``)
+========================  ==================================================================
 
 Each was seen to fail on a deliberately damaged copy: a bank flipped to
 ``R0``, an exchange pin moved south, a misspelt port in the SDC, a bank off
@@ -125,7 +128,9 @@ its site, a supply pin disconnected, a scan connection cut, a scan enable
 tied low, a reset removed from ``reg_ack``, a top netlist with one scan
 input moved to another net, a top netlist with a slice's ``scan_out`` cut,
 flat timing tables with one negative slack, and a clock-path slew limit of
-20 ps.
+20 ps. The top's floorplan check fails on the layout of top-route-3, whose
+slice chain ports sit in the center window (``scan_in[0] at x = 248.316 um,
+not at slice 0``).
 
 The scan check found both slice chains whole at placement and on the routed
 slice (907 and 906 stages), and all 18 of the top's chains whole on the

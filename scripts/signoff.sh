@@ -15,7 +15,8 @@ step $name signed_off signoff/smu_slice.toml --record -j 8 --out build/signoff/s
 name=top_signoff
 step $name signed_off signoff/erodium_smu.toml --record -j 8 --out build/signoff/erodium_smu
 
-# the project's own checks on the final layouts
+# the project's own checks on the final layouts, and the placed top's floorplan
+step top_floorplan make check-top-floorplan
 step slice_scan_shift make scan-shift DB=build/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice
 step top_scan_shift make scan-shift DB=build/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
 step four_state make four-state

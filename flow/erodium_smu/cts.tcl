@@ -1,7 +1,6 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
-source flow/erodium_smu/clock_balance.tcl
 load_stage scan
 read_constraints flow
 
@@ -139,11 +138,51 @@ set trunk_root [lindex $nodes 0 0]
 set root_net [$block findNet clk]
 [$trunk_root findITerm A] connect $root_net
 
-# the top's tree behind a delay until the slices' registers, at their mean
-# arrival after their pins as the slice's own session measures it, and the
-# top's registers take the clock together
+# the top's tree behind a delay, one buffer at a time, until the slices'
+# registers, at their mean arrival after their pins as the slice's own
+# session measures it, and the top's registers take the clock together
+# Both means are taken midway between early and late arrival, as the port
+# budgets take them. Late arrival at the slice pins had put the top's
+# registers 23 ps after the slices' once routed.
+proc level_lead {slice_insertion} {
+  set slices {}
+  set top {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set arrival [expr {[dict get $corners ss] * 1e12}]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend slices [expr {$arrival + $slice_insertion}]
+    } else {
+      lappend top $arrival
+    }
+  }
+  set slice_mean [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
+  set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+  puts [format "balance: slices' registers at %.1f ps, the top's at %.1f ps" $slice_mean $top_mean]
+  return [expr {$slice_mean - $top_mean}]
+}
 source build/smu_slice/views/smu_slice_clock.tcl
-balance_root -placement $slice_register_arrival_ps
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set port_box [[$block findBTerm clk] getBBox]
+set tree_loads [lsearch -all -inline -not -exact [$root_net getITerms] [$trunk_root findITerm A]]
+set delay_buffers 0
+estimate_parasitics -placement
+while {[level_lead $slice_register_arrival_ps] > 12} {
+  set buffer [odb::dbInst_create $block $delay_master clk_delay_buffer_$delay_buffers]
+  set net [odb::dbNet_create $block clk_delay_$delay_buffers]
+  $net setSigType CLOCK
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$port_box xCenter] [expr {[$port_box yMax] + [ord::microns_to_dbu 1]}]
+  $buffer setPlacementStatus PLACED
+  set tree_loads [list [$buffer findITerm A]]
+  incr delay_buffers
+  estimate_parasitics -placement
+}
+puts "balance: $delay_buffers delay buffers ahead of the top's tree"
 
 global_connect
 detailed_placement

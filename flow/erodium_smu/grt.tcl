@@ -1,7 +1,7 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
-load_stage balance
+load_stage cts
 
 # routing layers
 # Signals stay off M1, which holds the cells' pins, as in the slice; M8 and

@@ -8,11 +8,11 @@ top_func_sdc := constraints/erodium_smu.sdc constraints/erodium_smu_func.sdc
 top_flow_sdc := $(top_func_sdc) $(TOP_FLOW)/free_scan_enable.tcl $(TOP_FLOW)/input_hold_margin.tcl
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-repair top-report check-top-floorplan
-.PHONY: top-scan top-cts top-balance top-grt top-drt top-fill top-final
+.PHONY: top-scan top-cts top-grt top-drt top-fill top-final
 
 # the stage macro keeps the top's stamps and logs in its own folder
 top-floorplan top-pins top-pdn top-place top-repair top-report: BUILD := $(TOP_BUILD)
-top-scan top-cts top-balance top-grt top-drt top-fill top-final: BUILD := $(TOP_BUILD)
+top-scan top-cts top-grt top-drt top-fill top-final: BUILD := $(TOP_BUILD)
 
 top-floorplan: top-synth
 	$(call stage,floorplan,$(TOP_BUILD)/synth.v $(top_platform) $(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan.odb,$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl)
@@ -37,14 +37,10 @@ top-scan: top-repair
 	$(call stage,scan,$(TOP_BUILD)/repair.odb $(top_platform) flow/summary.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_FLOW)/scan.tcl $(top_flow_sdc),$(TOP_BUILD)/scan.odb,$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl)
 
 top-cts: top-scan
-	$(call stage,cts,$(TOP_BUILD)/scan.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(top_flow_sdc),$(TOP_BUILD)/cts.odb,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
+	$(call stage,cts,$(TOP_BUILD)/scan.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl $(TOP_FLOW)/cts.tcl $(top_flow_sdc),$(TOP_BUILD)/cts.odb,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
-# the tree balanced again on the global route's parasitics
-top-balance: top-cts
-	$(call stage,balance,$(TOP_BUILD)/cts.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/clock_balance.tcl $(top_flow_sdc),$(TOP_BUILD)/balance.odb,$(TOP_OPENROAD) $(TOP_FLOW)/balance.tcl)
-
-top-grt: top-balance
-	$(call stage,grt,$(TOP_BUILD)/balance.odb $(top_platform) flow/summary.tcl $(TOP_FLOW)/grt.tcl $(top_flow_sdc),$(TOP_BUILD)/grt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl)
+top-grt: top-cts
+	$(call stage,grt,$(TOP_BUILD)/cts.odb $(top_platform) flow/summary.tcl $(TOP_FLOW)/grt.tcl $(top_flow_sdc),$(TOP_BUILD)/grt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl)
 
 top-drt: top-grt
 	$(call stage,drt,$(TOP_BUILD)/grt.odb $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/drt.tcl $(top_flow_sdc),$(TOP_BUILD)/drt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/drt.tcl)
