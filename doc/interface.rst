@@ -9,29 +9,29 @@ the resets.
 Top ports
 ---------
 
-=====================  ===  ======  ==========  ==========================================
-Port                   Dir  Width   Clock       Function
-=====================  ===  ======  ==========  ==========================================
-``clk``                in   1                   core clock, 1.0625 GHz
-``rst_n``              in   1       async       core reset, synchronized inside
-``reg_clk``            in   1                   register port clock, 100 MHz
-``reg_rst_n``          in   1       async       register port reset, synchronized inside
-``ingest_valid``       in   1       ``clk``     a row is on ``ingest_data``
-``ingest_data``        in   1024    ``clk``     point ``x`` at bits ``32*x +: 32``
-``out_valid``          out  8       ``clk``     bit ``s``: slice ``s`` has stencils
-``out_data``           out  7168    ``clk``     slice ``s`` at ``896*s +: 896``
-``reg_req``            in   1       ``reg_clk`` request level
-``reg_write``          in   1       ``reg_clk`` 1 for a write
-``reg_addr``           in   8       ``reg_clk`` register address
-``reg_wdata``          in   32      ``reg_clk`` write data
-``reg_ack``            out  1       ``reg_clk`` acknowledge level
-``reg_rdata``          out  32      ``reg_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``            in   1                   scan shift enable, 0 in functional use
-``scan_in``            in   18                  chains 0 to 15 through the slices (two
-                                                each, slice ``s`` on ``2s`` and ``2s+1``),
-                                                16 in ``clk``, 17 in ``reg_clk``
-``scan_out``           out  18                  as ``scan_in``
-=====================  ===  ======  ==========  ==========================================
+=====================  ===  ======  ===========  ==========================================
+Port                   Dir  Width   Clock        Function
+=====================  ===  ======  ===========  ==========================================
+``clk``                in   1                    core clock, 1.0625 GHz
+``rst_n``              in   1       async        core reset, synchronized inside
+``reg_clk``            in   1                    register port clock, 100 MHz
+``reg_rst_n``          in   1       async        register port reset, synchronized inside
+``ingest_valid``       in   1       ``clk``      a row is on ``ingest_data``
+``ingest_data``        in   1024    ``clk``      point ``x`` at bits ``32*x +: 32``
+``out_valid``          out  8       ``clk``      bit ``s``: slice ``s`` has stencils
+``out_data``           out  7168    ``clk``      slice ``s`` at ``896*s +: 896``
+``reg_req``            in   1       ``reg_clk``  request level
+``reg_write``          in   1       ``reg_clk``  1 for a write
+``reg_addr``           in   8       ``reg_clk``  register address
+``reg_wdata``          in   32      ``reg_clk``  write data
+``reg_ack``            out  1       ``reg_clk``  acknowledge level
+``reg_rdata``          out  32      ``reg_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``            in   1                    scan shift enable, 0 in functional use
+``scan_in``            in   18                   chains 0 to 15 through the slices (two
+                                                 each, slice ``s`` on ``2s`` and ``2s+1``),
+                                                 16 in ``clk``, 17 in ``reg_clk``
+``scan_out``           out  18                   as ``scan_in``
+=====================  ===  ======  ===========  ==========================================
 
 Within slice ``s``'s 896 output bits, lane ``l`` (point ``x = 4s + l``) is at
 ``224*l +: 224``, holding seven 32-bit values from the lowest bits up: center,
@@ -207,31 +207,31 @@ Slice ports
 ``smu_slice`` is seen only through the top, but its ports carry the top's
 internal pipeline and are budgeted on their own.
 
-=======================  ===  =====  ================================================
-Port                     Dir  Width  Function
-=======================  ===  =====  ================================================
-``clk``                  in   1      core clock
-``rst_n``                in   1      synchronous reset, from a top register
-``in_valid``             in   1      a row slot (arriving row or flush row)
-``in_data``              in   128    the arriving row's four lanes
-``in_row``               in   8      ``y``
-``in_plane``             in   1      the arriving row's parity
-``in_first_row``         in   1      ``y = 0``
-``in_last_row``          in   1      ``y = H-1``
-``in_first_plane``       in   1      the center plane is its tile's first
-``in_last_plane``        in   1      the center plane is its tile's last, or a flush row
-``in_emit``              in   1      the slot gives output
-``cfg_boundary``         in   32     active boundary value
-``cfg_west_boundary``    in   1      lane 0's x-1 is the boundary value
-``cfg_east_boundary``    in   1      lane 3's x+1 is the boundary value
-``west_in``, ``east_in`` in   32     neighbors' edge centers
-``west_out``             out  32     lane 0's center, one cycle before ``out_valid``
-``east_out``             out  32     lane 3's center, one cycle before ``out_valid``
-``out_valid``            out  1      stencils on ``out_data``
-``out_data``             out  896    four lanes of seven values
-``scan_en``              in   1      scan shift enable
-``scan_in``, ``scan_out`` in/out 2   scan chains
-=======================  ===  =====  ================================================
+=========================  ======  =====  ================================================
+Port                       Dir     Width  Function
+=========================  ======  =====  ================================================
+``clk``                    in      1      core clock
+``rst_n``                  in      1      synchronous reset, from a top register
+``in_valid``               in      1      a row slot (arriving row or flush row)
+``in_data``                in      128    the arriving row's four lanes
+``in_row``                 in      8      ``y``
+``in_plane``               in      1      the arriving row's parity
+``in_first_row``           in      1      ``y = 0``
+``in_last_row``            in      1      ``y = H-1``
+``in_first_plane``         in      1      the center plane is its tile's first
+``in_last_plane``          in      1      the center plane is its tile's last, or a flush row
+``in_emit``                in      1      the slot gives output
+``cfg_boundary``           in      32     active boundary value
+``cfg_west_boundary``      in      1      lane 0's x-1 is the boundary value
+``cfg_east_boundary``      in      1      lane 3's x+1 is the boundary value
+``west_in``, ``east_in``   in      32     neighbors' edge centers
+``west_out``               out     32     lane 0's center, one cycle before ``out_valid``
+``east_out``               out     32     lane 3's center, one cycle before ``out_valid``
+``out_valid``              out     1      stencils on ``out_data``
+``out_data``               out     896    four lanes of seven values
+``scan_en``                in      1      scan shift enable
+``scan_in``, ``scan_out``  in/out  2      scan chains
+=========================  ======  =====  ================================================
 
 A slot with ``in_valid`` high in cycle ``m`` is written to the banks at the
 end of ``m + 3``, gives ``west_out`` and ``east_out`` in ``m + 4`` and, when

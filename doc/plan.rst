@@ -284,12 +284,12 @@ interface manual.
 Clocks and modes
 ----------------
 
-=========  ==============  ===============  ======================================
-Clock      Period (func)   Period (shift)   Domain
-=========  ==============  ===============  ======================================
-``clk``    0.941176 ns     10 ns            datapath, sequencer, configuration
-``reg_clk`` 10 ns          10 ns            register port handshake
-=========  ==============  ===============  ======================================
+===========  ==============  ===============  ======================================
+Clock        Period (func)   Period (shift)   Domain
+===========  ==============  ===============  ======================================
+``clk``      0.941176 ns     10 ns            datapath, sequencer, configuration
+``reg_clk``  10 ns           10 ns            register port handshake
+===========  ==============  ===============  ======================================
 
 The two clocks are asynchronous. Setup uncertainty is 30 ps and hold 10 ps. In
 ``shift`` the scan enable is held at 1 by case analysis and both clocks run at
