@@ -1,6 +1,6 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
-load_stage drt
+load_stage eco
 
 # filler in every row, of each Vt to match its neighbours; the taps stay
 # Decap cells are left out: added after routing, they can break spacing to

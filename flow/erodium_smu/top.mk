@@ -8,11 +8,11 @@ top_func_sdc := constraints/erodium_smu.sdc constraints/erodium_smu_func.sdc
 top_flow_sdc := $(top_func_sdc) $(TOP_FLOW)/free_scan_enable.tcl $(TOP_FLOW)/input_hold_margin.tcl
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-repair top-report check-top-floorplan
-.PHONY: top-scan top-cts top-grt top-drt top-fill top-final
+.PHONY: top-scan top-cts top-grt top-drt top-eco top-fill top-final
 
 # the stage macro keeps the top's stamps and logs in its own folder
 top-floorplan top-pins top-pdn top-place top-repair top-report: BUILD := $(TOP_BUILD)
-top-scan top-cts top-grt top-drt top-fill top-final: BUILD := $(TOP_BUILD)
+top-scan top-cts top-grt top-drt top-eco top-fill top-final: BUILD := $(TOP_BUILD)
 
 top-floorplan: top-synth
 	$(call stage,floorplan,$(TOP_BUILD)/synth.v $(top_platform) $(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan.odb,$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl)
@@ -45,8 +45,12 @@ top-grt: top-cts
 top-drt: top-grt
 	$(call stage,drt,$(TOP_BUILD)/grt.odb $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/drt.tcl $(top_flow_sdc),$(TOP_BUILD)/drt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/drt.tcl)
 
-top-fill: top-drt
-	$(call stage,fill,$(TOP_BUILD)/drt.odb $(top_platform) $(TOP_FLOW)/fill.tcl,$(TOP_BUILD)/fill.odb,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
+# hold and setup mended on the extracted parasitics, and the top routed again
+top-eco: top-drt
+	$(call stage,eco,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef $(top_platform) flow/summary.tcl $(TOP_FLOW)/eco.tcl $(top_flow_sdc),$(TOP_BUILD)/eco.odb,$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+
+top-fill: top-eco
+	$(call stage,fill,$(TOP_BUILD)/eco.odb $(top_platform) $(TOP_FLOW)/fill.tcl,$(TOP_BUILD)/fill.odb,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
 
 # the GDS: the top's DEF merged with the cells' layouts and the routed
 # slice's, whose banks stay empty cells as in the slice's own GDS
