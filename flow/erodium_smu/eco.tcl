@@ -40,10 +40,13 @@ proc mean_arrival {iterms} {
   set arrivals [lmap iterm $iterms {dict get $clock_pins $iterm}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set port_registers [lsearch -all -inline -glob [lmap iterm [dict keys $clock_pins] {
-  list [[$iterm getInst] getName] $iterm
-}] {g_strip*.u_ingest.capture_data*}]
-set port_mean [mean_arrival [lmap pair $port_registers {lindex $pair 1}]]
+set port_registers {}
+foreach iterm [dict keys $clock_pins] {
+  if {[string match {g_strip*.u_ingest.capture_data*} [[$iterm getInst] getName]]} {
+    lappend port_registers $iterm
+  }
+}
+set port_mean [mean_arrival $port_registers]
 set valid_pin [$block findITerm {u_sequencer.valid$_SDFF_PN0_/CLK}]
 lassign [$valid_pin getAvgXY] -> valid_x valid_y
 set reach [ord::microns_to_dbu 40]
