@@ -86,9 +86,13 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
 detailed_placement
 
+global_route -end_incremental
+
 # every signal net routed again from its global route
 # Rerouting only the changed nets stopped the slice's router with DRT-1231,
 # so the top, like the slice, is routed again whole, keeping its guides.
+# The wires go after the incremental global route, which otherwise routes
+# every net again on one thread (over 17 minutes here).
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -96,7 +100,6 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets routed again"
-global_route -end_incremental
 
 set_thread_count 8
 set violations_file $build_dir/reports/eco_violations.rpt
