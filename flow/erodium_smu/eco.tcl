@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
+source flow/outputs.tcl
 load_stage drt
 read_spef -corner ss $build_dir/drt.spef
 read_spef -corner ff $build_dir/drt.spef

@@ -47,7 +47,7 @@ top-drt: top-grt
 
 # hold and setup mended on the extracted parasitics, and the top routed again
 top-eco: top-drt
-	$(call stage,eco,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef $(top_platform) flow/summary.tcl $(TOP_FLOW)/eco.tcl $(top_flow_sdc),$(TOP_BUILD)/eco.odb,$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+	$(call stage,eco,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/eco.tcl flow/outputs.tcl $(top_flow_sdc),$(TOP_BUILD)/eco.odb,$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
 top-fill: top-eco
 	$(call stage,fill,$(TOP_BUILD)/eco.odb $(top_platform) $(TOP_FLOW)/fill.tcl,$(TOP_BUILD)/fill.odb,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
