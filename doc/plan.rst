@@ -400,7 +400,7 @@ clocked up to that much ahead of the slices' mean arrival. The wrap from
 used more than its first budget (709.5 ps against 706), and the exchange
 stays near 75 % of the period in both directions. The flat slack of every
 port in all eight instances, before and after, is in the runs flat-1 and
-flat-3.
+flat-3, and on the signed-off layouts in flat-5.
 
 Power
 -----

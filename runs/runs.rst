@@ -150,3 +150,69 @@ standard cells (banks and slices aside).
      - 
      - 
      - ``top-route-3.rst``
+   * - top-balance-1
+     - ``c98d5ac``
+     - top
+     - global route repair, stopped after 70 minutes
+     - -88.5 (global route, before repair)
+     - -2,776.6
+     - -54.6 (before repair)
+     - 0
+     - not routed
+     - 
+     - ``top-balance-1.rst``
+   * - top-route-4
+     - ``750cef9``
+     - top
+     - GDS, whole ``signoff`` run: FAIL (slack, clocks)
+     - +8.9 (signoff)
+     - 0
+     - -7.1 (signoff)
+     - 0
+     - 0
+     - 2,604.5 own
+     - ``top-route-4.rst``
+   * - flat-4
+     - ``750cef9``
+     - both, flat
+     - flat timing: failed
+     - +24.3
+     - 0
+     - -7.1
+     - 
+     - 
+     - 
+     - ``top-route-4.rst``
+   * - top-route-4 ECO
+     - ``75b7f08``
+     - top
+     - GDS after the ECO stage, whole ``signoff`` run: PASS
+     - +6.3 (signoff)
+     - 0
+     - +6.7 (signoff)
+     - 0
+     - 0
+     - 2,633 own
+     - ``top-route-4.rst``
+   * - flat-5
+     - ``75b7f08``
+     - both, flat
+     - flat timing: met
+     - +22.9
+     - 0
+     - +6.7
+     - 
+     - 
+     - 
+     - ``top-route-4.rst``
+   * - slice-signoff-3
+     - ``75b7f08``
+     - slice
+     - whole ``signoff`` run from a clean checkout: PASS
+     - +15.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 1,333.1
+     - ``top-route-4.rst``
