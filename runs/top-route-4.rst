@@ -4,8 +4,9 @@ top-route-4
 The top from its pins stage to GDS after flat-3, built by ``make signoff``
 from a clean checkout on 8 threads: commit ``a4016b5`` with the scan
 enable's relief at the global route (``750cef9``), and then the ECO stage
-(``57e7a28`` and ``cb8a77e``). The slice was built in the same checkout
-from synthesis and is unchanged since ``bee50d4``. Flat timing ran on each
+(``57e7a28``, mended in ``cb8a77e``, ``4002657`` and ``75b7f08``). The
+slice was built in the same checkout from synthesis and is unchanged since
+``bee50d4``. Flat timing ran on each
 routed layout (flat-4 before the ECO, flat-5 after it).
 
 Changes against top-route-3:
