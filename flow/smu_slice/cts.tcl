@@ -202,6 +202,26 @@ puts "tree: [dict size $leaves] gates, $group distribution buffers, [llength $in
 # way, so the banks take the clock from the branches, two cells ahead of the
 # registers.
 set bank_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# The channel's rails are cut at the banks' halos and meet an M5 strap
+# only where one crosses the channel. A buffer at its pins' mid-point, 1.8 um
+# from that strap, put the slice's drop at 1.006 % on VDD against 1.0 %:
+# each buffer stands on the VDD strap nearest to its pins, and the two
+# buffers of a channel in rows next to each other.
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend vdd_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+if {![llength $vdd_straps]} {
+  error "no VDD strap on M5"
+}
+set buffer_width [$bank_buffer_master getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strap_buffers {}
 set bank_buffers {}
 dict for {bank pins} $bank_clock_pins {
   set net [odb::dbNet_create $block bank_clock_$bank]
@@ -217,7 +237,33 @@ dict for {bank pins} $bank_clock_pins {
   }
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+
+  # the channel's rows, found at the mid-point of the pair's clock pins
+  set pair_x 0
+  set pair_pins [concat $pins [dict get $bank_clock_pins [expr {$bank ^ 1}]]]
+  foreach iterm $pair_pins {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set pair_x [expr {$pair_x + $pin_x / [llength $pair_pins]}]
+  }
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pair_x < [$box xMin] || $pair_x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    foreach strap $vdd_straps {
+      lassign $strap strap_x bottom top
+      if {$strap_x - $buffer_width / 2 >= [$box xMin] && $strap_x + $buffer_width / 2 <= [$box xMax]
+          && $y >= $bottom && $y <= $top} {
+        lappend candidates [list $strap_x [expr {abs($strap_x - $x)}]]
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    error "no VDD strap crosses the channel of bank $bank"
+  }
+  set strap [lindex [lsort -real -index 1 $candidates] 0 0]
+  dict incr strap_buffers $strap
+  set below [expr {[dict get $strap_buffers $strap] - 1}]
+  $buffer setLocation [expr {$strap - $buffer_width / 2}] [expr {round($y) - $below * $row_height}]
   $buffer setPlacementStatus PLACED
   lappend bank_buffers $buffer
 }

@@ -45,10 +45,13 @@ global_route -start_incremental
 # of fewer than 16 loads up to 10 % over the limit behind a buffer gets the
 # largest buffer. Otherwise the loads farther from the driver than the
 # median get a buffer of their own, placed at their centre: a 33-load
-# select net 6 % over was still over once upsized and routed again.
+# select net 6 % over was still over once upsized and routed again. Both
+# corners are read, since a 54-load select net read 315 ps at SS and 330 ps
+# at FF.
 proc slow_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scene ss
+  report_check_types -max_slew -violators -scene ff
   set slew_report [sta::redirect_string_end]
   set slow_nets {}
   foreach {line pin limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
@@ -157,14 +160,18 @@ save_stage eco
 
 extract_spef $build_dir/eco.spef ss ff
 
-# nets over the slew limit once routed again
+# nets over the slew limit and hold at FF, once routed again
 # Routing every net again put a 59-load net that had been under the limit
-# at 341 ps at SS. Such nets are mended once more, with every other cell
-# locked, and only the nets whose pins changed are routed again.
-read_spef -corner ss $build_dir/eco.spef
-read_spef -corner ff $build_dir/eco.spef
-set slow_nets [slow_nets]
-if {[dict size $slow_nets]} {
+# at 341 ps at SS, and once took hold at FF from the repair's 5 ps to
+# 2.1 ps. Both are mended again, with every other cell locked, and only the
+# nets on the pins of new and changed cells are routed again. A round can
+# itself put a rerouted net over the limit, so rounds go on while one is.
+proc mend_routed {round repair_hold} {
+  global block build_dir threads eco_hold_margin_ps
+  set routed {}
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [cell_state $inst]
+  }
   global_route -start_incremental
   set unchanged {}
   foreach inst [$block getInsts] {
@@ -173,12 +180,28 @@ if {[dict size $slow_nets]} {
       lappend unchanged $inst
     }
   }
-  set touched [mend_slow_nets $slow_nets slew_split_routed]
+  set touched [mend_slow_nets [slow_nets] slew_split_routed_$round]
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin_ps
+  }
   detailed_placement
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "eco: round $round routes [llength $touched] nets again"
   foreach name $touched {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -191,5 +214,22 @@ if {[dict size $slow_nets]} {
   global_connect
   save_stage eco
   extract_spef $build_dir/eco.spef ss ff
+  read_spef -corner ss $build_dir/eco.spef
+  read_spef -corner ff $build_dir/eco.spef
+}
+
+read_spef -corner ss $build_dir/eco.spef
+read_spef -corner ff $build_dir/eco.spef
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+puts [format "eco: hold at FF %.1f ps once routed again" $hold_slack]
+set round 1
+set repair_hold [expr {$hold_slack < $eco_hold_margin_ps}]
+while {$repair_hold || [dict size [slow_nets]]} {
+  if {$round > 3} {
+    error "nets still over the slew limit after three rounds"
+  }
+  mend_routed $round $repair_hold
+  set repair_hold 0
+  incr round
 }
 report_summary eco
