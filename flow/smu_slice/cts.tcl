@@ -137,6 +137,7 @@ $root setPlacementStatus PLACED
 
 set group 0
 set group_span [ord::microns_to_dbu 25]
+set group_leaves_max 16
 dict for {gate group_leaves} $leaves {
   set places {}
   foreach leaf $group_leaves {
@@ -162,6 +163,9 @@ dict for {gate group_leaves} $leaves {
   $gate setPlacementStatus PLACED
 
   # a distribution buffer for each 25 um of the group's height
+  # One buffer for the 31 leaves of the output registers, across the
+  # slice's width, gave 102 ps of slew at the far leaves at the slow corner:
+  # a run of more leaves than a buffer takes is split by x.
   set runs {}
   set run {}
   foreach place $places {
@@ -172,6 +176,16 @@ dict for {gate group_leaves} $leaves {
     lappend run $place
   }
   lappend runs $run
+  set split_runs {}
+  foreach run $runs {
+    set parts [expr {([llength $run] + $group_leaves_max - 1) / $group_leaves_max}]
+    set run [lsort -integer -index 1 $run]
+    set size [expr {([llength $run] + $parts - 1) / $parts}]
+    for {set first 0} {$first < [llength $run]} {incr first $size} {
+      lappend split_runs [lrange $run $first [expr {$first + $size - 1}]]
+    }
+  }
+  set runs $split_runs
   foreach run $runs {
     set net [odb::dbNet_create $block clock_group_$group]
     $net setSigType CLOCK
