@@ -13,8 +13,8 @@ Block
 ===============  =======================  ===========================  ===============
 Level            Outline (abstract view)  Routing                      Run
 ===============  =======================  ===========================  ===============
-``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    top-route-5
-``smu_slice``    58.2 x 116.4 um          M1 to M6                     slice-route-3
+``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    top-route-6
+``smu_slice``    58.2 x 116.4 um          M1 to M6                     slice-route-4
 ===============  =======================  ===========================  ===============
 
 Each abstract obstructs every layer that its level uses. The slices stand
@@ -58,13 +58,13 @@ extracted parasitics (``make clock-tree``).
 Corner  ``clk``        ``clk`` at   ``reg_clk``    Run
         registers      slice pins   registers
 ======  =============  ===========  =============  ===============
-SS      387.2 ps       195.6 ps     68.2 ps        top-route-5
-TT      295.8 ps       153.1 ps     51.1 ps        top-route-5
-FF      243.6 ps       128.4 ps     41.6 ps        top-route-5
+SS      380.9 ps       189.2 ps     67.4 ps        top-route-6
+TT      289.8 ps       147.1 ps     50.4 ps        top-route-6
+FF      237.9 ps       122.8 ps     41.1 ps        top-route-6
 ======  =============  ===========  =============  ===============
 
-A slice clocks its registers 217.9 ps behind its pin at SS, 165.8 ps at TT
-and 137.1 ps at FF (run slice-route-3).
+A slice clocks its registers 216.3 ps behind its pin at SS, 162.3 ps at TT
+and 132.6 ps at FF (run slice-route-4).
 
 Port budgets
 ------------
@@ -116,11 +116,11 @@ given in *Erodium-SMU interface*, section Resets.
 Power
 -----
 
-The block draws about 731 mA at 0.63 V (460.4 mW: 56.2 mW in each slice,
-10.6 mW in the top's own cells), an estimate from the project's own IR-drop
+The block draws about 728 mA at 0.63 V (458.9 mW: 56.0 mW in each slice,
+10.8 mW in the top's own cells), an estimate from the project's own IR-drop
 check at a vectorless activity of 0.5 transitions a cycle on every input,
 with each bank at the 5.9 mW that its typical Liberty view charges (runs
-slice-route-3 and top-route-5). Sign-off gives no figure at the workload,
+slice-route-4 and top-route-6). Sign-off gives no figure at the workload,
 because signoff 1.6d refuses the slice's power check (see the coverage
 table below). The specification's Power section derives these figures.
 
@@ -148,8 +148,8 @@ in the top, because the drops of the two levels add.
 ===============  =====  ======  ======  ==================================================
 Level            Limit  VDD     VSS     Run
 ===============  =====  ======  ======  ==================================================
-``smu_slice``    1.0 %  1.01 %  0.91 %  ``make ir-drop``, vectorless, slice-route-3
-``erodium_smu``  2.0 %  0.90 %  1.10 %  ``make ir-drop``, vectorless, top-route-5
+``smu_slice``    1.0 %  0.85 %  0.83 %  ``make ir-drop``, vectorless, slice-route-4
+``erodium_smu``  2.0 %  0.90 %  1.09 %  ``make ir-drop``, vectorless, top-route-6
 ===============  =====  ======  ======  ==================================================
 
 Views
@@ -194,17 +194,17 @@ without that file must set the same reference register itself.
 Sign-off coverage
 -----------------
 
-At commit ``74c9838`` (runs slice-route-3 and top-route-5) every sign-off
+At commit ``1350c16`` (runs slice-route-4 and top-route-6) every sign-off
 check passed at both levels but the slice's power and IR drop, which the
 tool refuses, and the top's check of its levels, which follows from them.
-The slice's own IR-drop check is 0.006 % over its share on VDD. The checks
-left out or estimated the following.
+The project's own checks all passed, the IR-drop check at both levels
+among them. The checks left out or estimated the following.
 
 ===================  =========================================================================
 Item                 Extent
 ===================  =========================================================================
 DRC                  The deck ran on a sample of 10 um windows, 36 of the slice's 72 (run
-                     slice-route-3) and 138 of the top's 686 (run top-route-5). The
+                     slice-route-4) and 138 of the top's 686 (run top-route-6). The
                      banks are checked as their LEF pins, and rules that stock blocks also
                      break are not judged.
 Antenna              Not checked, because the kit has no antenna rules.
@@ -221,6 +221,6 @@ Power and IR         signoff 1.6d refuses the locked bank power of 0.0 mW, so th
                      activity (drops under Power).
 Clock slew           Sign-off limits slew at register clock pins at TT only. The
                      project's own check holds every pin of both trees to 90 ps at every
-                     corner: the worst is 87.4 ps in the slice and 43.3 ps at the top, at
-                     SS (runs slice-route-3 and top-route-5).
+                     corner: the worst is 68.7 ps in the slice and 40.8 ps at the top, at
+                     SS (runs slice-route-4 and top-route-6).
 ===================  =========================================================================

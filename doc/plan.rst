@@ -340,10 +340,13 @@ clusters, and the flow's clock scripts replace everything above them.
 
 In the slice the root stands above the ``clk`` pin at mid-height, with a
 branch for each half. Each gate stands among its registers with a
-distribution buffer for every 25 um of their height. Each bank has its own
-``BUFx12`` on the branch of its half, two cells ahead of the registers,
-because the banks' inputs need about 50 ps of hold and their paths keep over
-400 ps of setup slack either way.
+distribution buffer for every 25 um of their height and at most 16 leaves
+(the output registers' 31 leaves across the slice's width take two). Each
+bank has its own ``BUFx12`` on the branch of its half, two cells ahead of
+the registers, because the banks' inputs need about 50 ps of hold and their
+paths keep over 400 ps of setup slack either way. The bank buffers stand in
+the channel that the pair's pins face, on the one VDD strap that crosses
+it, because the channel's rails reach the grid only there.
 
 The top carries ``clk`` from its port at the center of the south edge to
 eight taps, one under each slice's pin, along a balanced trunk in the south
@@ -359,11 +362,12 @@ of the slice's registers being taken from its view. Strip and slice
 registers then take the clock through the same cells at every corner, and
 share it down to the tap.
 
-In run top-route-5 the slice's registers take the clock 217.9 ps after its
-pin at SS (137.1 ps at FF), the slices' pins 193.3 to 199.2 ps after the
-top's, and the top's registers 387.2 ps (243.6 ps at FF). The strips' means
-lie within 8.8 ps of each other at SS, and the top needs 16 delay buffers in
-the strips. The run record clock-1 gives the figures before and after.
+In runs slice-route-4 and top-route-6 the slice's registers take the clock
+216.3 ps after its pin at SS (132.6 ps at FF), the slices' pins 184.5 to
+192.2 ps after the top's, and the top's registers 380.9 ps (237.9 ps at
+FF), with 16 delay buffers in the strips. In top-route-5 the strips' means
+lay within 8.8 ps of each other at SS. The run record clock-1 gives the
+figures before and after the distribution was designed.
 
 Every pin of both trees is held to a transition of 90 ps at every corner.
 Sign-off holds register clock pins to 60 ps at the typical corner, and the
@@ -464,9 +468,10 @@ view's 5.9 mW. At 2 mW a bank a slice would draw about 31 mW less.
 
 Sign-off does not give the slice's power at the workload: signoff 1.6d
 refuses the locked bank power of 0.0 mW (``signoff/pending``). A run on the
-layout of slice-signoff-3 with 0.001 mW in its place gave 50.3 mW. The top's
-own power check then takes the slices at nothing (9.0 mW in run
-top-route-5), so its drop figure covers the top's own cells only. The
+layout of slice-route-4 with 0.001 mW in its place gave 50.15 mW and a drop
+of 0.691 % on VDD. The top's own power check then takes the slices at
+nothing (9.0 mW in run top-route-6), so its drop figure covers the top's own
+cells only. The
 project's own check (``make ir-drop``) stands in at both levels, with power
 from the timer at a vectorless activity of 0.5 transitions a cycle on every
 input, the banks at their view's power:
@@ -474,17 +479,16 @@ input, the banks at their view's power:
 ===============  ========  =========  =========  ===========
 Level            Power     VDD drop   VSS drop   Limit
 ===============  ========  =========  =========  ===========
-``smu_slice``    56.2 mW   1.006 %    0.906 %    1.0 %
-``erodium_smu``  460.4 mW  0.900 %    1.098 %    2.0 %
+``smu_slice``    56.0 mW   0.852 %    0.833 %    1.0 %
+``erodium_smu``  458.9 mW  0.897 %    1.094 %    2.0 %
 ===============  ========  =========  =========  ===========
 
-Figures from run slice-route-3 and top-route-5. The top's figure takes each
-slice at the slice's 56.2 mW, fed at the bumps, and reaches 731 mA at
-0.63 V. The slice's VDD drop is over its share by 0.006 % at the clock buffer
-of bank 0, which stands in the channel of the lower bank row where only the
-rails reach (0.852 % on the layout of slice-signoff-3, before each bank had
-its own clock buffer). The two levels add to 1.91 % on VDD and 2.00 % on VSS,
-within the 3 %.
+Figures from runs slice-route-4 and top-route-6. The top's figure takes
+each slice at the slice's 56.0 mW, fed at the bumps, and reaches 728 mA at
+0.63 V. The slice's worst drop lies at the banks. Its bank clock buffers
+stand on the one VDD strap that crosses their channel, because a buffer
+1.8 um from it put the slice at 1.006 % (run record slice-route-4). The two
+levels add to 1.75 % on VDD and 1.93 % on VSS, within the 3 %.
 
 The top's grid follows the current into the slices:
 

@@ -181,9 +181,9 @@ Check                    Fault                    Damaged input                 
 =======================  =======================  ==================================================  ========
 
 In run release-1 every planted fault made its check fail with its message
-but ``slice_straps_cut``, which could not be judged: the IR-drop check fails
-on the clean copy too, at 1.006 % on the slice's VDD (``slice_ir_drop`` in
-``signoff/pending``).
+but ``slice_straps_cut``, which could not be judged, because the IR-drop
+check then failed on the clean copy too (1.006 % on the slice's VDD). The
+results of the release run at the release commit are in the README.
 
 The other damaged inputs on which the checks were seen to fail are not
 planted at a release. They are a misspelt port in the SDC and a bank off its
@@ -219,9 +219,11 @@ On the layout of slice-signoff-3 the IR-drop check put the slice at
 56.3 mW, 5.85 mW of it in each bank, with a worst drop of 0.85 % on VDD and
 0.83 % on VSS, both at the banks. Without the M6 strap of VDD that crosses
 the middle of the lower bank row, the drop on VDD reached 1.002 %, so the
-grid has little margin over the banks. On slice-route-3, whose tree gives
-each bank its own clock buffer in the bank channel, it reads 1.006 % on VDD
-at 56.2 mW, over the limit (``slice_ir_drop`` in ``signoff/pending``). At
-the top (top-route-5), with 10.6 mW in the top's own cells and each slice at
-the slice's 56.2 mW, 460.4 mW in all, the worst drop is 0.90 % on VDD and
-1.10 % on VSS. This power is an estimate and not the testbench workload.
+grid has little margin over the banks. On slice-route-3, whose tree put
+each bank's clock buffer in the middle of the bank channel, it read
+1.006 % on VDD at 56.2 mW. On slice-route-4, with those buffers on the
+channel's VDD strap, it reads 0.852 % on VDD and 0.833 % on VSS at
+56.0 mW. At the top (top-route-6), with 10.8 mW in the top's own cells and
+each slice at the slice's 56.0 mW, 458.9 mW in all, the worst drop is
+0.90 % on VDD and 1.09 % on VSS. This power is an estimate and not the
+testbench workload.

@@ -260,3 +260,36 @@ standard cells (banks and slices aside).
      - 0
      - 
      - ``release-1.rst``
+   * - slice-route-4
+     - ``1350c16``
+     - slice
+     - whole ``signoff`` run from a clean checkout: OPEN (power and ir refused by the tool); own IR-drop check met
+     - +12.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 1,314.8
+     - ``slice-route-4.rst``
+   * - top-route-6
+     - ``1350c16``
+     - top
+     - GDS after the ECO stage, whole ``signoff`` run: OPEN (levels, the slice's open items)
+     - +35.1 (signoff)
+     - 0
+     - +9.6 (signoff)
+     - 0
+     - 0
+     - 2,424.7 own
+     - ``slice-route-4.rst``
+   * - flat-7
+     - ``1350c16``
+     - both, flat
+     - flat timing: met
+     - +31.0
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - ``slice-route-4.rst``

@@ -3,33 +3,33 @@ erodium_smu,bench_lanes,4
 erodium_smu,bench_latency_max_cycles,7
 erodium_smu,bench_latency_min_cycles,7
 erodium_smu,bench_stencils_per_cycle,32
-erodium_smu,cell_area_um2,2430.28
+erodium_smu,cell_area_um2,2424.73
 erodium_smu,core_area_um2,62544
 erodium_smu,die_area_um2,63741
 erodium_smu,excepted_endpoints,584
 erodium_smu,exceptions,18
-erodium_smu,hold_slack_ns,0.009517
+erodium_smu,hold_slack_ns,0.009634
 erodium_smu,latency_spread_cycles,0
 erodium_smu,max_delays_ns,0.941176
 erodium_smu,period_ns,0.941176
-erodium_smu,power_mw,9.03147
-erodium_smu,setup_slack_ns,0.031845
+erodium_smu,power_mw,9.00302
+erodium_smu,setup_slack_ns,0.035149
 erodium_smu,stencils_per_lane_cycle,1
 erodium_smu,synth_cells,6179
 erodium_smu,timed_endpoints,29082
-erodium_smu,wire_length_um,150745
+erodium_smu,wire_length_um,150583
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7
 smu_slice,bench_stencils_per_cycle,32
-smu_slice,cell_area_um2,1357.82
+smu_slice,cell_area_um2,1314.82
 smu_slice,core_area_um2,6525.05
 smu_slice,die_area_um2,6774.13
 smu_slice,excepted_endpoints,0
 smu_slice,exceptions,2
-smu_slice,hold_slack_ns,0.005522
+smu_slice,hold_slack_ns,0.006095
 smu_slice,period_ns,0.941176
-smu_slice,setup_slack_ns,0.007842
+smu_slice,setup_slack_ns,0.01235
 smu_slice,synth_cells,6033
 smu_slice,timed_endpoints,10470
-smu_slice,wire_length_um,133061
+smu_slice,wire_length_um,130769

@@ -11,48 +11,47 @@ registers, the row and plane sequencer and a register port on its own clock.
 
 <img src="doc/images/erodium_smu_final.png" alt="routed erodium_smu" width="560">
 
-The routed top (487.8 x 130.7 um, run top-route-5, commit `74c9838`): eight
+The routed top (487.8 x 130.7 um, run top-route-6, commit `1350c16`): eight
 slices abreast, the top's own logic and clock trunk in the south strip, the
 output buffers and wrap repeaters in the north strip. The routed slice
-(58.2 x 116.4 um, run slice-route-3) is in `doc/images/smu_slice_final.png`.
+(58.2 x 116.4 um, run slice-route-4) is in `doc/images/smu_slice_final.png`.
 Both pictures are written by `make final` and `make top-final` and scaled
 down with ImageMagick.
 
 **Status: not signed off.** `make signoff` from a clean checkout at commit
-`74c9838` gave SIGNOFF OPEN at both levels. Every check of the slice passed
+`1350c16` gave SIGNOFF OPEN at both levels. Every check of the slice passed
 but its power and IR drop, which signoff 1.6d refuses to run on the
 specification's locked bank power of 0.0 mW (`tool:` rows in
 `signoff/pending`), and every check of the top passed but `levels`, which
-follows from the slice's open items. The project's own IR-drop check stands
-in at both levels: the top is within its share, and the slice is 0.006 % over
-its 1.0 % on VDD. Flat timing across both levels is met in all eight slice
-contexts in both modes.
+follows from the slice's open items. Every one of the project's own checks
+passed, among them the IR-drop check that stands in at both levels. Flat
+timing across both levels is met in all eight slice contexts in both modes.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout at commit `74c9838`
-(8 threads), unless the run column says otherwise.
+Figures from `make signoff` on a clean checkout at commit `1350c16`
+(8 threads, 62 minutes), unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | OPEN: 25 checks pass, power and ir refused by the tool | `signoff`, slice-route-3 |
-| Top sign-off | SIGNOFF PASS | OPEN: 27 checks pass, `levels` open with the slice | `signoff`, top-route-5 |
-| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +7.8 ps at SS, hold +5.5 ps at FF, extracted | slice-route-3 |
-| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +31.8 ps at SS, hold +9.5 ps at FF, extracted | top-route-5 |
-| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +25.8 ps at SS, hold +5.5 ps at FF; the wraps +59.0 and +92.2 ps; every slice port group positive in all eight instances | `make flat-timing`, flat-6 |
-| Rebudget | once, from flat timing | made once from flat-1; budgets before and after, and each instance's flat slack, in the specification | commit `301645e`, flat-6 |
+| Slice sign-off | SIGNOFF PASS | OPEN: 25 checks pass, power and ir refused by the tool | `signoff`, slice-route-4 |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 checks pass, `levels` open with the slice | `signoff`, top-route-6 |
+| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.4 ps at SS, hold +6.1 ps at FF, extracted | slice-route-4 |
+| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +35.1 ps at SS, hold +9.6 ps at FF, extracted | top-route-6 |
+| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +31.0 ps at SS, hold +6.1 ps at FF; the wraps +127.7 and +120.9 ps; every slice port group positive in all eight instances | `make flat-timing`, flat-7 |
+| Rebudget | once, from flat timing | made once from flat-1; budgets before and after, and each instance's flat slack, in the specification | commit `301645e`, flat-7 |
 | Throughput | 32 stencils per cycle | 32.0 | bench `workload`, both sign-off runs |
 | Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | both sign-off runs |
 | Slice size | planned 24,000 cells | 6,033 cells and 8 banks at synthesis; plan corrected | `make synth`, commit `6829eda` |
-| Top's own size | planned 12,000 cells | 6,179 cells at synthesis; plan corrected | top-route-5 |
-| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, slice-route-3 |
-| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.4 % routed | `signoff`, slice-route-3 |
-| Channels between slices | at most 10 um | 2.1 um | `make targets`, top-route-5 |
-| SLVT share | at most 25 % of cells | slice 7.2 %, top 1.0 %, routed | `make targets`, slice-route-3, top-route-5 |
-| Static IR drop | 1.0 % slice, 2.0 % top | slice 1.006 % VDD (over), 0.906 % VSS; top 0.900 % VDD, 1.098 % VSS; vectorless, 460.4 mW | `make ir-drop`, slice-route-3, top-route-5 |
-| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 87.4 ps, top 43.3 ps, at SS | `make clock-tree`, slice-route-3, top-route-5 |
-| Clock slew at TT | at most 60 ps at register pins | slice 38.9 ps; top 30.1 ps | `signoff`, slice-route-3, top-route-5 |
-| Port skew at SS | at most 47.1 ps | slice 24.6 ps; top 8.9 ps | `signoff`, slice-route-3, top-route-5 |
+| Top's own size | planned 12,000 cells | 6,179 cells at synthesis; plan corrected | top-route-6 |
+| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, slice-route-4 |
+| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 55.8 % routed | `make targets`, slice-route-4 |
+| Channels between slices | at most 10 um | 2.1 um | `make targets`, top-route-6 |
+| SLVT share | at most 25 % of cells | slice 7.3 %, top 1.0 %, routed | `make targets`, slice-route-4, top-route-6 |
+| Static IR drop | 1.0 % slice, 2.0 % top | slice 0.852 % VDD, 0.833 % VSS; top 0.897 % VDD, 1.094 % VSS; vectorless, 458.9 mW | `make ir-drop`, slice-route-4, top-route-6 |
+| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 40.8 ps, at SS | `make clock-tree`, slice-route-4, top-route-6 |
+| Clock slew at TT | at most 60 ps at register pins | slice 42.3 ps; top 28.6 ps | `signoff`, slice-route-4, top-route-6 |
+| Port skew at SS | at most 47.1 ps | slice 21.6 ps; top 8.0 ps | `signoff`, slice-route-4, top-route-6 |
 | Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, both runs |
 | Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, both runs |
 | Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift` |
@@ -60,9 +59,8 @@ Figures from `make signoff` on a clean checkout at commit `74c9838`
 
 ## Release 1.0
 
-Release 1.0 is commit `c47d9d2`, whose layouts `make signoff` built from a
-clean checkout at commit `74c9838` (unchanged since: the commits between
-touch documents and records only). `make handoff` builds its package in
+Release 1.0 is built from the layouts that `make signoff` built from a clean
+checkout at commit `1350c16`. `make handoff` builds its package in
 `build/handoff`, listed with each file's level, corner, mode, commit and
 SHA-256 in `MANIFEST.tsv`:
 
@@ -73,14 +71,12 @@ SHA-256 in `MANIFEST.tsv`:
 | constraints | both levels' SDC files by mode; the slice's budget table before and after the rebudget is in the specification, section Rebudget |
 | flat timing | worst paths and the two wraps in `func` and `shift` at SS and FF, and each slice port group's flat slack in `u_slice0` to `u_slice7` |
 
-`signoff run --release` from a clean checkout at commit `c47d9d2` (run
-release-1) gave SIGNOFF FAIL at both levels. The slice failed on its power
-and ir checks, which the tool refuses on the locked bank power, and on the
-planted fault of its own IR-drop check, which already fails on the clean
-copy. The top failed only on `levels`, because the slice failed. Nine of
-the ten planted faults made their checks fail, and the record check
-compared every recorded figure at both levels and passed. The release is
-therefore not signed off.
+The earlier release run, release-1 at commit `c47d9d2`, gave SIGNOFF FAIL at
+both levels: the slice failed on its power and ir checks, which the tool
+refuses on the locked bank power, and on the planted fault of its own
+IR-drop check, which then failed on the clean copy too. The top failed only
+on `levels`. The release is not signed off while the tool refuses the
+slice's power.
 
 ## What is closed and what is open
 
@@ -93,30 +89,29 @@ levels from synthesis to GDS by `make`, with scan, clock trees to a 90 ps
 clock-path limit, power grids, routing and an ECO stage at each level; the
 hand-off package with its manifest (`make handoff`); flat timing across both
 levels with each slice instance's port slack; and the project's own checks,
-each with a planted fault that a release run shows failing.
+each with a planted fault that a release run shows failing, all passing on
+the layouts of `1350c16`.
 
 Open:
 
 - The slice's power and IR checks: signoff 1.6d refuses the specification's
   locked bank power of 0.0 mW (`power.macro_mw: ... with a power above
   zero`), so the slice is SIGNOFF OPEN, the top's `levels` check follows, and
-  the top's own power counts the slices at nothing (9.0 mW). `make ir-drop`
-  stands in at both levels.
-- The slice's own IR-drop check reads 1.006 % on VDD against its 1.0 %, at
-  the clock buffer of bank 0 in the channel of the lower bank row (0.852 %
-  before each bank had its own clock buffer).
+  the top's own power counts the slices at nothing (9.0 mW). A copy of the
+  configuration with 0.001 mW a bank passed both on slice-route-4 (50.15 mW,
+  0.691 % on VDD). `make ir-drop` stands in at both levels.
 
-Weaknesses: hold margins are thin (+5.5 ps in the slice and flat, +9.5 ps at
-the top, with the 10 ps uncertainty in); the slice's setup margin is +7.8 ps
-and its thinnest clock pin 87.4 ps against the 90 ps limit; the ingest ports
-still take 4,550 of the top's 4,696 tree-stage hold buffers, for their 0 ps
-hold budget against a reference register whose clock path shares only the
-trunk's root with theirs; the power behind the IR-drop figures is a
-vectorless estimate, not the workload; the DRC deck samples windows (36 of
-72 in the slice, 138 of 686 at the top); the banks have a typical view only,
-so their arcs and power are estimates. The lock check does not apply in a
-clean checkout that has no copy of the locked limits beside it; `make test`
-compares them.
+Weaknesses: hold margins are thin (+6.1 ps in the slice and flat, on the
+slice's paths into its output registers, and +9.6 ps at the top, with the
+10 ps uncertainty in); the ingest ports still take 4,558 of the top's 4,706
+tree-stage hold buffers (top-route-6), for their 0 ps hold budget against a reference
+register whose clock path shares only the trunk's root with theirs; the
+power behind the IR-drop figures is a vectorless estimate, not the
+workload; the DRC deck samples windows (36 of 72 in the slice, 138 of 686
+at the top); the banks have a typical view only, so their arcs and power
+are estimates; the top's clock script repeats about 40 lines of the
+slice's tree walk. The lock check does not apply in a clean checkout that
+has no copy of the locked limits beside it; `make test` compares them.
 
 ## Using it
 
