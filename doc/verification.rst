@@ -180,10 +180,9 @@ Check                    Fault                    Damaged input                 
                                                   wrote it, the first VDD point moved 3 um along x
 =======================  =======================  ==================================================  ========
 
-In run release-1 every planted fault made its check fail with its message
-but ``slice_straps_cut``, which could not be judged, because the IR-drop
-check then failed on the clean copy too (1.006 % on the slice's VDD). The
-results of the release run at the release commit are in the README.
+In run release-2 every planted fault made its check fail with its message.
+In release-1, ``slice_straps_cut`` could not be judged, because the IR-drop
+check then failed on the clean copy too (1.006 % on the slice's VDD).
 
 The other damaged inputs on which the checks were seen to fail are not
 planted at a release. They are a misspelt port in the SDC and a bank off its

@@ -293,3 +293,14 @@ standard cells (banks and slices aside).
      - 
      - 
      - ``slice-route-4.rst``
+   * - release-2
+     - ``5868b76``
+     - both
+     - ``signoff run --release``: FAIL (slice power and ir refused by the tool; top levels)
+     - +12.4 slice, +35.1 top
+     - 0
+     - +6.1 slice, +9.6 top
+     - 0
+     - 0
+     - 
+     - ``release-2.rst``

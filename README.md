@@ -59,8 +59,10 @@ Figures from `make signoff` on a clean checkout at commit `1350c16`
 
 ## Release 1.0
 
-Release 1.0 is built from the layouts that `make signoff` built from a clean
-checkout at commit `1350c16`. `make handoff` builds its package in
+Release 1.0 is commit `5868b76`, whose layouts `make signoff` built from a
+clean checkout at commit `1350c16` (unchanged since: the commits between
+touch documents, records and the pending list only). `make handoff` builds
+its package in
 `build/handoff`, listed with each file's level, corner, mode, commit and
 SHA-256 in `MANIFEST.tsv`:
 
@@ -71,12 +73,13 @@ SHA-256 in `MANIFEST.tsv`:
 | constraints | both levels' SDC files by mode; the slice's budget table before and after the rebudget is in the specification, section Rebudget |
 | flat timing | worst paths and the two wraps in `func` and `shift` at SS and FF, and each slice port group's flat slack in `u_slice0` to `u_slice7` |
 
-The earlier release run, release-1 at commit `c47d9d2`, gave SIGNOFF FAIL at
-both levels: the slice failed on its power and ir checks, which the tool
-refuses on the locked bank power, and on the planted fault of its own
-IR-drop check, which then failed on the clean copy too. The top failed only
-on `levels`. The release is not signed off while the tool refuses the
-slice's power.
+`signoff run --release` from a clean checkout at commit `5868b76` (run
+release-2) gave SIGNOFF FAIL at both levels. The slice failed only on its
+power and ir checks, which the tool refuses on the locked bank power. The
+top failed only on `levels`, because the slice failed. All ten planted
+faults made their checks fail, and the record check compared every
+recorded figure at both levels and passed. The release is therefore not
+signed off while the tool refuses the slice's power.
 
 ## What is closed and what is open
 
