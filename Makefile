@@ -61,7 +61,7 @@ slice: report
 
 .PHONY: cts grt drt eco fill final
 cts: repair
-	$(call stage,cts,$(BUILD)/repair.odb $(platform) flow/summary.tcl $(FLOW)/cts.tcl $(func_sdc),$(BUILD)/cts.odb,$(OPENROAD) $(FLOW)/cts.tcl)
+	$(call stage,cts,$(BUILD)/repair.odb $(platform) flow/summary.tcl flow/clock_tree.tcl $(FLOW)/cts.tcl $(func_sdc),$(BUILD)/cts.odb,$(OPENROAD) $(FLOW)/cts.tcl)
 
 grt: cts
 	$(call stage,grt,$(BUILD)/cts.odb $(platform) flow/summary.tcl $(FLOW)/grt.tcl $(func_sdc),$(BUILD)/grt.odb,$(OPENROAD) $(FLOW)/grt.tcl)

@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
+source flow/clock_tree.tcl
 load_stage scan
 read_constraints flow
 
@@ -95,92 +96,11 @@ foreach inst [$block getInsts] {
 }
 puts "leaves: $leaf_copies copies of leaf buffers"
 
-# tree cells below the clock port
-proc tree_cell {iterm} {
-  set master [[[$iterm getInst] getMaster] getName]
-  return [expr {[$iterm isInputSignal] && ([string match BUFx* $master] || [string match ICG* $master])}]
-}
+# tree cells below the clock port, everything above the leaves removed
 set port_net [$block findNet clk]
-set leaves {}
-set inner {}
-set strays {}
-set queue [list [list $port_net ""]]
-while {[llength $queue]} {
-  set queue [lassign $queue item]
-  lassign $item net gate
-  foreach iterm [$net getITerms] {
-    if {![tree_cell $iterm]} continue
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set tree_loads {}
-    set sinks {}
-    foreach load [$output getITerms] {
-      if {[tree_cell $load]} {
-        lappend tree_loads $load
-      } elseif {[$load isInputSignal]} {
-        lappend sinks $load
-      }
-    }
-    if {[llength $tree_loads]} {
-      lappend inner $inst
-      lappend queue [list $output $gate]
-      if {[llength $sinks]} {
-        dict lappend strays $gate {*}$sinks
-      }
-    } else {
-      dict lappend leaves $gate $inst
-    }
-  }
-}
-
-# everything above the leaves removed
-set emptied {}
-foreach inst $inner {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set emptied [$iterm getNet] 1
-      $iterm disconnect
-    }
-  }
-  odb::dbInst_destroy $inst
-}
-
-proc middle {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] -> item_x item_y
-    set x [expr {$x + $item_x / [llength $iterms]}]
-    set y [expr {$y + $item_y / [llength $iterms]}]
-  }
-  return [list [expr {round($x)}] [expr {round($y)}]]
-}
-
-proc place_cell {inst location} {
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-}
-
-# sinks that hung on the removed buffers get leaves of their own
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set stray_leaves 0
-dict for {gate sinks} $strays {
-  set net [odb::dbNet_create $block clock_stray_$stray_leaves]
-  $net setSigType CLOCK
-  set leaf [odb::dbInst_create $block $leaf_master clock_stray_buffer_$stray_leaves]
-  [$leaf findITerm Y] connect $net
-  place_cell $leaf [middle $sinks]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  dict lappend leaves $gate $leaf
-  incr stray_leaves
-}
+lassign [clock_tree_cells $port_net] leaves inner strays
+set emptied [remove_tree_buffers $inner]
+set leaves [add_stray_leaves $strays $leaves]
 
 # each leaf to the strip under the slice above its registers
 # The strip's groups are its clock gates' and its free registers'. A gate's
@@ -301,11 +221,7 @@ foreach slice $slices {
 puts "strips: [llength $taps] taps, $distribution_buffers distribution buffers, [llength $inner] tree buffers removed"
 
 # nets of the removed buffers, empty once their leaves have moved
-foreach net [dict keys $emptied] {
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
+remove_empty_nets $emptied
 
 # trunk
 # A balanced binary tree along the south strip: each buffer sits midway

@@ -37,7 +37,7 @@ top-scan: top-repair
 	$(call stage,scan,$(TOP_BUILD)/repair.odb $(top_platform) flow/summary.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_FLOW)/scan.tcl $(top_flow_sdc),$(TOP_BUILD)/scan.odb,$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl)
 
 top-cts: top-scan
-	$(call stage,cts,$(TOP_BUILD)/scan.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl $(TOP_FLOW)/cts.tcl $(top_flow_sdc),$(TOP_BUILD)/cts.odb,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
+	$(call stage,cts,$(TOP_BUILD)/scan.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl flow/clock_tree.tcl $(TOP_FLOW)/cts.tcl $(top_flow_sdc),$(TOP_BUILD)/cts.odb,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
 top-grt: top-cts
 	$(call stage,grt,$(TOP_BUILD)/cts.odb $(top_platform) flow/summary.tcl $(TOP_FLOW)/grt.tcl $(top_flow_sdc),$(TOP_BUILD)/grt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl)

@@ -1,5 +1,6 @@
 source flow/openroad.tcl
 source flow/summary.tcl
+source flow/clock_tree.tcl
 load_stage repair
 read_constraints flow
 
@@ -45,44 +46,7 @@ set_propagated_clock [all_clocks]
 
 # tree cells below the clock port
 set port_net [$block findNet clk]
-set leaves {}
-set inner {}
-set strays {}
-set queue [list [list $port_net ""]]
-while {[llength $queue]} {
-  set queue [lassign $queue item]
-  lassign $item net gate
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
-      continue
-    }
-    if {![string match BUFx* $master]} continue
-    set output [[$inst findITerm Y] getNet]
-    set drives_tree 0
-    foreach load [$output getITerms] {
-      set load_master [[[$load getInst] getMaster] getName]
-      if {[$load isInputSignal] && ([string match BUFx* $load_master] || [string match ICG* $load_master])} {
-        set drives_tree 1
-      }
-    }
-    if {$drives_tree} {
-      lappend inner $inst
-      lappend queue [list $output $gate]
-      foreach load [$output getITerms] {
-        set load_master [[[$load getInst] getMaster] getName]
-        if {[$load isInputSignal] && ![string match BUFx* $load_master] && ![string match ICG* $load_master]} {
-          dict lappend strays $gate $load
-        }
-      }
-    } else {
-      dict lappend leaves $gate $inst
-    }
-  }
-}
+lassign [clock_tree_cells $port_net] leaves inner strays
 
 # tree flattened to root, branch, gate, distribution buffer and leaf
 # The tree builder put up to four levels of H-tree buffers above the gates
@@ -92,39 +56,8 @@ while {[llength $queue]} {
 # leaves hangs on distribution buffers beside its clock gate, and the gates
 # on a root and two branches. The free registers' group gets a buffer in the
 # place of a gate, so that every register is five cells from the pin.
-set emptied {}
-foreach inst $inner {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set emptied [$iterm getNet] 1
-      $iterm disconnect
-    }
-  }
-  odb::dbInst_destroy $inst
-}
-
-# sinks that hung on the removed buffers get leaves of their own
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set stray_leaves 0
-dict for {gate sinks} $strays {
-  set net [odb::dbNet_create $block clock_stray_$stray_leaves]
-  $net setSigType CLOCK
-  set leaf [odb::dbInst_create $block $leaf_master clock_stray_buffer_$stray_leaves]
-  [$leaf findITerm Y] connect $net
-  set x 0
-  set y 0
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-    lassign [$iterm getAvgXY] -> sink_x sink_y
-    set x [expr {$x + $sink_x / [llength $sinks]}]
-    set y [expr {$y + $sink_y / [llength $sinks]}]
-  }
-  $leaf setLocation [expr {round($x)}] [expr {round($y)}]
-  $leaf setPlacementStatus PLACED
-  dict lappend leaves $gate $leaf
-  incr stray_leaves
-}
+set emptied [remove_tree_buffers $inner]
+set leaves [add_stray_leaves $strays $leaves]
 
 set distribution_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set port_box [[$block findBTerm clk] getBBox]
@@ -283,11 +216,7 @@ dict for {bank pins} $bank_clock_pins {
 }
 
 # nets of the removed buffers, empty once their leaves have moved
-foreach net [dict keys $emptied] {
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
+remove_empty_nets $emptied
 
 # a branch for each half of the slice
 # One root net over the slice's height reached 193 ps of slew at its far

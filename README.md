@@ -112,8 +112,7 @@ register whose clock path shares only the trunk's root with theirs; the
 power behind the IR-drop figures is a vectorless estimate, not the
 workload; the DRC deck samples windows (36 of 72 in the slice, 138 of 686
 at the top); the banks have a typical view only, so their arcs and power
-are estimates; the top's clock script repeats about 40 lines of the
-slice's tree walk. The lock check does not apply in a clean checkout that
+are estimates. The lock check does not apply in a clean checkout that
 has no copy of the locked limits beside it; `make test` compares them.
 
 ## Using it
