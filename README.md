@@ -30,7 +30,10 @@ timing across both levels is met in all eight slice contexts in both modes.
 ## Targets and results
 
 Figures from `make signoff` on a clean checkout at commit `1350c16`
-(8 threads, 62 minutes), unless the run column says otherwise.
+(8 threads, 62 minutes), unless the run column says otherwise. The later
+commits change documents and records, and move the clock scripts' shared
+procedures into `flow/clock_tree.tcl`, after which both levels' clock tree
+stages wrote databases identical to those of that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
