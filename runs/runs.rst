@@ -304,3 +304,14 @@ standard cells (banks and slices aside).
      - 0
      - 
      - ``release-2.rst``
+   * - rebuild-1
+     - ``a089523``
+     - both
+     - ``make signoff`` from a clean checkout, comparing with the record: OPEN at both levels (the tool's refusal); final DEFs equal to slice-route-4's and top-route-6's
+     - +12.4 slice, +35.1 top
+     - 0
+     - +6.1 slice, +9.6 top
+     - 0
+     - 0
+     - 
+     - ``slice-route-4.rst``

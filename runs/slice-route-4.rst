@@ -126,6 +126,17 @@ buffers at ``u_slice7``'s exchange output and ``u_slice0``'s exchange input
 (35.6 and 52.4 ps in flat-6), and the launch register takes the clock
 15 ps earlier.
 
+Rebuild
+-------
+
+The clock scripts' shared procedures then moved into
+``flow/clock_tree.tcl``. ``make signoff`` from a clean checkout at
+``a089523`` with ``SIGNOFF_FLAGS=`` empty, so that ``signoff`` compares its
+figures with ``runs/signoff.csv`` instead of writing them (run rebuild-1,
+74 minutes), built both levels again to final DEFs identical byte for byte
+to those of this run, passed the record check at both levels (17 and 21
+figures) and every own check, and left both levels OPEN on the same refusal.
+
 Unchecked
 ---------
 

@@ -32,8 +32,11 @@ timing across both levels is met in all eight slice contexts in both modes.
 Figures from `make signoff` on a clean checkout at commit `1350c16`
 (8 threads, 62 minutes), unless the run column says otherwise. The later
 commits change documents and records, and move the clock scripts' shared
-procedures into `flow/clock_tree.tcl`, after which both levels' clock tree
-stages wrote databases identical to those of that run.
+procedures into `flow/clock_tree.tcl`. `make signoff` from a clean checkout
+at commit `a089523`, comparing every figure with the record instead of
+writing it (run rebuild-1), built both levels to the same final DEFs byte
+for byte, passed the record check at both levels and every own check, and
+gave the same two OPEN verdicts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
