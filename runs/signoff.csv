@@ -12,7 +12,7 @@ erodium_smu,hold_slack_ns,0.009634
 erodium_smu,latency_spread_cycles,0
 erodium_smu,max_delays_ns,0.941176
 erodium_smu,period_ns,0.941176
-erodium_smu,power_mw,9.00302
+erodium_smu,power_mw,410.172
 erodium_smu,setup_slack_ns,0.035149
 erodium_smu,stencils_per_lane_cycle,1
 erodium_smu,synth_cells,6179
@@ -29,6 +29,7 @@ smu_slice,excepted_endpoints,0
 smu_slice,exceptions,2
 smu_slice,hold_slack_ns,0.006095
 smu_slice,period_ns,0.941176
+smu_slice,power_mw,50.1461
 smu_slice,setup_slack_ns,0.01235
 smu_slice,synth_cells,6033
 smu_slice,timed_endpoints,10470
