@@ -46,13 +46,14 @@ registers of its strip, so that both take the clock together. The structure
 is described in *Erodium-SMU specification*, section Clock distribution.
 Every pin of both trees is held to a transition of 90 ps.
 
-Every port budget counts from the mean clock arrival at the block's port
-registers, not from the clock pin. The constraints take that reference from
-``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which gives ``-clock clk``
-before the tree is built and adds a ``-reference_pin`` at every corner once
-it is. The chip's tree must therefore treat each clock pin as a sink with the
-insertion delay below, the mean arrival over the top's own registers on
-extracted parasitics (``make clock-tree``).
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The project's constraints take that
+reference from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, the sign-off
+command's helper, which gives ``-clock clk`` before the tree is built and
+adds a ``-reference_pin`` once it is. The hand-off constraints name that
+register outright (Views, below). The chip's tree must therefore treat each
+clock pin as a sink with the insertion delay below, the mean arrival over
+the top's own registers on extracted parasitics (``make clock-tree``).
 
 ======  =============  ===========  =============  ===============
 Corner  ``clk``        ``clk`` at   ``reg_clk``    Run
@@ -180,6 +181,9 @@ scan enable as an input. The top's (``flow/erodium_smu/handoff.tcl``) read
 the slices' views of the same corner and hold ``scan_en`` at 0, so ``shift``
 is timed on the netlists.
 
+An integrator loads one constraint file a level and mode, each a single
+file in ``constraints/`` of the package:
+
 ===============  ====================================  =====================================
 Level            ``func``                              ``shift``
 ===============  ====================================  =====================================
@@ -187,9 +191,34 @@ Level            ``func``                              ``shift``
 ``smu_slice``    ``constraints/smu_slice_func.sdc``    ``constraints/smu_slice_shift.sdc``
 ===============  ====================================  =====================================
 
-Each mode's file sources the level's shared file under ``constraints/``
-(port groups, drive, load and derates) and ``/opt/signoff/sdc.tcl``. A flow
-without that file must set the same reference register itself.
+Each is written by ``flow/handoff_sdc.tcl`` from the project's file of the
+same name, on the final layout with SS, TT and FF loaded. The level's shared
+file (port groups, drive, load and derates) is inlined, the source line of
+the sign-off command's helper is dropped, and each ``at_mean_arrival`` is
+replaced by ``-clock`` and the ``-reference_pin`` of the register that the
+helper chose there, the one nearest the mean clock arrival at all three
+corners. Every other line, the reasons of the exceptions among them, stands
+as in the project's file. The file's head names each reference register and
+its arrival against the mean at each corner; all lie within 1.1 ps of it (commit and run in the Sign-off coverage section).
+
+At the top, load the package's netlist ``erodium_smu/erodium_smu.v`` with
+the slice's Liberty view at the corner; for the slice alone, its netlist
+``smu_slice/smu_slice.v``. The bank's view is the kit's
+``fakeregfile_128x64.lib``. ``make handoff`` reads each of the four files
+in a plain OpenSTA session with just these and the kit's Liberty at SS
+(``scripts/check_handoff_sdc.tcl``), and fails on a line that does not read,
+on any message while reading, such as an object that matches nothing, and
+on a data port without a ``-min`` and a ``-max`` delay, rise and fall,
+against a reference pin. Clock ports and ``scan_en``, which each mode holds
+by case analysis, take none.
+
+In ``shift`` both levels hold ``scan_en`` at 1. OpenSTA passes no clock edge
+through a clock gate whose SE is held at 1, so in an OpenSTA session the
+registers behind clock gates go untimed under the ``shift`` files: 13 of
+the slice's 1,813 registers and 554 of the top's 2,602 stay clocked, and
+each reference register is chosen among those. The project's own checks (``make flat-timing``,
+``make scan-shift``) hold the scan enable at the pins where its fanout ends
+instead, and the sign-off command times the gated registers in ``shift``.
 
 Sign-off coverage
 -----------------

@@ -20,6 +20,7 @@ name=top_signoff
 step $name signed_off signoff/erodium_smu.toml $flags -j 8 --out build/signoff/erodium_smu
 
 # the project's own checks on the final layouts, and the placed top's floorplan
+step handoff_constraints make check-handoff-sdc
 step bump_list make check-bumps
 step top_floorplan make check-top-floorplan
 step slice_scan_shift make scan-shift DB=build/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice

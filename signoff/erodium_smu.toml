@@ -115,3 +115,13 @@ command = "make check-bumps"
 says = "is not the one that the grid stage wrote"
 needs = ["build/erodium_smu/power_sources.toml"]
 release = true
+
+# the core clock's reference register renamed in the top's functional
+# constraints for integration, so that it matches nothing in the netlist
+[[fault]]
+name = "handoff_reference_renamed"
+build = "python3 tests/faults/handoff_reference_renamed.py"
+command = "make check-handoff-sdc"
+says = "handoff-constraints: FAIL: constraints/erodium_smu_func.sdc"
+needs = ["build/handoff/MANIFEST.tsv", "build/handoff/constraints/smu_slice_func.sdc", "build/handoff/constraints/smu_slice_shift.sdc", "build/handoff/constraints/erodium_smu_func.sdc", "build/handoff/constraints/erodium_smu_shift.sdc", "build/handoff/smu_slice/smu_slice.v", "build/handoff/smu_slice/smu_slice_ss.lib", "build/handoff/erodium_smu/erodium_smu.v"]
+release = true

@@ -82,6 +82,38 @@ top-views: BUILD := $(TOP_BUILD)
 top-views: top-final
 	$(call stage,views,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef build/smu_slice/views/smu_slice_tt.lib $(top_platform) flow/outputs.tcl $(TOP_FLOW)/handoff.tcl $(top_func_sdc),$(TOP_BUILD)/views/erodium_smu_tt.lib,{ $(top_view_corners); })
 
+# constraints for chip integration, one level and mode a session: each
+# mode's constraints with the register that its port budgets count from
+# named, so that they load without the sign-off command's helper
+handoff_sdc = HANDOFF_SDC=$(1)/handoff/$(2)_$(3).sdc MODE=$(3) DESIGN=$(2) \
+  openroad -no_init -exit -threads 8 flow/handoff_sdc.tcl
+handoff_sdc_modes = mkdir -p $(1)/handoff && $(call handoff_sdc,$(1),$(2),func) && $(call handoff_sdc,$(1),$(2),shift)
+
+.PHONY: handoff-sdc check-handoff-sdc
+handoff-sdc: slice-views top-views
+	$(call stage,handoff_sdc,build/smu_slice/final.odb build/smu_slice/final.spef $(platform) flow/handoff_sdc.tcl $(all_sdc),build/smu_slice/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,build/smu_slice,smu_slice); })
+	@$(MAKE) --no-print-directory top-handoff-sdc
+
+.PHONY: top-handoff-sdc
+top-handoff-sdc: BUILD := $(TOP_BUILD)
+top-handoff-sdc:
+	$(call stage,handoff_sdc,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef build/smu_slice/views/smu_slice_tt.lib $(top_platform) flow/handoff_sdc.tcl $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(TOP_BUILD)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(TOP_BUILD),erodium_smu); })
+
+# each listed constraint file of the hand-off read in a plain OpenSTA
+# session with the package and the kit's Liberty
+HANDOFF_CHECK := build/handoff_check
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECK)
+	@rows=$$(awk -F'\t' '$$2 ~ /^constraints/ { print $$1, $$3, $$5 }' $(HANDOFF)/MANIFEST.tsv); \
+	  [ "$$(echo "$$rows" | grep -c .)" -eq 4 ] || { echo "handoff-constraints: FAIL: $(HANDOFF)/MANIFEST.tsv lists $$(echo "$$rows" | grep -c .) constraint files, not one for each of two levels and two modes"; exit 1; }; \
+	  while read -r path level mode; do \
+	    HANDOFF=$(HANDOFF) LEVEL=$$level MODE=$$mode SDC=$$path sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl \
+	      > $(HANDOFF_CHECK)/$${level}_$$mode.log 2>&1 || { tail -3 $(HANDOFF_CHECK)/$${level}_$$mode.log; exit 1; }; \
+	    tail -1 $(HANDOFF_CHECK)/$${level}_$$mode.log; \
+	    grep -q "^handoff-constraints: PASS" $(HANDOFF_CHECK)/$${level}_$$mode.log \
+	      || { echo "handoff-constraints: FAIL: $$path gave no verdict"; exit 1; }; \
+	  done <<< "$$rows"
+
 # what chip integration takes, for each level: GDS, abstract, Liberty at
 # SS, TT and FF, netlist, SPEF and the constraints of both modes, with the
 # flat timing of both levels and a manifest of every file
@@ -95,7 +127,7 @@ handoff_copy = cp $(1) $(HANDOFF)/$(2) \
   && printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(2) '$(3)' $(4) $(5) $(6) $(handoff_commit) \
     $$(sha256sum < $(HANDOFF)/$(2) | cut -c1-64) >> $(HANDOFF)/MANIFEST.tsv
 
-handoff: slice-views top-views flat-results
+handoff: slice-views top-views handoff-sdc flat-results
 	@test -n "$(handoff_commit)" || { echo "handoff: FAIL: no commit to name"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/smu_slice $(HANDOFF)/erodium_smu $(HANDOFF)/constraints $(HANDOFF)/flat
@@ -117,12 +149,8 @@ handoff: slice-views top-views flat-results
 	@$(call handoff_copy,$(TOP_BUILD)/final.v,erodium_smu/erodium_smu.v,netlist,erodium_smu,-,-)
 	@$(call handoff_copy,$(TOP_BUILD)/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
 
-	@$(call handoff_copy,constraints/smu_slice.sdc,constraints/smu_slice.sdc,constraints of both modes,smu_slice,-,-)
-	@$(call handoff_copy,constraints/smu_slice_func.sdc,constraints/smu_slice_func.sdc,constraints,smu_slice,-,func)
-	@$(call handoff_copy,constraints/smu_slice_shift.sdc,constraints/smu_slice_shift.sdc,constraints,smu_slice,-,shift)
-	@$(call handoff_copy,constraints/erodium_smu.sdc,constraints/erodium_smu.sdc,constraints of both modes,erodium_smu,-,-)
-	@$(call handoff_copy,constraints/erodium_smu_func.sdc,constraints/erodium_smu_func.sdc,constraints,erodium_smu,-,func)
-	@$(call handoff_copy,constraints/erodium_smu_shift.sdc,constraints/erodium_smu_shift.sdc,constraints,erodium_smu,-,shift)
+	@$(foreach level,smu_slice erodium_smu,$(foreach mode,func shift, \
+	  $(call handoff_copy,build/$(level)/handoff/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,constraints with the reference pin of each budget,$(level),-,$(mode));))
 
 	@$(foreach mode,func shift,$(foreach corner,SS FF, \
 	  $(call handoff_copy,$(FLAT_OUT)/$(mode)_$(corner).paths.rpt,flat/$(mode)_$(corner).paths.rpt,flat timing worst paths,both,$(corner),$(mode)); \
@@ -138,3 +166,4 @@ handoff: slice-views top-views flat-results
 	    listed=$$((listed + 1)); \
 	  done < $(HANDOFF)/MANIFEST.tsv; \
 	  echo "handoff: $$listed files, each in $(HANDOFF)/MANIFEST.tsv"
+	@$(MAKE) --no-print-directory check-handoff-sdc

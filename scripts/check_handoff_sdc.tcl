@@ -1,0 +1,102 @@
+# Loads one hand-off constraint file as chip integration would: a plain
+# OpenSTA session with the kit's Liberty at SS and the package's netlist and
+# views, nothing of the flow's or of the sign-off command's. It fails on a
+# line that does not read, on any message while reading (an object that
+# matches nothing gives one), and on a port without its budget: every data
+# port needs a -min and a -max delay, rise and fall, against a named
+# reference pin. Clock ports and ports held by case analysis take none.
+#   sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+#   with HANDOFF (the package), LEVEL, MODE and SDC (a path in the package)
+set check_name handoff-constraints
+source scripts/sta_session.tcl
+source flow/platform.tcl
+
+set package $::env(HANDOFF)
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set sdc $::env(SDC)
+set label "$sdc ($level, $mode)"
+
+# the kit's Liberty: standard cells at SS and the bank's one view
+suppress_msg 1212
+foreach lib [stdcell_libs SS] {
+  read_liberty $lib
+}
+read_liberty $macro_lib
+if {$level eq "erodium_smu"} {
+  read_liberty $package/smu_slice/smu_slice_ss.lib
+}
+read_verilog $package/$level/$level.v
+link_design $level
+
+# the file, with every message it gives
+sta::redirect_string_begin
+set code [catch {read_sdc $package/$sdc} result]
+set text [string trim [sta::redirect_string_end]]
+if {$code} {
+  fail "$label: a line does not read: [string trim "$text $result"]"
+}
+if {$text ne ""} {
+  fail "$label: reading it gave a message (an object that matches nothing, or worse): [lindex [split $text \n] 0]"
+}
+
+# the constraints as OpenSTA holds them, one port delay a line
+set written [file tempfile written_path .sdc]
+close $written
+write_sdc -no_timestamp $written_path
+set channel [open $written_path]
+set lines [split [read $channel] \n]
+close $channel
+file delete $written_path
+
+set exempt {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set exempt [get_full_name $source] clock
+  }
+}
+set budgets {}
+foreach line $lines {
+  if {[regexp {^set_case_analysis\s+\S+\s+\[get_ports \{([^\}]*)\}\]$} $line -> names]} {
+    foreach name $names {
+      dict set exempt $name "case analysis"
+    }
+  } elseif {[regexp {^set_(input|output)_delay\s} $line -> direction]} {
+    if {![regexp {^set_\w+_delay\s+(-?[0-9.]+)\s+(.*)\[get_ports \{([^\}]*)\}\]$} $line -> value options names]} {
+      fail "$label: unparsed delay as OpenSTA writes it: $line"
+    }
+    if {![string match "*-reference_pin *" $options]} {
+      fail "$label: an $direction delay of $value names no reference pin: $line"
+    }
+    set sides [lmap side {min max} { expr {[string match "*-$side *" $options] ? $side : [continue]} }]
+    set edges [lmap edge {rise fall} { expr {[string match "*-$edge *" $options] ? $edge : [continue]} }]
+    foreach side [expr {[llength $sides] ? $sides : {min max}}] {
+      foreach edge [expr {[llength $edges] ? $edges : {rise fall}}] {
+        foreach name $names {
+          dict set budgets $name $direction $side $edge 1
+        }
+      }
+    }
+  }
+}
+
+set ports 0
+set budgeted 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$direction ni {input output}} {
+    fail "$label: port $name is $direction, which the check does not budget"
+  }
+  incr ports
+  if {[dict exists $exempt $name]} continue
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      if {![dict exists $budgets $name $direction $side $edge]} {
+        fail "$label: port $name has no $direction delay -$side ($edge)"
+      }
+    }
+  }
+  incr budgeted
+}
+puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against a reference pin, [expr {$ports - $budgeted}] clock or held ports"
