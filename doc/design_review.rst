@@ -110,11 +110,10 @@ column names the bench run or layout run that covers it. A run named as
        top's own cells alone.
      - serious
      - Each slice instance is taken at its own run's power, banks
-       included, and the top's grid is sized for it. Since signoff 1.6d
-       refuses the slice's power check on the locked bank power of 0.0 mW,
-       its top-level power counts the slices at nothing, and the project's
-       own IR-drop check stands in with each slice at the power of the
-       slice's own check.
+       included, and the top's grid is sized for it. Sign-off counts each
+       slice at its run's 50.15 mW, and the project's own IR-drop check
+       takes each slice at the power of the slice's own check (56.0 mW).
      - top IR-drop check: 2.78 % in run top-route-1, 0.92 % VDD and 1.07 %
-       VSS in run top-route-3; ``make ir-drop LEVEL=erodium_smu`` in the
-       release run (README)
+       VSS in run top-route-3; sign-off at 410.2 mW: 0.694 % VDD and
+       0.809 % VSS in run release-3; ``make ir-drop LEVEL=erodium_smu`` in
+       the release run (README)

@@ -5,7 +5,10 @@ Erodium-SMU is delivered as one hard block, ``erodium_smu``, for each of the
 chip's four compute clusters, with eight instances of the hardened slice
 ``smu_slice`` inside. Ports and registers are given in *Erodium-SMU
 interface*. A figure that comes from a layout or sign-off run is marked with
-the run's name, and is replaced when that run is repeated.
+the run's name, and is replaced when that run is repeated. Release 1.0 is
+commit ``12ce881``, signed off by run release-3, which rebuilt the layouts
+of runs slice-route-4 and top-route-6 byte for byte and measured the same
+figures on them as those runs.
 
 Block
 -----
@@ -117,13 +120,13 @@ given in *Erodium-SMU interface*, section Resets.
 Power
 -----
 
-The block draws about 728 mA at 0.63 V (458.9 mW: 56.0 mW in each slice,
-10.8 mW in the top's own cells), an estimate from the project's own IR-drop
-check at a vectorless activity of 0.5 transitions a cycle on every input,
-with each bank at the 5.9 mW that its typical Liberty view charges (runs
-slice-route-4 and top-route-6). Sign-off gives no figure at the workload,
-because signoff 1.6d refuses the slice's power check (see the coverage
-table below). The specification's Power section derives these figures.
+The block draws 410.2 mW at the workload, 651 mA at 0.63 V: 50.15 mW in
+each slice and 9.0 mW in the top's own cells, with each bank at the 5.9 mW
+that its typical Liberty view charges (sign-off, run release-3). The
+project's own IR-drop check, at a vectorless activity of 0.5 transitions a
+cycle on every input, charges 458.9 mW (728 mA; run release-3);
+size the supply for that. The specification's Power section
+derives these figures.
 
 ======  ===========================================  ==========================================
 Layer   ``smu_slice`` grid                           ``erodium_smu`` grid
@@ -149,8 +152,10 @@ in the top, because the drops of the two levels add.
 ===============  =====  ======  ======  ==================================================
 Level            Limit  VDD     VSS     Run
 ===============  =====  ======  ======  ==================================================
-``smu_slice``    1.0 %  0.85 %  0.83 %  ``make ir-drop``, vectorless, slice-route-4
-``erodium_smu``  2.0 %  0.90 %  1.09 %  ``make ir-drop``, vectorless, top-route-6
+``smu_slice``    1.0 %  0.69 %  0.67 %  ``signoff``, workload, 50.15 mW, release-3
+``erodium_smu``  2.0 %  0.69 %  0.81 %  ``signoff``, workload, 410.2 mW, release-3
+``smu_slice``    1.0 %  0.85 %  0.83 %  ``make ir-drop``, vectorless, release-3
+``erodium_smu``  2.0 %  0.90 %  1.09 %  ``make ir-drop``, vectorless, release-3
 ===============  =====  ======  ======  ==================================================
 
 Views
@@ -223,11 +228,10 @@ instead, and the sign-off command times the gated registers in ``shift``.
 Sign-off coverage
 -----------------
 
-At commit ``1350c16`` (runs slice-route-4 and top-route-6) every sign-off
-check passed at both levels but the slice's power and IR drop, which the
-tool refuses, and the top's check of its levels, which follows from them.
-The project's own checks all passed, the IR-drop check at both levels
-among them. The checks left out or estimated the following.
+In run release-3, ``make signoff`` with the release bars from a clean
+checkout, every sign-off check passed at both levels, and so did every one
+of the project's own checks. The checks left out or estimated the
+following.
 
 ===================  =========================================================================
 Item                 Extent
@@ -244,10 +248,10 @@ Bank model           ``fakeregfile_128x64`` is simulated with a model that the p
                      writes, because the kit's model has the wrong ports. It returns X for a
                      read and a write of one address at one edge, and stops the simulation
                      with a failed assertion. The design never makes such an access.
-Power and IR         signoff 1.6d refuses the locked bank power of 0.0 mW, so the slice's
-                     power and IR checks do not run, and the top's power counts the slices
-                     at nothing. ``make ir-drop`` stands in at both levels at a vectorless
-                     activity (drops under Power).
+Power and IR         Power comes from the bench's workload at TT, without cell delays, so
+                     glitch power is left out; the banks' power is their typical view's.
+                     The static drop is taken at that power. ``make ir-drop`` checks both
+                     levels again at a vectorless activity (drops under Power).
 Clock slew           Sign-off limits slew at register clock pins at TT only. The
                      project's own check holds every pin of both trees to 90 ps at every
                      corner: the worst is 68.7 ps in the slice and 40.8 ps at the top, at

@@ -466,29 +466,28 @@ charges 1.345 pJ for each edge on each of its two clock pins, or about
 limits add nothing to it, and every power figure here takes a bank at its
 view's 5.9 mW. At 2 mW a bank a slice would draw about 31 mW less.
 
-Sign-off does not give the slice's power at the workload: signoff 1.6d
-refuses the locked bank power of 0.0 mW (``signoff/pending``). A run on the
-layout of slice-route-4 with 0.001 mW in its place gave 50.15 mW and a drop
-of 0.691 % on VDD. The top's own power check then takes the slices at
-nothing (9.0 mW in run top-route-6), so its drop figure covers the top's own
-cells only. The
-project's own check (``make ir-drop``) stands in at both levels, with power
-from the timer at a vectorless activity of 0.5 transitions a cycle on every
-input, the banks at their view's power:
+Sign-off gives the power at the workload, from the bench's activity at TT,
+and the static drop at that power. The slice's power is 50.15 mW, 46.85 mW
+of it in its eight banks. The top counts each slice instance at that power,
+so the block draws 410.2 mW, or 651 mA at 0.63 V. The project's own check
+(``make ir-drop``) runs beside it at both levels, with power from the timer
+at a vectorless activity of 0.5 transitions a cycle on every input, the
+banks at their view's power, which charges more:
 
-===============  ========  =========  =========  ===========
-Level            Power     VDD drop   VSS drop   Limit
-===============  ========  =========  =========  ===========
-``smu_slice``    56.0 mW   0.852 %    0.833 %    1.0 %
-``erodium_smu``  458.9 mW  0.897 %    1.094 %    2.0 %
-===============  ========  =========  =========  ===========
+===============  ==========================  ==========================  ===========
+Level            Sign-off: power, VDD, VSS   Own check: power, VDD, VSS  Limit
+===============  ==========================  ==========================  ===========
+``smu_slice``    50.15 mW, 0.690 %, 0.675 %  56.0 mW, 0.852 %, 0.833 %   1.0 %
+``erodium_smu``  410.2 mW, 0.694 %, 0.809 %  458.9 mW, 0.897 %, 1.094 %  2.0 %
+===============  ==========================  ==========================  ===========
 
-Figures from runs slice-route-4 and top-route-6. The top's figure takes
-each slice at the slice's 56.0 mW, fed at the bumps, and reaches 728 mA at
-0.63 V. The slice's worst drop lies at the banks. Its bank clock buffers
+Sign-off figures from run release-3, the own check's from runs
+slice-route-4 and top-route-6 (the same layouts). The own check takes each
+slice at the slice's 56.0 mW, fed at the bumps, and reaches 728 mA. The slice's worst drop lies at the banks. Its bank clock buffers
 stand on the one VDD strap that crosses their channel, because a buffer
 1.8 um from it put the slice at 1.006 % (run record slice-route-4). The two
-levels add to 1.75 % on VDD and 1.93 % on VSS, within the 3 %.
+levels add to 1.38 % on VDD and 1.48 % on VSS at sign-off's power, and to
+1.75 % and 1.93 % at the own check's, within the 3 %.
 
 The top's grid follows the current into the slices:
 

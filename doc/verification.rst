@@ -130,12 +130,19 @@ Make target               Check
 ``handoff``               writes ``MANIFEST.tsv`` with each hand-off file's level, corner,
                           mode, commit and SHA-256, and fails when a listed file is missing
                           or empty (``flow/erodium_smu/top.mk``)
+``check-handoff-sdc``     reads each constraint file that the hand-off manifest lists in a
+                          plain OpenSTA session with the package's netlist and views and the
+                          kit's Liberty at SS; fails on a line that does not read, on any
+                          message while reading, on a data port without ``-min`` and
+                          ``-max`` delays, rise and fall, against a reference pin, and
+                          unless the manifest lists one file for each level and mode
+                          (``scripts/check_handoff_sdc.tcl``)
 ``ir-drop``               static IR drop of each rail on the slice's final layout, with its
                           M6 supply pins as the voltage sources and the power of the TT views
                           at a vectorless activity of 0.5 transitions a cycle on every input
                           but the clock and the scan enable; fails above the slice's IR-drop
-                          limit. It stands in for the power and IR checks of ``signoff``,
-                          which signoff 1.6d refuses on the locked bank power of 0.0 mW
+                          limit. It checks the grid beside the power and IR checks of
+                          ``signoff``, which take the power of the bench's workload
                           (``scripts/ir_drop.tcl``)
 ``ir-drop``               with ``LEVEL=erodium_smu``, the same on the top's final layout,
                           fed at the bumps of the top's sign-off configuration, each of
@@ -143,10 +150,7 @@ Make target               Check
                           instance at the total power that the slice's run measured and M8
                           and M9 at the resistance of the platform's extraction rules;
                           fails above the top's IR-drop limit and when the slice's power
-                          is missing. It stands in for the power and IR checks of
-                          ``signoff`` at the top, whose power counts the slices at nothing
-                          while the slice's power check is refused
-                          (``scripts/ir_drop.tcl``)
+                          is missing (``scripts/ir_drop.tcl``)
 ========================  ==================================================================
 
 Each check was seen to fail on a deliberately damaged input. One such input
@@ -155,32 +159,36 @@ configurations list them as faults, with their scripts and patches in
 ``tests/faults``, and ``signoff run --release`` requires each check to pass
 on a clean copy of the project and its build and to fail with its message on
 the damaged copy. The times are those of the check on the damaged and on the
-clean copy in a release run on three cores.
+clean copy in a release run on three cores, except for
+``check-handoff-sdc``, whose times are of the check run alone on the
+damaged and the clean hand-off.
 
-=======================  =======================  ==================================================  ========
-Check                    Fault                    Damaged input                                       Time (s)
-=======================  =======================  ==================================================  ========
-``ci-place``             ``bank_supply_open``     placed slice, the ``VDD`` pin of bank 5 off its     11 / 22
-                                                  net
-``check-floorplan``      ``bank_flipped``         slice after repair, bank 2 turned to ``R0``         1 / 1
-``check-top-floorplan``  ``scan_pin_center``      top after repair, ``scan_in[0]`` moved to the       8 / 9
-                                                  middle of the south edge
-``scan-shift``           ``scan_enable_low``      routed slice netlist, the scan enable of the flop   17 / 17
-                                                  of ``out_data[100]`` tied low
-``four-state``           ``reg_ack_reset``        RTL, the reset of ``reg_ack`` removed               2 / 2
-``flat-timing``          ``wrap_net_resistance``  top SPEF, the first net of the wrap from            195 / 193
-                                                  ``u_slice7``'s ``east_out[0]`` at 100 times its
-                                                  resistance
-``clock-tree``           ``clock_slew_limit``     slice ``func`` constraints, a clock-path slew       29 / 29
-                                                  limit of 20 ps
-``targets``              ``slvt_everywhere``      routed slice, every cell swapped to SLVT            1 / 1
-``ir-drop``              ``slice_straps_cut``     routed slice, the VDD straps of M6 across the       25 / 25
-                                                  lower bank row removed
-``check-bumps``          ``bump_moved``           the top's list of feed points as its grid stage     1 / 1
-                                                  wrote it, the first VDD point moved 3 um along x
-=======================  =======================  ==================================================  ========
+=======================  =============================  ==================================================  ========
+Check                    Fault                          Damaged input                                       Time (s)
+=======================  =============================  ==================================================  ========
+``ci-place``             ``bank_supply_open``           placed slice, the ``VDD`` pin of bank 5 off its     11 / 22
+                                                        net
+``check-floorplan``      ``bank_flipped``               slice after repair, bank 2 turned to ``R0``         1 / 1
+``check-top-floorplan``  ``scan_pin_center``            top after repair, ``scan_in[0]`` moved to the       8 / 9
+                                                        middle of the south edge
+``scan-shift``           ``scan_enable_low``            routed slice netlist, the scan enable of the flop   17 / 17
+                                                        of ``out_data[100]`` tied low
+``four-state``           ``reg_ack_reset``              RTL, the reset of ``reg_ack`` removed               2 / 2
+``flat-timing``          ``wrap_net_resistance``        top SPEF, the first net of the wrap from            195 / 193
+                                                        ``u_slice7``'s ``east_out[0]`` at 100 times its
+                                                        resistance
+``clock-tree``           ``clock_slew_limit``           slice ``func`` constraints, a clock-path slew       29 / 29
+                                                        limit of 20 ps
+``targets``              ``slvt_everywhere``            routed slice, every cell swapped to SLVT            1 / 1
+``ir-drop``              ``slice_straps_cut``           routed slice, the VDD straps of M6 across the       25 / 25
+                                                        lower bank row removed
+``check-bumps``          ``bump_moved``                 the top's list of feed points as its grid stage     1 / 1
+                                                        wrote it, the first VDD point moved 3 um along x
+``check-handoff-sdc``    ``handoff_reference_renamed``  the top's ``func`` constraints for integration,     14 / 21
+                                                        the core clock's reference register renamed
+=======================  =============================  ==================================================  ========
 
-In run release-2 every planted fault made its check fail with its message.
+In run release-3 every planted fault made its check fail with its message.
 In release-1, ``slice_straps_cut`` could not be judged, because the IR-drop
 check then failed on the clean copy too (1.006 % on the slice's VDD).
 
@@ -194,7 +202,10 @@ timing tables with one negative slack and a budget table with ``west_in`` at
 the slice removed (``ir-drop``, 1.002 % on VDD), a bump list with a single
 VDD bump, a top layout with the VDD pin of ``u_slice3`` off its net and one
 without four VDD straps of M9 near the middle (``ir-drop`` at the top), and
-a hand-off with one flat timing report emptied (``handoff``). The hand-off check is not planted at a
+a hand-off with one flat timing report emptied (``handoff``), and hand-off
+constraints with a misspelt port pattern, an unknown command, the stencil
+outputs' ``-min`` budget deleted and the reference pin dropped from the
+reference (``check-handoff-sdc``). The hand-off check is not planted at a
 release because ``make handoff`` copies about 1 GB of views each time. The slice
 constraints are inputs of its placement stage, so a damaged SDC would place
 the slice again before ``ci-place`` runs, and that check is tested on a
@@ -225,4 +236,7 @@ channel's VDD strap, it reads 0.852 % on VDD and 0.833 % on VSS at
 56.0 mW. At the top (top-route-6), with 10.8 mW in the top's own cells and
 each slice at the slice's 56.0 mW, 458.9 mW in all, the worst drop is
 0.90 % on VDD and 1.09 % on VSS. This power is an estimate and not the
-testbench workload.
+testbench workload. Release run release-3 gave the same figures on the same
+layouts. Sign-off's own power and IR checks take the workload: 50.15 mW
+and 0.690 % on VDD, 0.675 % on VSS in the slice, 410.2 mW and 0.694 % on
+VDD, 0.809 % on VSS at the top (release-3).

@@ -315,3 +315,25 @@ standard cells (banks and slices aside).
      - 0
      - 
      - ``slice-route-4.rst``
+   * - power-1
+     - ``2f1b936``
+     - both
+     - ``signoff run --record`` under the mended slice limits: PASS at both levels; slice 50.15 mW, IR 0.690 %; top 410.2 mW, IR 0.809 %
+     - +12.4 slice, +35.1 top
+     - 0
+     - +6.1 slice, +9.6 top
+     - 0
+     - 0
+     - 
+     - ``power-1.rst``
+   * - release-3
+     - ``12ce881``
+     - both
+     - ``make signoff`` with the release bars from a clean clone: SIGNOFF PASS at both levels, record compared, 11 of 11 faults caught, 15 of 15 own checks pass; release 1.0
+     - +12.4 slice, +35.1 top
+     - 0
+     - +6.1 slice, +9.6 top
+     - 0
+     - 0
+     - 
+     - ``release-3.rst``
