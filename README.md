@@ -23,7 +23,7 @@ and `make top-final` and scaled down with ImageMagick.
 release-3, 79 minutes on 8 threads) gave SIGNOFF PASS at both
 levels, with every recorded figure compared, every planted fault caught and
 every one of the project's own checks passing. Flat timing across both
-levels is met in all eight slice contexts in both modes. `signoff/pending`
+levels is met in all eight slice contexts in both modes. `tb/pending`
 is empty.
 
 ## Targets and results
