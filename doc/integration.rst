@@ -212,18 +212,22 @@ the slice's Liberty view at the corner; for the slice alone, its netlist
 ``fakeregfile_128x64.lib``. ``make handoff`` reads each of the four files
 in a plain OpenSTA session with just these and the kit's Liberty at SS
 (``scripts/check_handoff_sdc.tcl``), and fails on a line that does not read,
-on any message while reading, such as an object that matches nothing, and
-on a data port without a ``-min`` and a ``-max`` delay, rise and fall,
-against a reference pin. Clock ports and ``scan_en``, which each mode holds
-by case analysis, take none.
+on any message while reading, such as an object that matches nothing, on a
+data port without a ``-min`` and a ``-max`` delay, rise and fall, against a
+reference pin, on a register clock pin that no clock edge reaches, and on
+an unconstrained endpoint. Clock ports and ``scan_en`` in ``func``, which
+holds it by case analysis, take no delay.
 
-In ``shift`` both levels hold ``scan_en`` at 1. OpenSTA passes no clock edge
-through a clock gate whose SE is held at 1, so in an OpenSTA session the
-registers behind clock gates go untimed under the ``shift`` files: 13 of
-the slice's 1,813 registers and 554 of the top's 2,602 stay clocked, and
-each reference register is chosen among those. The project's own checks (``make flat-timing``,
-``make scan-shift``) hold the scan enable at the pins where its fanout ends
-instead, and the sign-off command times the gated registers in ``shift``.
+In ``shift`` the files hold ``scan_en`` at 1 where its fanout ends, on the
+SE pin of every scan flop and, at the top, on the slices' ``scan_en`` pins,
+because OpenSTA passes no clock edge through a clock gate whose SE is held
+at 1. The clock gates' SE pins are timed from ``scan_en`` and its input
+delays, so an OpenSTA session times 6 endpoints more than the sign-off
+command in the slice and 16 more at the top. The project's own ``shift``
+constraints, which sign-off reads, hold the port. The reference registers
+of the ``shift`` files are chosen with the hold at the fanout's ends, so
+that every register (1,813 in the slice, 2,602 at the top) enters the mean
+as it does in sign-off.
 
 Sign-off coverage
 -----------------

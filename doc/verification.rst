@@ -132,9 +132,11 @@ Make target               Check
                           or empty (``flow/erodium_smu/top.mk``)
 ``check-handoff-sdc``     reads each constraint file that the hand-off manifest lists in a
                           plain OpenSTA session with the package's netlist and views and the
-                          kit's Liberty at SS; fails on a line that does not read, on any
-                          message while reading, on a data port without ``-min`` and
-                          ``-max`` delays, rise and fall, against a reference pin, and
+                          kit's Liberty at SS, and prints the endpoints that it times; fails
+                          on a line that does not read, on any message while reading, on a
+                          data port without ``-min`` and ``-max`` delays, rise and fall,
+                          against a reference pin, on a register clock pin without a rising
+                          and a falling clock arrival, on an unconstrained endpoint, and
                           unless the manifest lists one file for each level and mode
                           (``scripts/check_handoff_sdc.tcl``)
 ``ir-drop``               static IR drop of each rail on the slice's final layout, with its

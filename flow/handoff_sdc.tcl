@@ -7,8 +7,9 @@
 # register that the helper chose, and writes the mode's constraints as one
 # file that names it: the base file inlined, the helper's source line
 # dropped, and each at_mean_arrival replaced by -clock and -reference_pin.
-# Every other line, its comments and exceptions' reasons among them, is
-# copied as it stands.
+# In shift the hold of scan_en at its port becomes a hold at the pins where
+# its fanout ends, the clock gates' SE left free. Every other line, its
+# comments and exceptions' reasons among them, is copied as it stands.
 source flow/openroad.tcl
 
 set mode $::env(MODE)
@@ -52,6 +53,72 @@ if {[llength $sdc_files] != 1} {
 }
 set sdc [lindex $sdc_files 0]
 read_constraints $mode
+
+# the pins where scan_en's fanout ends, by kind, the clock gates left out
+proc scan_enable_ends {} {
+  global slice_master
+  set port [get_ports scan_en]
+  if {[sta::pin_case_logic_value [[sta::top_instance] find_pin scan_en]] ne "1"} {
+    fail "shift does not hold scan_en at 1 at its port"
+  }
+  set held {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_leaf]} {
+      dict set held $pin [sta::pin_sim_logic_value $pin]
+    }
+  }
+  unset_case_analysis $port
+  set changed {}
+  dict for {pin value} $held {
+    if {$value ne [sta::pin_sim_logic_value $pin]} {
+      dict set changed [$pin instance] [get_property $pin direction] $pin $value
+    }
+  }
+  set_case_analysis 1 $port
+  set flops {}
+  foreach flop [all_registers -edge_triggered -cells] {
+    dict set flops [get_full_name $flop] 1
+  }
+  set ends {}
+  dict for {instance directions} $changed {
+    if {[dict exists $directions output] || [get_property $instance is_clock_gate]} continue
+    set cell [get_property $instance ref_name]
+    dict for {pin value} [dict get $directions input] {
+      set name [get_full_name $pin]
+      if {$value ne "1"} {
+        fail "scan_en sets $name ($cell) to $value, not 1"
+      }
+      if {[get_property $pin lib_pin_name] eq "SE" && [dict exists $flops [get_full_name $instance]]} {
+        dict lappend ends flop $name
+      } elseif {[info exists slice_master] && $cell eq $slice_master} {
+        dict lappend ends slice $name
+      } else {
+        fail "scan_en ends at $name ($cell), neither a scan flop's SE nor a slice's pin"
+      }
+    }
+  }
+  if {![dict exists $ends flop]} {
+    fail "scan_en reaches no scan flop"
+  }
+  return $ends
+}
+
+# shift's scan enable where its fanout ends
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# so with the port held only the free registers are clocked. The reference
+# registers are chosen again with the hold at the fanout's ends, where every
+# register takes the clock as sign-off times it.
+if {$mode eq "shift"} {
+  set scan_enable_ends [scan_enable_ends]
+  set scan_enable_pins [lsort -dictionary [concat {*}[dict values $scan_enable_ends]]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins $scan_enable_pins]
+  set clocks [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]]
+  array unset ::clock_arrival::chosen
+  foreach clock $clocks {
+    at_mean_arrival $clock
+  }
+}
 
 # the register that each clock's budgets count from
 set references {}
@@ -105,6 +172,11 @@ proc resolve {path references} {
     if {[string match "*mean_clock_arrival*" $line]} {
       fail "$path: mean_clock_arrival is not resolved here: $line"
     }
+    if {$::mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $line]} {
+      lappend lines {*}$::scan_enable_lines
+      incr ::scan_enable_holds
+      continue
+    }
     while {[regexp {\[at_mean_arrival\s+(\w+)\]} $line whole clock]} {
       if {![dict exists $references $clock]} {
         fail "$path: no reference register for $clock"
@@ -128,7 +200,33 @@ dict for {clock label} $references {
   lappend lines "# $clock, $label" {*}[arrival_lines $clock $label]
 }
 lappend lines "# Loads in OpenSTA with the netlist and Liberty of the package and the kit." ""
+
+# the hold as written
+set scan_enable_lines {}
+set scan_enable_holds 0
+if {$mode eq "shift"} {
+  foreach pin $scan_enable_pins {
+    if {[regexp {[\s{}\\]} $pin]} {
+      fail "$pin can't be written in a braced list"
+    }
+  }
+  set where "[llength [dict get $scan_enable_ends flop]] scan flops' SE pins"
+  if {[dict exists $scan_enable_ends slice]} {
+    append where " and [llength [dict get $scan_enable_ends slice]] slices' scan_en pins"
+  }
+  lappend scan_enable_lines \
+    "# OpenSTA passes no clock edge through a clock gate (ICG) whose SE is held" \
+    "# at 1, which would leave every gated register unclocked. The scan enable" \
+    "# is held instead where its fanout ends, and the clock gates' SE is timed" \
+    "# from the port like the other inputs." \
+    "# It is held at $where." \
+    "set_case_analysis 1 \[get_pins {" {*}[lmap pin $scan_enable_pins {string cat "  " $pin}] "}\]"
+}
+
 lappend lines {*}[resolve $sdc $references]
+if {$mode eq "shift" && $scan_enable_holds != 1} {
+  fail "$sdc holds scan_en at its port $scan_enable_holds times, once expected"
+}
 if {[string match "*at_mean_arrival*" [join [lrange $lines 5 end] \n]]} {
   fail "$sdc: an at_mean_arrival is left"
 }

@@ -2,9 +2,11 @@
 # OpenSTA session with the kit's Liberty at SS and the package's netlist and
 # views, nothing of the flow's or of the sign-off command's. It fails on a
 # line that does not read, on any message while reading (an object that
-# matches nothing gives one), and on a port without its budget: every data
-# port needs a -min and a -max delay, rise and fall, against a named
-# reference pin. Clock ports and ports held by case analysis take none.
+# matches nothing gives one), on a port without its budget, on a register
+# clock pin without a rising and a falling clock arrival, and on an
+# unconstrained endpoint. Every data port needs a -min and a -max delay,
+# rise and fall, against a named reference pin. Clock ports and ports held
+# by case analysis take none.
 #   sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
 #   with HANDOFF (the package), LEVEL, MODE and SDC (a path in the package)
 set check_name handoff-constraints
@@ -99,4 +101,77 @@ foreach port [get_ports *] {
   }
   incr budgeted
 }
-puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against a reference pin, [expr {$ports - $budgeted}] clock or held ports"
+
+# register clock pins
+set problems {}
+set registers 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival]} {
+      fail "$label: unparsed $edge arrival at [get_full_name $pin]: $arrival"
+    }
+    # OpenSTA gives -INF where no clock edge arrives
+    if {abs($arrival) > 1e30} {
+      dict lappend unclocked [get_full_name $pin] $edge
+    }
+  }
+}
+if {!$registers} {
+  fail "$label: the netlist has no register"
+}
+if {[dict size $unclocked]} {
+  set first [lindex [dict keys $unclocked] 0]
+  lappend problems "[dict size $unclocked] of $registers register clock pins have no clock arrival, first $first ([dict get $unclocked $first])"
+}
+
+# what check_setup -no_clock and -unconstrained_endpoints report, each a
+# message and its pins
+proc check_setup_problems {what no_clock unconstrained} {
+  set problems {}
+  foreach error [sta::check_timing_cmd 0 0 0 $no_clock $unconstrained 0 0] {
+    set message [lindex $error 0]
+    set pins [lrange $error 1 end]
+    if {![regexp {There (?:is|are) (\d+) } $message -> count] || $count != [llength $pins]} {
+      fail "$::label: unparsed report of $what: $message ([llength $pins] pins)"
+    }
+    lappend problems "[regsub {^Warning: (.*)\.$} [string trim $message] {\1}], first [join [lrange $pins 0 2] {, }]"
+  }
+  return $problems
+}
+lappend problems {*}[check_setup_problems "register clock pins without a clock" 1 0]
+lappend problems {*}[check_setup_problems "unconstrained endpoints" 0 1]
+
+# endpoints timed, and their max and min checks
+set timed 0
+set checks 0
+foreach pin [sta::endpoints] {
+  set sides 0
+  foreach side {max min} {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack]} {
+      fail "$label: unparsed $side slack at [get_full_name $pin]: $slack"
+    }
+    if {abs($slack) < 1e30} {
+      incr sides
+    }
+  }
+  if {$sides} {
+    incr timed
+    incr checks $sides
+  }
+}
+puts "$check_name: $label: $timed endpoints timed, $checks max and min checks"
+if {!$timed} {
+  lappend problems "no endpoint is timed"
+}
+foreach problem [lrange $problems 0 end-1] {
+  puts "$check_name: FAIL: $label: $problem"
+}
+if {[llength $problems]} {
+  fail "$label: [lindex $problems end]"
+}
+
+puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against a reference pin, [expr {$ports - $budgeted}] clock or held ports, $timed endpoints timed"
