@@ -379,6 +379,53 @@ slice-signoff-3), so 60 ps at TT corresponds to 87 ps at SS, rounded to
 ``make clock-tree`` reads it back and checks every pin of the propagated
 trees, at SS, TT and FF in both modes.
 
+Ingest hold
+-----------
+
+The ingest ports' minimum input delay of 0 ps counts from the reference
+register, the top register nearest the mean clock arrival. The timer gives
+no reconvergence credit between a reference pin's clock path and a capture
+register's, so the 5 % derate falls on the whole of both paths: at FF the
+reference takes the clock 225 ps after the port at its earliest and a
+capture register 254 to 263 ps at its latest, 24 ps of it derate. With the
+10 ps uncertainty, the register's hold and a margin that keeps the top's
+hold at +9.6 ps or more, each capture register needs about 58 ps after the
+port. A clock structure that shares more of the two paths gains nothing
+here, and the top's insertion is set by the slices' registers.
+
+Clocking the capture registers early is no cure either. They are two
+fifths of the top's registers, so the mean and the reference register move
+with them, and their paths to the I2 registers hold only 0.4 to 3.9 ps
+above +9.6 ps. A capture gate fed one buffer early took 8 ps off the ports
+and put 1,548 more hold buffers on the I2 paths (run ingest-hold-2). The
+capture registers keep their strip's clock.
+
+The delay comes from the kit's delay cells, which give about twice the
+delay of a BUFx2 for their area:
+
+* Each ``ingest_data`` port buffer is ``HB4xp67``, 34 ps at FF against a
+  BUFx2's 12 ps, for 0.029 um2 more.
+* At the tree stage each path under 12.5 ps at FF gets the smallest delay
+  cell (``HB1xp67`` to ``HB4xp67``) between its port buffer and its
+  register, made one size larger while the path stays short. The ECO stage
+  sizes them again on the routed parasitics, to 11.5 ps.
+* The generic hold repair of every stage may take ``HB1xp67``, which gives
+  a BUFx2's delay in four fifths of its area.
+
+The flow otherwise keeps the xp cells out for their weak drive, which a
+hold or delay cell that drives one pin nearby does not need. In run
+top-route-7 the ingest paths hold 1,030 repair cells of 73.32 um2, 103.18
+um2 with the port buffers' excess, against 4,577 BUFx2 of 333.66 um2 in
+release 1.0. That is 31 % of release 1.0's, not the quarter first aimed
+at. With 46 ps to add a port beyond a BUFx2 port buffer, and at best 34 ps
+for 0.102 um2 from the cells, a port costs at least 0.101 um2.
+
+Routing every net again in the ECO stage moves hold slack by up to 1.5 ps.
+The fill stage gives each register that launches a path under 10.5 ps at
+FF on the ECO's parasitics the RVT cell of its kind, with the same layout
+and a slower clock-to-output, unless one of its pins has less than 40 ps
+of setup slack at SS (111 registers in top-route-7).
+
 Budgets
 -------
 

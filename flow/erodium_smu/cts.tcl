@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
+source flow/erodium_smu/hold.tcl
 source flow/clock_tree.tcl
 load_stage scan
 read_constraints flow
@@ -343,12 +344,14 @@ read_constraints flow
 report_summary cts_tree
 
 # timing repair, setup at the slow corner and hold at the fast one
-# The ingest ports' hold budget of 0 ps against the reference register's
-# clock, with OCV on the unshared part of both paths, takes about 4,400
-# hold buffers, over the default allowance.
+# The ingest ports take their delay cells first. The allowance above the
+# default is left from the ingest ports' BUFx2 chains before them.
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+source flow/erodium_smu/ingest_delay.tcl
+ingest_port_buffers
+ingest_delay_cells 12.5
+repair_hold $hold_margin_ps -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,8 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
+source flow/erodium_smu/hold.tcl
+source flow/erodium_smu/ingest_delay.tcl
 source flow/outputs.tcl
 load_stage drt
 read_spef -corner ss $build_dir/drt.spef
@@ -83,7 +85,13 @@ puts [format "eco: u_sequencer.valid on %s, %.1f ps from the port registers' mea
 # has the same layout but for its implant.
 set eco_hold_margin_ps 10
 set eco_setup_margin_ps 5
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# The ingest paths lost up to 3 ps from the tree stage's estimate to the
+# routed top, so their delay cells are sized again on the routed
+# parasitics, to more than the margin since routing every net again below
+# moves them once more.
+ingest_delay_cells 11.5 0
+repair_hold $eco_hold_margin_ps
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
 detailed_placement
 

@@ -4,3 +4,9 @@
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 200 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# Flat timing read u_slice1's scan input at +3.5 ps at FF where the top,
+# through the slice's view, read +18.3 ps (top-route-7): the flat session
+# derates the slice's own clock path and takes its reference register from
+# both levels. The flow repairs the core scan inputs as if their data could
+# change 15 ps before the reference clock.
+set_input_delay {*}$core_outside -min -15 $core_scan_inputs

@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/erodium_smu/views.tcl
 source flow/summary.tcl
+source flow/erodium_smu/hold.tcl
 load_stage cts
 
 # routing layers
@@ -30,7 +31,7 @@ set hold_margin_ps 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
 check_placement -verbose

@@ -37,20 +37,20 @@ top-scan: top-repair
 	$(call stage,scan,$(TOP_BUILD)/repair.odb $(top_platform) flow/summary.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_FLOW)/scan.tcl $(top_flow_sdc),$(TOP_BUILD)/scan.odb,$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl)
 
 top-cts: top-scan
-	$(call stage,cts,$(TOP_BUILD)/scan.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl flow/clock_tree.tcl $(TOP_FLOW)/cts.tcl $(top_flow_sdc),$(TOP_BUILD)/cts.odb,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
+	$(call stage,cts,$(TOP_BUILD)/scan.odb build/smu_slice/views/smu_slice_clock.tcl $(top_platform) flow/summary.tcl flow/clock_tree.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ingest_delay.tcl $(top_flow_sdc),$(TOP_BUILD)/cts.odb,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
 top-grt: top-cts
-	$(call stage,grt,$(TOP_BUILD)/cts.odb $(top_platform) flow/summary.tcl $(TOP_FLOW)/grt.tcl $(top_flow_sdc),$(TOP_BUILD)/grt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl)
+	$(call stage,grt,$(TOP_BUILD)/cts.odb $(top_platform) flow/summary.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/grt.tcl $(top_flow_sdc),$(TOP_BUILD)/grt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl)
 
 top-drt: top-grt
 	$(call stage,drt,$(TOP_BUILD)/grt.odb $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/drt.tcl $(top_flow_sdc),$(TOP_BUILD)/drt.odb,$(TOP_OPENROAD) $(TOP_FLOW)/drt.tcl)
 
 # hold and setup mended on the extracted parasitics, and the top routed again
 top-eco: top-drt
-	$(call stage,eco,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/eco.tcl flow/outputs.tcl $(top_flow_sdc),$(TOP_BUILD)/eco.odb,$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+	$(call stage,eco,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/ingest_delay.tcl $(TOP_FLOW)/eco.tcl flow/outputs.tcl $(top_flow_sdc),$(TOP_BUILD)/eco.odb,$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
 top-fill: top-eco
-	$(call stage,fill,$(TOP_BUILD)/eco.odb $(top_platform) $(TOP_FLOW)/fill.tcl,$(TOP_BUILD)/fill.odb,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
+	$(call stage,fill,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef $(top_platform) flow/summary.tcl $(TOP_FLOW)/fill.tcl $(top_flow_sdc),$(TOP_BUILD)/fill.odb,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
 
 # the GDS: the top's DEF merged with the cells' layouts and the routed
 # slice's, whose banks stay empty cells as in the slice's own GDS
@@ -167,3 +167,14 @@ handoff: slice-views top-views handoff-sdc flat-results
 	  done < $(HANDOFF)/MANIFEST.tsv; \
 	  echo "handoff: $$listed files, each in $(HANDOFF)/MANIFEST.tsv"
 	@$(MAKE) --no-print-directory check-handoff-sdc
+
+# hold on the ingest paths of the final top, strip by strip, at FF and SS
+.PHONY: ingest-hold
+ingest-hold:
+	@mkdir -p build/ingest_hold
+	@for corner in FF SS; do \
+	  LAYOUT=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef CORNER=$$corner \
+	    openroad -no_init -exit -threads 4 scripts/ingest_hold.tcl > build/ingest_hold/$$corner.log 2>&1 \
+	    || { tail -5 build/ingest_hold/$$corner.log; exit 1; }; \
+	  grep "^ingest-hold" build/ingest_hold/$$corner.log; \
+	done
