@@ -5,10 +5,11 @@ Erodium-SMU is delivered as one hard block, ``erodium_smu``, for each of the
 chip's four compute clusters, with eight instances of the hardened slice
 ``smu_slice`` inside. Ports and registers are given in *Erodium-SMU
 interface*. A figure that comes from a layout or sign-off run is marked with
-the run's name, and is replaced when that run is repeated. Release 1.0 is
-commit ``12ce881``, signed off by run release-3, which rebuilt the layouts
-of runs slice-route-4 and top-route-6 byte for byte and measured the same
-figures on them as those runs.
+the run's name, and is replaced when that run is repeated. Release 1.1 is
+commit ``c63d2c9``, signed off by run release-4, whose slice is the layout
+of run slice-route-4 byte for byte. Release 1.0 was commit ``12ce881`` (run
+release-3). The two differ in the top's hold repair on the ingest paths and
+in the ``shift`` constraint files.
 
 Block
 -----
@@ -16,7 +17,7 @@ Block
 ===============  =======================  ===========================  ===============
 Level            Outline (abstract view)  Routing                      Run
 ===============  =======================  ===========================  ===============
-``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    top-route-6
+``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    release-4  
 ``smu_slice``    58.2 x 116.4 um          M1 to M6                     slice-route-4
 ===============  =======================  ===========================  ===============
 
@@ -62,9 +63,9 @@ the top's own registers on extracted parasitics (``make clock-tree``).
 Corner  ``clk``        ``clk`` at   ``reg_clk``    Run
         registers      slice pins   registers
 ======  =============  ===========  =============  ===============
-SS      380.9 ps       189.2 ps     67.4 ps        top-route-6
-TT      289.8 ps       147.1 ps     50.4 ps        top-route-6
-FF      237.9 ps       122.8 ps     41.1 ps        top-route-6
+SS      383.4 ps       189.5 ps     67.5 ps        release-4
+TT      292.3 ps       146.8 ps     50.5 ps        release-4
+FF      240.3 ps       122.4 ps     41.1 ps        release-4
 ======  =============  ===========  =============  ===============
 
 A slice clocks its registers 216.3 ps behind its pin at SS, 162.3 ps at TT
@@ -87,7 +88,9 @@ register port (``reg_*``) and chain 17           func   ``reg_clk``  4.5 ns
 every port                                       shift  its clock    4.0 ns
 ===============================================  =====  ===========  ===============
 
-``scan_en`` must be 0 in functional use. A reset is timed only from its pin
+Each ``ingest_data`` pin drives one ``HB4xp67_ASAP7_75t_R`` (0.72 fF at
+TT), a delay cell that serves the ports' 0 ps hold budget (specification,
+section Ingest hold). ``scan_en`` must be 0 in functional use. A reset is timed only from its pin
 to the first stage of its synchronizer, within 941 ps.
 
 The slice has one constraint set, which holds in all eight instances. Its
@@ -120,11 +123,11 @@ given in *Erodium-SMU interface*, section Resets.
 Power
 -----
 
-The block draws 410.2 mW at the workload, 651 mA at 0.63 V: 50.15 mW in
-each slice and 9.0 mW in the top's own cells, with each bank at the 5.9 mW
-that its typical Liberty view charges (sign-off, run release-3). The
+The block draws 408.6 mW at the workload, 649 mA at 0.63 V: 50.15 mW in
+each slice and 7.4 mW in the top's own cells, with each bank at the 5.9 mW
+that its typical Liberty view charges (sign-off, run release-4). The
 project's own IR-drop check, at a vectorless activity of 0.5 transitions a
-cycle on every input, charges 458.9 mW (728 mA; run release-3);
+cycle on every input, charges 457.3 mW (726 mA; run release-4);
 size the supply for that. The specification's Power section
 derives these figures.
 
@@ -152,10 +155,10 @@ in the top, because the drops of the two levels add.
 ===============  =====  ======  ======  ==================================================
 Level            Limit  VDD     VSS     Run
 ===============  =====  ======  ======  ==================================================
-``smu_slice``    1.0 %  0.69 %  0.67 %  ``signoff``, workload, 50.15 mW, release-3
-``erodium_smu``  2.0 %  0.69 %  0.81 %  ``signoff``, workload, 410.2 mW, release-3
-``smu_slice``    1.0 %  0.85 %  0.83 %  ``make ir-drop``, vectorless, release-3
-``erodium_smu``  2.0 %  0.90 %  1.09 %  ``make ir-drop``, vectorless, release-3
+``smu_slice``    1.0 %  0.69 %  0.67 %  ``signoff``, workload, 50.15 mW, release-4
+``erodium_smu``  2.0 %  0.69 %  0.81 %  ``signoff``, workload, 408.6 mW, release-4
+``smu_slice``    1.0 %  0.85 %  0.83 %  ``make ir-drop``, vectorless, release-4
+``erodium_smu``  2.0 %  0.90 %  1.09 %  ``make ir-drop``, vectorless, release-4
 ===============  =====  ======  ======  ==================================================
 
 Views
@@ -232,8 +235,9 @@ as it does in sign-off.
 Sign-off coverage
 -----------------
 
-In run release-3, ``make signoff`` with the release bars from a clean
-checkout, every sign-off check passed at both levels, and so did every one
+In run release-4, ``make signoff`` with the release bars from a clean
+checkout with the locked limits beside it, every sign-off check passed at
+both levels, the lock check among them, and so did every one
 of the project's own checks. The checks left out or estimated the
 following.
 
@@ -241,7 +245,7 @@ following.
 Item                 Extent
 ===================  =========================================================================
 DRC                  The deck ran on a sample of 10 um windows, 36 of the slice's 72 (run
-                     slice-route-4) and 138 of the top's 686 (run top-route-6). The
+                     slice-route-4) and 138 of the top's 686 (run release-4). The
                      banks are checked as their LEF pins, and rules that stock blocks also
                      break are not judged.
 Antenna              Not checked, because the kit has no antenna rules.
@@ -258,6 +262,6 @@ Power and IR         Power comes from the bench's workload at TT, without cell d
                      levels again at a vectorless activity (drops under Power).
 Clock slew           Sign-off limits slew at register clock pins at TT only. The
                      project's own check holds every pin of both trees to 90 ps at every
-                     corner: the worst is 68.7 ps in the slice and 40.8 ps at the top, at
-                     SS (runs slice-route-4 and top-route-6).
+                     corner: the worst is 68.7 ps in the slice and 48.6 ps at the top, at
+                     SS (runs slice-route-4 and release-4).
 ===================  =========================================================================

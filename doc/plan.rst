@@ -362,9 +362,9 @@ of the slice's registers being taken from its view. Strip and slice
 registers then take the clock through the same cells at every corner, and
 share it down to the tap.
 
-In runs slice-route-4 and top-route-6 the slice's registers take the clock
-216.3 ps after its pin at SS (132.6 ps at FF), the slices' pins 184.5 to
-192.2 ps after the top's, and the top's registers 380.9 ps (237.9 ps at
+In runs slice-route-4 and release-4 the slice's registers take the clock
+216.3 ps after its pin at SS (132.6 ps at FF), the slices' pins 189.5 to
+200.1 ps after the top's, and the top's registers 383.4 ps (240.3 ps at
 FF), with 16 delay buffers in the strips. In top-route-5 the strips' means
 lay within 8.8 ps of each other at SS. The run record clock-1 gives the
 figures before and after the distribution was designed.
@@ -414,17 +414,18 @@ delay of a BUFx2 for their area:
 
 The flow otherwise keeps the xp cells out for their weak drive, which a
 hold or delay cell that drives one pin nearby does not need. In run
-top-route-7 the ingest paths hold 1,030 repair cells of 73.32 um2, 103.18
-um2 with the port buffers' excess, against 4,577 BUFx2 of 333.66 um2 in
-release 1.0. That is 31 % of release 1.0's, not the quarter first aimed
-at. With 46 ps to add a port beyond a BUFx2 port buffer, and at best 34 ps
-for 0.102 um2 from the cells, a port costs at least 0.101 um2.
+release-4 the ingest paths hold 1,030 repair cells of 73.41 um2 (117
+``HB1xp67``, 899 ``HB2xp67``, 8 ``HB3xp67`` and 6 hold buffers), 103.27 um2
+with the port buffers' excess, against 4,577 BUFx2 of 333.66 um2 in release
+1.0 (run ingest-hold-1). That is 31 % of release 1.0's, not the quarter
+first aimed at. With 46 ps to add a port beyond a BUFx2 port buffer, and at
+best 34 ps for 0.102 um2 from the cells, a port costs at least 0.101 um2.
 
 Routing every net again in the ECO stage moves hold slack by up to 1.5 ps.
 The fill stage gives each register that launches a path under 10.5 ps at
 FF on the ECO's parasitics the RVT cell of its kind, with the same layout
 and a slower clock-to-output, unless one of its pins has less than 40 ps
-of setup slack at SS (111 registers in top-route-7).
+of setup slack at SS (100 registers in release-4).
 
 Budgets
 -------
@@ -516,7 +517,9 @@ view's 5.9 mW. At 2 mW a bank a slice would draw about 31 mW less.
 Sign-off gives the power at the workload, from the bench's activity at TT,
 and the static drop at that power. The slice's power is 50.15 mW, 46.85 mW
 of it in its eight banks. The top counts each slice instance at that power,
-so the block draws 410.2 mW, or 651 mA at 0.63 V. The project's own check
+so the block draws 408.6 mW, or 649 mA at 0.63 V, 7.44 mW of it in the
+top's own cells (9.00 mW in release 1.0, before the ingest paths' delay
+cells). The project's own check
 (``make ir-drop``) runs beside it at both levels, with power from the timer
 at a vectorless activity of 0.5 transitions a cycle on every input, the
 banks at their view's power, which charges more:
@@ -525,11 +528,11 @@ banks at their view's power, which charges more:
 Level            Sign-off: power, VDD, VSS   Own check: power, VDD, VSS  Limit
 ===============  ==========================  ==========================  ===========
 ``smu_slice``    50.15 mW, 0.690 %, 0.675 %  56.0 mW, 0.852 %, 0.833 %   1.0 %
-``erodium_smu``  410.2 mW, 0.694 %, 0.809 %  458.9 mW, 0.897 %, 1.094 %  2.0 %
+``erodium_smu``  408.6 mW, 0.694 %, 0.809 %  457.3 mW, 0.897 %, 1.092 %  2.0 %
 ===============  ==========================  ==========================  ===========
 
-Sign-off figures from run release-3, the own check's from runs
-slice-route-4 and top-route-6 (the same layouts). The own check takes each
+Sign-off and own-check figures from run release-4, whose slice is
+slice-route-4's layout byte for byte. The own check takes each
 slice at the slice's 56.0 mW, fed at the bumps, and reaches 728 mA. The slice's worst drop lies at the banks. Its bank clock buffers
 stand on the one VDD strap that crosses their channel, because a buffer
 1.8 um from it put the slice at 1.006 % (run record slice-route-4). The two

@@ -190,7 +190,8 @@ Check                    Fault                          Damaged input           
                                                         the core clock's reference register renamed
 =======================  =============================  ==================================================  ========
 
-In run release-3 every planted fault made its check fail with its message.
+In run release-4, as in release-3, every planted fault made its check fail
+with its message.
 In release-1, ``slice_straps_cut`` could not be judged, because the IR-drop
 check then failed on the clean copy too (1.006 % on the slice's VDD).
 
@@ -207,7 +208,10 @@ without four VDD straps of M9 near the middle (``ir-drop`` at the top), and
 a hand-off with one flat timing report emptied (``handoff``), and hand-off
 constraints with a misspelt port pattern, an unknown command, the stencil
 outputs' ``-min`` budget deleted and the reference pin dropped from the
-reference (``check-handoff-sdc``). The hand-off check is not planted at a
+reference (``check-handoff-sdc``). The same check fails on release 1.0's
+``shift`` files, which hold ``scan_en`` at its port (1,800 of the slice's
+1,821 register clock pins without a clock arrival and 4,338 unconstrained
+endpoints, and 2,048 of 2,691 and 4,096 at the top). The hand-off check is not planted at a
 release because ``make handoff`` copies about 1 GB of views each time. The slice
 constraints are inputs of its placement stage, so a damaged SDC would place
 the slice again before ``ci-place`` runs, and that check is tested on a
@@ -235,10 +239,9 @@ grid has little margin over the banks. On slice-route-3, whose tree put
 each bank's clock buffer in the middle of the bank channel, it read
 1.006 % on VDD at 56.2 mW. On slice-route-4, with those buffers on the
 channel's VDD strap, it reads 0.852 % on VDD and 0.833 % on VSS at
-56.0 mW. At the top (top-route-6), with 10.8 mW in the top's own cells and
-each slice at the slice's 56.0 mW, 458.9 mW in all, the worst drop is
+56.0 mW. At the top (release-4), with 9.2 mW in the top's own cells and
+each slice at the slice's 56.0 mW, 457.3 mW in all, the worst drop is
 0.90 % on VDD and 1.09 % on VSS. This power is an estimate and not the
-testbench workload. Release run release-3 gave the same figures on the same
-layouts. Sign-off's own power and IR checks take the workload: 50.15 mW
-and 0.690 % on VDD, 0.675 % on VSS in the slice, 410.2 mW and 0.694 % on
-VDD, 0.809 % on VSS at the top (release-3).
+testbench workload. Sign-off's own power and IR checks take the workload:
+50.15 mW and 0.690 % on VDD, 0.675 % on VSS in the slice, 408.6 mW and
+0.694 % on VDD, 0.809 % on VSS at the top (release-4).

@@ -106,6 +106,13 @@ The top's cell area fell by 233.76 um2, more than the 230.48 um2 that the
 ingest repair gave up. The ingest repair is 30.9 % of release 1.0's, not
 the quarter aimed at.
 
+Sign-off on top-route-7 passed (setup +39.4 ps, hold +10.1 ps, 408.6 mW),
+and its record was written. Flat timing on it read +3.5 ps in ``shift`` at
+FF on ``u_slice1``'s scan input, which the top read at +18.3 ps through the
+slice's view, so the flow now repairs the core scan inputs 15 ps deeper
+than their budget. Run release-4 rebuilt the top with that margin: 103.27
+um2 on the ingest paths, hold +10.1 ps, flat hold +6.1 ps in both modes.
+
 What limits it
 --------------
 

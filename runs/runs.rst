@@ -337,3 +337,36 @@ standard cells (banks and slices aside).
      - 0
      - 
      - ``release-3.rst``
+   * - ingest-hold-1
+     - ``12ce881``
+     - top
+     - release 1.0's routed top read at FF and SS: 4,577 BUFx2 of 333.66 um2 on the ingest paths
+     - +116.0 (ingest ports)
+     - 
+     - +9.9 (ingest ports)
+     - 
+     - 
+     - 2,424.7 own
+     - ``ingest-hold-1.rst``
+   * - top-route-7
+     - ``3848365`` without its scan-input margin
+     - top
+     - delay cells on the ingest paths, GDS, whole ``signoff --record`` run: PASS; ingest repair 103.18 um2
+     - +39.4 (signoff)
+     - 0
+     - +10.1 (signoff)
+     - 0
+     - 0
+     - 2,191.0 own
+     - ``ingest-hold-2.rst``
+   * - release-4
+     - ``c63d2c9``
+     - both
+     - ``make signoff`` with the release bars from a clean clone beside the locked files: SIGNOFF PASS at both levels, lock applied, record compared, 11 of 11 faults caught, 15 of 15 own checks pass; release 1.1
+     - +12.4 slice, +38.5 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - 0
+     - 1,314.8 slice, 2,191.6 top
+     - ``release-4.rst``
