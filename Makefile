@@ -127,6 +127,7 @@ top-synth:
 	@grep -E "cells$$|Chip area|sequential|DFF|ICG" build/erodium_smu/synth_stat.txt
 
 include flow/erodium_smu/top.mk
+include flow/eco.mk
 include tests/tests.mk
 include tests/flat.mk
 include tests/clock.mk

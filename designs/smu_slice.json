@@ -1,10 +1,10 @@
 {
   "top": "smu_slice",
   "files": [
-    "rtl/smu_pkg.sv",
-    "rtl/smu_clock_gate.sv",
-    "rtl/smu_bank.sv",
-    "rtl/smu_slice.sv"
+    "build/eco/source/rtl/smu_pkg.sv",
+    "build/eco/source/rtl/smu_clock_gate.sv",
+    "build/eco/source/rtl/smu_bank.sv",
+    "build/eco/source/rtl/smu_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,16 +22,17 @@
   "bench": {
     "top": "erodium_smu_tb",
     "files": [
-      "rtl/smu_sync.sv",
-      "rtl/smu_reset_sync.sv",
-      "rtl/smu_ingest.sv",
-      "rtl/smu_sequencer.sv",
-      "rtl/smu_registers.sv",
-      "rtl/smu_reg_host.sv",
-      "rtl/smu_reg_core.sv",
-      "rtl/erodium_smu.sv",
-      "tb/smu_tb_pkg.sv",
-      "tb/erodium_smu_tb.sv"
+      "build/eco/source/rtl/smu_sync.sv",
+      "build/eco/source/rtl/smu_reset_sync.sv",
+      "build/eco/source/rtl/smu_ingest.sv",
+      "build/eco/source/rtl/smu_sequencer.sv",
+      "build/eco/source/rtl/smu_registers.sv",
+      "build/eco/source/rtl/smu_tie_pair.sv",
+      "build/eco/source/rtl/smu_reg_host.sv",
+      "build/eco/source/rtl/smu_reg_core.sv",
+      "build/eco/source/rtl/erodium_smu.sv",
+      "build/eco/source/tb/smu_tb_pkg.sv",
+      "build/eco/source/tb/erodium_smu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,7 +54,7 @@
     "instance": "dut.u_slice0"
   },
   "spec": "doc/plan.rst",
-  "model": "model/smu_model.py",
+  "model": "build/eco/source/model/smu_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],
