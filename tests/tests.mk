@@ -5,6 +5,8 @@ SLICE_DB ?= build/smu_slice/final.v
 SCAN_SHIFT_OUT ?= build/scan_shift
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/erodium_smu.json"))["files"]))')
+# the kit's own model of the cells that the RTL instantiates (the revision ties)
+FOUR_STATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 .PHONY: scan-shift four-state
 
@@ -18,7 +20,7 @@ four-state:
 	@rm -f $(FOUR_STATE_OUT)/four_state.vvp $(FOUR_STATE_OUT)/sim.log
 	@test -n "$(FOUR_STATE_FILES)" || { echo "four-state: FAIL: no design files"; exit 1; }
 	@iverilog -g2012 -s four_state_tb -o $(FOUR_STATE_OUT)/four_state.vvp \
-	  $(FOUR_STATE_FILES) sim/fakeregfile_128x64.sv tests/four_state_tb.sv \
+	  $(FOUR_STATE_FILES) sim/fakeregfile_128x64.sv -l $(FOUR_STATE_CELLS) tests/four_state_tb.sv \
 	  > $(FOUR_STATE_OUT)/compile.log 2>&1 \
 	  || { cat $(FOUR_STATE_OUT)/compile.log; echo "four-state: FAIL: compile"; exit 1; }
 	@status=0; \
