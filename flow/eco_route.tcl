@@ -16,11 +16,18 @@ proc eco_cell_states {} {
 }
 
 # the new cells legalised into free sites with every other cell locked
+# A site is kept free on each side of a new cell: a spare abutting a
+# routed flop left the flop's SI pin without an access point (DRT-1231).
 proc eco_legalise {added} {
   set new {}
+  set padded {}
   foreach inst $added {
     dict set new $inst 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend padded [get_cells [$inst getName]]
+    }
   }
+  set_placement_padding -instances $padded -left 1 -right 1
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
@@ -63,9 +70,25 @@ proc eco_route {touched start} {
   puts "eco: $rerouted nets routed again"
 
   # the incremental global route leaves one thread
-  set_thread_count $threads
+  # A pin that the new cells left without an access point stops the
+  # router, so its cell's nets are routed again too and the router rerun.
   set violations_file $build_dir/reports/patch_violations.rpt
-  detailed_route -output_drc $violations_file -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    set_thread_count $threads
+    if {![catch {detailed_route -output_drc $violations_file -verbose 1} message]} break
+    if {$attempt > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    puts "eco: $name had no access point, its nets routed again"
+  }
   set violations 0
   if {[file exists $violations_file]} {
     set channel [open $violations_file]

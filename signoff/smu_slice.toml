@@ -108,10 +108,21 @@ sdc = ["constraints/smu_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/smu_slice_shift.sdc"]
 
+# release 1.2: the slice's RTL is unchanged, so its netlist is release
+# 1.1's, and the layout is the ECO's
 [files]
 synth = "build/smu_slice/synth.v"
-odb = "build/smu_slice/final.odb"
-gds = "build/smu_slice/final.gds"
+odb = "build/eco/smu_slice/final.odb"
+gds = "build/eco/smu_slice/final.gds"
+
+# Release 1.2 adds spare groups to release 1.1's routed slice, whose
+# function does not change. The filler is taken out before the spares are
+# placed and put back after routing.
+[frozen]
+start = "build/smu_slice/final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
+except = ["spare_*", "FILLER_*"]
+reason = "spare cells are new cells that no logic reads, kept for changes in metal alone; filler is placed again around them"
 
 # scan is stitched after placement; functional mode holds its enable low
 [[inserted]]

@@ -1,0 +1,358 @@
+# spare group content: name in the group, master, count
+set ::spare_content {
+  tielo TIELOx1 1
+  inv INVx1 2
+  nand2 NAND2xp5 2
+  nor2 NOR2xp33 2
+  aoi22 AOI22xp5 1
+  xor2 XOR2xp5 1
+  buf BUFx2 1
+  dff DFFHQNx1 2
+}
+
+proc spare_master {name} {
+  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "no master ${name}_ASAP7_75t_R"
+  }
+  return $master
+}
+
+proc spare_instances {prefix} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match ${prefix}_* [$inst getName]] ? $inst : [continue]}
+  }
+}
+
+proc spare_group {inst prefix} {
+  if {![regexp "^${prefix}_(\\d+)_" [$inst getName] -> group]} {
+    error "[$inst getName] names no group"
+  }
+  return $group
+}
+
+# standard cells without taps, fill and spares; tie cells count
+proc standard_cells {prefix} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+      && ![string match ${prefix}_* [$inst getName]] ? $inst : [continue]}
+  }
+}
+
+# logic, clock and repair cells: the standard cells less tie cells
+proc logic_cells {prefix} {
+  lmap inst [standard_cells $prefix] {
+    expr {[[$inst getMaster] getType] eq "CORE" ? $inst : [continue]}
+  }
+}
+
+proc master_area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  return $area
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean_point {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]
+}
+
+# index of the nearest candidate and its distance
+proc nearest {point candidates} {
+  lassign $point x y
+  set best -1
+  set best_distance Inf
+  set index 0
+  foreach candidate $candidates {
+    set distance [expr {hypot([lindex $candidate 0] - $x, [lindex $candidate 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  list $best $best_distance
+}
+
+# a leaf net of the tree of port clk, driven by a clock-tree buffer and
+# traced back through buffers, inverters and clock gates to the port
+proc tree_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {![regexp {^(BUF|CKINV|INV|ICG)} $master] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+  }
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  return [expr {$ports eq "clk"}]
+}
+
+# an input on its own group's tie net
+proc tied {iterm prefix} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set inst [$iterm getInst]
+  set tie [[$net getFirstOutput] getInst]
+  return [expr {[string match TIELO* [[$tie getMaster] getName]]
+    && [$tie getName] eq "${prefix}_[spare_group $inst $prefix]_tielo_0"}]
+}
+
+# group sites over the logic
+# Each grid square with logic takes a group at the logic cell nearest to
+# its logic's centroid, since a centroid can fall on a bank or a slice, far
+# from any free row. A cell still out of reach takes a group of its own,
+# and the grid is made denser until the groups reach the area share. Sites
+# are planned to 90 % of the radius to leave room for the legaliser.
+proc spare_sites {radius share prefix} {
+  set core [[ord::get_db_block] getCoreArea]
+  set reach [ord::microns_to_dbu [expr {0.9 * $radius}]]
+  set points [lmap inst [logic_cells $prefix] {centre $inst}]
+  set group_area 0.0
+  foreach {name master count} $::spare_content {
+    set group_area [expr {$group_area + $count * [master_area [spare_master $master]]}]
+  }
+  set wanted [expr {$share * [cell_area [standard_cells $prefix]] / $group_area}]
+
+  set pitch [expr {$reach * sqrt(2)}]
+  while 1 {
+    set squares {}
+    foreach point $points {
+      lassign $point x y
+      dict lappend squares [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]] $point
+    }
+    set sites {}
+    foreach members [dict values $squares] {
+      lappend sites [lindex $members [lindex [nearest [mean_point $members] $members] 0]]
+    }
+    foreach point $points {
+      if {[lindex [nearest $point $sites] 1] > $reach} {
+        lappend sites $point
+      }
+    }
+    if {[llength $sites] >= $wanted} {
+      return $sites
+    }
+    set pitch [expr {0.95 * $pitch}]
+  }
+}
+
+# registers on the tree of clk, gated or not, as centres and clock nets
+proc tree_registers {} {
+  set points {}
+  set nets {}
+  set checked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock eq "NULL" || [$clock getNet] eq "NULL"
+        || [string match ICG* [[$inst getMaster] getName]]} continue
+    set net [$clock getNet]
+    if {![dict exists $checked $net]} {
+      dict set checked $net [tree_net $net]
+    }
+    if {[dict get $checked $net]} {
+      lappend points [centre $inst]
+      lappend nets $net
+    }
+  }
+  list $points $nets
+}
+
+# one group, its cells side by side in the row at its site
+proc add_spare_group {prefix group site clock} {
+  set block [ord::get_db_block]
+  set tie [odb::dbNet_create $block ${prefix}_${group}_tie]
+  set cells {}
+  foreach {name master count} $::spare_content {
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [spare_master $master] ${prefix}_${group}_${name}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && $name eq "tielo"} {
+          $iterm connect $tie
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock
+        } elseif {[$iterm isInputSignal]} {
+          $iterm connect $tie
+        }
+      }
+      lappend cells $inst
+    }
+  }
+
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign $site x y
+  set width [tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
+  set x [expr {[$core xMin] + ($x - $width / 2 - [$core xMin]) / $site_width * $site_width}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
+# spare groups over the level's logic, radius in um and share of the
+# standard-cell area as a fraction; the cells are left for the caller to
+# legalise
+proc add_spares {radius share {prefix spare}} {
+  set sites [spare_sites $radius $share $prefix]
+  lassign [tree_registers] points nets
+  if {![llength $points]} {
+    error "no register on the tree of clk"
+  }
+
+  # Each group's flops take the leaf of the nearest register whose leaf has
+  # no spares yet. On the slice's 13 ungated registers alone, two leaves
+  # took 50 spare flops and 30 ps more insertion delay.
+  set group 0
+  set used {}
+  foreach site $sites {
+    set free_points {}
+    set free_nets {}
+    foreach point $points net $nets {
+      if {![dict exists $used $net]} {
+        lappend free_points $point
+        lappend free_nets $net
+      }
+    }
+    if {![llength $free_points]} {
+      error "more spare groups than leaves of the clock tree"
+    }
+    set clock [lindex $free_nets [lindex [nearest $site $free_points] 0]]
+    dict set used $clock 1
+    add_spare_group $prefix $group $site $clock
+    incr group
+  }
+
+  # supplies before dont_touch, which global_connect skips (ODB-0383)
+  global_connect
+  foreach inst [spare_instances $prefix] {
+    $inst setDoNotTouch 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match ${prefix}_*_tie [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "spares: $group groups added"
+  return $group
+}
+
+# start cells locked around the legaliser, so that only spares move
+proc lock_start_cells {{prefix spare}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# spare map: one line a spare cell, with the pins on its group's tie
+proc write_spare_map {path {prefix spare}} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  puts $channel "# spare cells of [$block getName], generated by write_spare_map (flow/spares.tcl)"
+  puts $channel [join {instance cell x_um y_um orientation tied_pins} \t]
+  foreach name [lsort -dictionary [lmap inst [spare_instances $prefix] {$inst getName}]] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set pins [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [tied $iterm $prefix] ? [[$iterm getMTerm] getName] : [continue]}
+    }]
+    puts $channel [join [list [$inst getName] [[$inst getMaster] getName] \
+      [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] \
+      [$inst getOrient] [expr {[llength $pins] ? [join $pins ,] : "-"}]] \t]
+  }
+  close $channel
+}
+
+# spare figures from the database alone
+# Share is of the standard-cell area without the spares. Distance runs
+# from each logic cell's centre to the nearest group's, a group's centre
+# being the mean of its cells' centres.
+proc measure_spares {{prefix spare}} {
+  set spares [spare_instances $prefix]
+  set area [cell_area $spares]
+  set standard_area [cell_area [standard_cells $prefix]]
+  set groups {}
+  foreach inst $spares {
+    dict lappend groups [spare_group $inst $prefix] [centre $inst]
+  }
+  set centres [lmap members [dict values $groups] {mean_point $members}]
+
+  set worst 0.0
+  set worst_cell ""
+  foreach inst [logic_cells $prefix] {
+    set distance [lindex [nearest [centre $inst] $centres] 1]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_cell [$inst getName]
+    }
+  }
+  set worst [expr {$worst / [[ord::get_db_block] getDbUnitsPerMicron]}]
+
+  set loose {}
+  set untied {}
+  set unclocked {}
+  foreach inst $spares {
+    if {![$inst isDoNotTouch]} {
+      lappend loose [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {[$iterm getNet] eq "NULL" || ![tree_net [$iterm getNet]]} {
+          lappend unclocked $pin
+        }
+      } elseif {![tied $iterm $prefix]} {
+        lappend untied $pin
+      }
+    }
+  }
+
+  set share [expr {$standard_area > 0 ? 100 * $area / $standard_area : 0}]
+  puts [format "spares: %d groups, %d cells, %.2f um2, %.2f %% of %.2f um2 of standard cells" \
+    [dict size $groups] [llength $spares] $area $share $standard_area]
+  puts [format "spares: largest distance %.1f um, at %s" $worst $worst_cell]
+  puts "spares: [llength $loose] without dont_touch, [llength $untied] inputs untied, [llength $unclocked] flops off the clock tree"
+  dict create groups [dict size $groups] cells [llength $spares] area $area share $share \
+    worst $worst worst_cell $worst_cell loose $loose untied $untied unclocked $unclocked
+}
