@@ -15,9 +15,9 @@ proc eco_cell_states {} {
   return $states
 }
 
-# the new cells legalised into free sites with every other cell locked
-# A site is kept free on each side of a new cell: a spare abutting a
-# routed flop left the flop's SI pin without an access point (DRT-1231).
+# the new cells legalised into free sites with every other cell locked, a
+# site kept free on each side of a new cell so that none abuts the pins of
+# a routed one
 proc eco_legalise {added} {
   set new {}
   set padded {}
@@ -70,13 +70,18 @@ proc eco_route {touched start} {
   puts "eco: $rerouted nets routed again"
 
   # the incremental global route leaves one thread
-  # A pin that the new cells left without an access point stops the
-  # router, so its cell's nets are routed again too and the router rerun.
+  # The router stops (DRT-1231) on a pin that it finds without an access
+  # point, on a net that the ECO did not touch: in the slice, the SI pin of
+  # s1_data[82] each time. That cell's nets are routed again too, and the
+  # router is run again.
   set violations_file $build_dir/reports/patch_violations.rpt
   for {set attempt 1} {1} {incr attempt} {
     set_thread_count $threads
-    if {![catch {detailed_route -output_drc $violations_file -verbose 1} message]} break
-    if {$attempt > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> name]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
       error $message
     }
     set inst [$block findInst $name]

@@ -124,12 +124,41 @@ proc tied {iterm prefix} {
     && [$tie getName] eq "${prefix}_[spare_group $inst $prefix]_tielo_0"}]
 }
 
+# free row area in square bins, the filler already taken out
+proc free_bins {size} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set free {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set j [expr {int(([$box yMin] - [$core yMin]) / $size)}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {set x $next} {
+      set i [expr {int(($x - [$core xMin]) / $size)}]
+      set next [expr {min([$box xMax], [$core xMin] + ($i + 1) * $size)}]
+      dict incr free [list $i $j] [expr {($next - $x) * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    lassign [centre $inst] x y
+    set key [list [expr {int(($x - [$core xMin]) / $size)}] [expr {int(($y - [$core yMin]) / $size)}]]
+    if {[dict exists $free $key]} {
+      set box [$inst getBBox]
+      dict incr free $key [expr {-[$box getDX] * [$box getDY]}]
+    }
+  }
+  return $free
+}
+
 # group sites over the logic
-# Each grid square with logic takes a group at the logic cell nearest to
-# its logic's centroid, since a centroid can fall on a bank or a slice, far
-# from any free row. A cell still out of reach takes a group of its own,
-# and the grid is made denser until the groups reach the area share. Sites
-# are planned to 90 % of the radius to leave room for the legaliser.
+# Each grid square with logic takes a group in the bin of free row space
+# nearest to its logic's centroid, among the bins with at least half the
+# square's best free share around them, so that the group's cells land
+# among as few routed cells as the square allows. A square without rows
+# (over a bank or a slice) takes the logic cell nearest the centroid. A cell still out of reach
+# takes a group of its own, and the grid is made denser until the groups
+# reach the area share. Sites are planned to 90 % of the radius to leave
+# room for the legaliser.
 proc spare_sites {radius share prefix} {
   set core [[ord::get_db_block] getCoreArea]
   set reach [ord::microns_to_dbu [expr {0.9 * $radius}]]
@@ -140,6 +169,23 @@ proc spare_sites {radius share prefix} {
   }
   set wanted [expr {$share * [cell_area [standard_cells $prefix]] / $group_area}]
 
+  set size [ord::microns_to_dbu 2.7]
+  set free [free_bins $size]
+  set around {}
+  dict for {key area} $free {
+    lassign $key i j
+    set sum 0
+    foreach di {-1 0 1} {
+      foreach dj {-1 0 1} {
+        set other [list [expr {$i + $di}] [expr {$j + $dj}]]
+        if {[dict exists $free $other]} {
+          incr sum [dict get $free $other]
+        }
+      }
+    }
+    dict set around $key [expr {double($sum) / (9 * $size * $size)}]
+  }
+
   set pitch [expr {$reach * sqrt(2)}]
   while 1 {
     set squares {}
@@ -147,9 +193,31 @@ proc spare_sites {radius share prefix} {
       lassign $point x y
       dict lappend squares [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]] $point
     }
+    set bins {}
+    dict for {key share_free} $around {
+      lassign $key i j
+      set x [expr {[$core xMin] + ($i + 0.5) * $size}]
+      set y [expr {[$core yMin] + ($j + 0.5) * $size}]
+      dict lappend bins [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]] \
+        [list [expr {round($x)}] [expr {round($y)}] $share_free]
+    }
     set sites {}
-    foreach members [dict values $squares] {
-      lappend sites [lindex $members [lindex [nearest [mean_point $members] $members] 0]]
+    dict for {square members} $squares {
+      set centroid [mean_point $members]
+      set candidates {}
+      if {[dict exists $bins $square]} {
+        set best [tcl::mathfunc::max {*}[lmap bin [dict get $bins $square] {lindex $bin 2}]]
+        foreach bin [dict get $bins $square] {
+          if {$best > 0 && [lindex $bin 2] >= 0.5 * $best} {
+            lappend candidates [lrange $bin 0 1]
+          }
+        }
+      }
+      if {[llength $candidates]} {
+        lappend sites [lindex $candidates [lindex [nearest $centroid $candidates] 0]]
+      } else {
+        lappend sites [lindex $members [lindex [nearest $centroid $members] 0]]
+      }
     }
     foreach point $points {
       if {[lindex [nearest $point $sites] 1] > $reach} {
@@ -195,7 +263,7 @@ proc add_spare_group {prefix group site clock} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && $name eq "tielo"} {
           $iterm connect $tie
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && $clock ne ""} {
           $iterm connect $clock
         } elseif {[$iterm isInputSignal]} {
           $iterm connect $tie
@@ -222,7 +290,7 @@ proc add_spare_group {prefix group site clock} {
 # spare groups over the level's logic, radius in um and share of the
 # standard-cell area as a fraction; the cells are left for the caller to
 # legalise
-proc add_spares {radius share {prefix spare}} {
+proc add_spares {radius share clock_reach {prefix spare}} {
   set sites [spare_sites $radius $share $prefix]
   lassign [tree_registers] points nets
   if {![llength $points]} {
@@ -231,7 +299,11 @@ proc add_spares {radius share {prefix spare}} {
 
   # Each group's flops take the leaf of the nearest register whose leaf has
   # no spares yet. On the slice's 13 ungated registers alone, two leaves
-  # took 50 spare flops and 30 ps more insertion delay.
+  # took 50 spare flops and 30 ps more insertion delay. A group with no such
+  # register within the clock reach ties its flops' clock pins too: the
+  # top's north strip has no tree, and its flops on south strip leaves put
+  # two leaves over the slew limit and a hold path at -1.9 ps.
+  set reach [ord::microns_to_dbu $clock_reach]
   set group 0
   set used {}
   foreach site $sites {
@@ -246,8 +318,12 @@ proc add_spares {radius share {prefix spare}} {
     if {![llength $free_points]} {
       error "more spare groups than leaves of the clock tree"
     }
-    set clock [lindex $free_nets [lindex [nearest $site $free_points] 0]]
-    dict set used $clock 1
+    lassign [nearest $site $free_points] index distance
+    set clock ""
+    if {$distance <= $reach} {
+      set clock [lindex $free_nets $index]
+      dict set used $clock 1
+    }
     add_spare_group $prefix $group $site $clock
     incr group
   }
@@ -331,6 +407,7 @@ proc measure_spares {{prefix spare}} {
   set loose {}
   set untied {}
   set unclocked {}
+  set clock_tied {}
   foreach inst $spares {
     if {![$inst isDoNotTouch]} {
       lappend loose [$inst getName]
@@ -339,7 +416,9 @@ proc measure_spares {{prefix spare}} {
       if {![$iterm isInputSignal]} continue
       set pin [$inst getName]/[[$iterm getMTerm] getName]
       if {[[$iterm getMTerm] getName] eq "CLK"} {
-        if {[$iterm getNet] eq "NULL" || ![tree_net [$iterm getNet]]} {
+        if {[tied $iterm $prefix]} {
+          lappend clock_tied $pin
+        } elseif {[$iterm getNet] eq "NULL" || ![tree_net [$iterm getNet]]} {
           lappend unclocked $pin
         }
       } elseif {![tied $iterm $prefix]} {
@@ -353,6 +432,7 @@ proc measure_spares {{prefix spare}} {
     [dict size $groups] [llength $spares] $area $share $standard_area]
   puts [format "spares: largest distance %.1f um, at %s" $worst $worst_cell]
   puts "spares: [llength $loose] without dont_touch, [llength $untied] inputs untied, [llength $unclocked] flops off the clock tree"
+  puts "spares: [llength $clock_tied] flops with the clock tied, no leaf within reach"
   dict create groups [dict size $groups] cells [llength $spares] area $area share $share \
-    worst $worst worst_cell $worst_cell loose $loose untied $untied unclocked $unclocked
+    worst $worst worst_cell $worst_cell loose $loose untied $untied unclocked $unclocked clock_tied $clock_tied
 }

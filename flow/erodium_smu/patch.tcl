@@ -21,8 +21,11 @@ set ::clock_tree_built 1
 read_constraints flow
 report_summary patch_start
 
+# Hold may not end thinner than the start's worst. Setup need only stay
+# positive: a swap to a faster Vt for a path below the start's worst took
+# the router to 214 violations on the slice, so 5 ps is the floor.
 set hold_floor [eco_worst ff min]
-set setup_floor [eco_worst ss max]
+set setup_floor 5.0
 set block [ord::get_db_block]
 set start [eco_cell_states]
 remove_fillers
@@ -34,8 +37,9 @@ lassign [apply_eco_patch $build_dir/patch_data.tcl] added touched pairs
 eco_initial_places $added
 eco_place_pairs $pairs
 
-# spare groups within 40 um of every logic cell, about 2 % of the cell area
-add_spares 40 0.02
+# spare groups within 40 um of every logic cell, about 2 % of the cell
+# area, their flops on a clock leaf within 20 um
+add_spares 40 0.02 20
 foreach inst [spare_instances spare] {
   lappend added $inst
   foreach iterm [$inst getITerms] {
