@@ -1,4 +1,4 @@
-include = "signoff/erodium_smu.limits.toml"
+include = ["signoff/erodium_smu.limits.toml", "signoff/erodium_smu.removed.toml"]
 design = "designs/erodium_smu.json"
 
 [[macro]]
@@ -12,12 +12,12 @@ modes = ["func"]
 input_ns = [0.0, 0.515]
 output_ns = [0.0, 0.330]
 
-# the hardened slice; its views are written by the slice flow
+# the hardened slice; its views are written from the release 1.2 slice
 [[macro]]
 name = "smu_slice"
-lef = "build/smu_slice/views/smu_slice.lef"
-gds = "build/smu_slice/views/smu_slice.gds"
-lib = { slow = "build/smu_slice/views/smu_slice_ss.lib", fast = "build/smu_slice/views/smu_slice_ff.lib", typical = "build/smu_slice/views/smu_slice_tt.lib" }
+lef = "build/eco/smu_slice/views/smu_slice.lef"
+gds = "build/eco/smu_slice/views/smu_slice.gds"
+lib = { slow = "build/eco/smu_slice/views/smu_slice_ss.lib", fast = "build/eco/smu_slice/views/smu_slice_ff.lib", typical = "build/eco/smu_slice/views/smu_slice_tt.lib" }
 
 [[mode]]
 name = "func"
@@ -27,10 +27,27 @@ sdc = ["constraints/erodium_smu_func.sdc"]
 name = "shift"
 sdc = ["constraints/erodium_smu_shift.sdc"]
 
+# release 1.2: the patched RTL synthesised again, and the ECO's layout
 [files]
-synth = "build/erodium_smu/synth.v"
-odb = "build/erodium_smu/final.odb"
-gds = "build/erodium_smu/final.gds"
+synth = "build/eco/erodium_smu/synth.v"
+odb = "build/eco/erodium_smu/final.odb"
+gds = "build/eco/erodium_smu/final.gds"
+
+# Release 1.2 is an ECO on release 1.1's routed top. The identification
+# register's read select is patched in from the resynthesised netlist and
+# the old select's cells are removed (listed, as the ECO wrote them, in the
+# included file). Spare groups and the revision ties are new cells, and
+# the filler is taken out before the new cells are placed and put back
+# after routing.
+[frozen]
+start = "build/erodium_smu/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the old read select's cells are swept by the ECO; spare cells, revision ties and filler are new or placed again"
+
+# the list of removed cells, written by the ECO stage
+[[rebuilt]]
+committed = "signoff/erodium_smu.removed.toml"
+built = "build/eco/erodium_smu/removed.toml"
 
 # bumps every 30 um on each rail, each fed along the 12 um of strap under its
 # pad, as the top's power grid stage writes them (make top-pdn,
