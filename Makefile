@@ -126,6 +126,12 @@ top-synth:
 	DESIGN=erodium_smu yosys -q -l build/erodium_smu/synth.log -c flow/synth.tcl > /dev/null
 	@grep -E "cells$$|Chip area|sequential|DFF|ICG" build/erodium_smu/synth_stat.txt
 
+# The own checks and the hand-off read release 1.2, the ECO stages' layouts
+# in build/eco. LAYOUTS=build takes the own checks back to release 1.1's
+# layouts and slice views, as in make ir-drop LEVEL=erodium_smu LAYOUTS=build.
+LAYOUTS ?= build/eco
+SLICE_VIEWS ?= $(LAYOUTS)/smu_slice/views
+
 include flow/erodium_smu/top.mk
 include flow/eco.mk
 include tests/tests.mk

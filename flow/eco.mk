@@ -55,7 +55,7 @@ eco_top_patch := $(call eco_json,,$(ECO_BUILD)/cells.json) \
   && $(TOP_OPENROAD) $(TOP_FLOW)/patch.tcl
 
 eco-top-patch eco-top-final eco-top-views: private BUILD := $(ECO_TOP)
-eco-top-patch: eco-synth eco-slice-views top-final
+eco-top-patch: eco-synth eco-slice-views slice-views top-final
 	$(call stage,patch,build/erodium_smu/final.odb build/erodium_smu/final.spef build/erodium_smu/synth.v $(ECO_TOP)/synth.v $(eco_slice_views) $(top_platform) $(eco_flow) flow/eco_netlist.tcl flow/eco_patch.py flow/eco_patch.tcl $(TOP_FLOW)/patch.tcl $(top_flow_sdc),$(ECO_TOP)/patch.odb,{ $(eco_top_patch); })
 
 # the top's GDS with the release 1.2 slice's

@@ -11,6 +11,12 @@
 # its fanout ends, the clock gates' SE left free. Every other line, its
 # comments and exceptions' reasons among them, is copied as it stands.
 source flow/openroad.tcl
+source flow/slice_views.tcl
+
+# the layout folder in place of config.tcl's, for release 1.2's in build/eco
+if {[info exists ::env(HANDOFF_LAYOUT)] && $::env(HANDOFF_LAYOUT) ne ""} {
+  set build_dir $::env(HANDOFF_LAYOUT)
+}
 
 set mode $::env(MODE)
 set out $::env(HANDOFF_SDC)
@@ -39,7 +45,7 @@ foreach corner $corners {
   }
   read_liberty -corner $name $macro_lib
   if {[info exists slice_lef]} {
-    read_liberty -corner $name build/smu_slice/views/smu_slice_$name.lib
+    read_liberty -corner $name [file join [file dirname $slice_lef] ${slice_master}_$name.lib]
   }
 }
 read_db $build_dir/final.odb

@@ -101,6 +101,7 @@ if {$mode ni $modes || $corner ni $corners} {
 }
 source flow/platform.tcl
 source flow/$level/config.tcl
+source flow/slice_views.tcl
 if {$::env(CLOCK_TREE_SDC) ne ""} {
   set sdc_$mode [list [string map [list MODE $mode] $::env(CLOCK_TREE_SDC)]]
 }
@@ -118,6 +119,7 @@ if {$level eq "smu_slice"} {
   }
   set lefs [list $tech_lef {*}$cell_lefs $slice_lef]
   lappend libs $slice_lib
+  puts "slice views: $slice_lef, $slice_lib"
 }
 foreach path [list $db $spef {*}[set sdc_$mode] {*}$lefs {*}$libs] {
   if {![file readable $path]} {

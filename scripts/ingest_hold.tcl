@@ -4,7 +4,8 @@
 # ingest ports add, and what is left on the next stages.
 #   openroad -no_init -exit -threads 4 scripts/ingest_hold.tcl
 #   with LAYOUT (an .odb of the top), CORNER (FF or SS), and SPEF, or
-#   SPEF=placement for the placement estimate
+#   SPEF=placement for the placement estimate; SLICE_VIEWS names the folder
+#   of the slice's views, release 1.1's if not given
 source flow/platform.tcl
 
 set layout $::env(LAYOUT)
@@ -14,7 +15,11 @@ set spef $::env(SPEF)
 # delay cell in its place is counted against
 set repair_pattern {^(hold|ingest_delay_)[0-9]+$}
 set plain_port_buffer BUFx2_ASAP7_75t_R
-set slice_view build/smu_slice/views/smu_slice
+set slice_views build/smu_slice/views
+if {[info exists ::env(SLICE_VIEWS)] && $::env(SLICE_VIEWS) ne ""} {
+  set slice_views $::env(SLICE_VIEWS)
+}
+set slice_view $slice_views/smu_slice
 
 proc fail {message} {
   puts "ingest-hold: FAIL: $message"

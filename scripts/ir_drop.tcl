@@ -13,6 +13,7 @@ if {$level ni {smu_slice erodium_smu}} {
 }
 source flow/platform.tcl
 source flow/$level/config.tcl
+source flow/slice_views.tcl
 set libs [stdcell_libs TT]
 set lefs [list $tech_lef {*}$cell_lefs]
 if {$level eq "smu_slice"} {
@@ -25,6 +26,7 @@ if {$level eq "smu_slice"} {
   # config.tcl names the slow and fast views only; the typical one lies beside them
   lappend libs [file join [file dirname [dict get $slice_libs ss]] ${slice_master}_tt.lib]
   lappend lefs $slice_lef
+  puts "slice views: [file dirname $slice_lef]"
   set slice_power_file $::env(IR_DROP_SLICE_POWER)
   set sources_file $::env(IR_DROP_SOURCES)
   set level_inputs [list $slice_power_file $sources_file]

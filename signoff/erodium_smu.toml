@@ -108,20 +108,23 @@ needs = ["build/erodium_smu/synth.v", "build/erodium_smu/floorplan.odb", "build/
 release = true
 
 # reg_ack without its reset, unknown after both resets
+# The design files are release 1.2's copy of the RTL, so the copy is made
+# again from the patched rtl/.
 [[fault]]
 name = "reg_ack_reset"
 patch = "tests/faults/reg_ack_reset.patch"
+build = "make eco-source"
 command = "make four-state"
 says = "FAIL unknown reg_ack"
 release = true
 
-# the first net of the east_out[0] wrap at a hundred times its resistance in the top's SPEF
+# the first net of the east_out[0] wrap at a hundred times its resistance in release 1.2's top SPEF
 [[fault]]
 name = "wrap_net_resistance"
 build = "python3 tests/faults/wrap_net_resistance.py"
 command = "make flat-timing"
 says = "negative slack"
-needs = ["build/smu_slice/final.v", "build/smu_slice/final.spef", "build/erodium_smu/final.v", "build/erodium_smu/final.spef"]
+needs = ["build/eco/smu_slice/final.v", "build/eco/smu_slice/final.spef", "build/eco/erodium_smu/final.v", "build/eco/erodium_smu/final.spef"]
 release = true
 
 # the first VDD feed point moved 3 um in the list that the grid stage wrote
@@ -134,11 +137,11 @@ needs = ["build/erodium_smu/power_sources.toml"]
 release = true
 
 # the core clock's reference register renamed in the top's functional
-# constraints for integration, so that it matches nothing in the netlist
+# constraints of release 1.2's package, so that it matches nothing in the netlist
 [[fault]]
 name = "handoff_reference_renamed"
 build = "python3 tests/faults/handoff_reference_renamed.py"
 command = "make check-handoff-sdc"
 says = "handoff-constraints: FAIL: constraints/erodium_smu_func.sdc"
-needs = ["build/handoff/MANIFEST.tsv", "build/handoff/constraints/smu_slice_func.sdc", "build/handoff/constraints/smu_slice_shift.sdc", "build/handoff/constraints/erodium_smu_func.sdc", "build/handoff/constraints/erodium_smu_shift.sdc", "build/handoff/smu_slice/smu_slice.v", "build/handoff/smu_slice/smu_slice_ss.lib", "build/handoff/erodium_smu/erodium_smu.v"]
+needs = ["build/eco/handoff/MANIFEST.tsv", "build/eco/handoff/constraints/smu_slice_func.sdc", "build/eco/handoff/constraints/smu_slice_shift.sdc", "build/eco/handoff/constraints/erodium_smu_func.sdc", "build/eco/handoff/constraints/erodium_smu_shift.sdc", "build/eco/handoff/smu_slice/smu_slice.v", "build/eco/handoff/smu_slice/smu_slice_ss.lib", "build/eco/handoff/erodium_smu/erodium_smu.v"]
 release = true

@@ -151,38 +151,38 @@ says = "is R0, R0, not MY, R0"
 needs = ["build/smu_slice/synth.v", "build/smu_slice/floorplan.odb", "build/smu_slice/pins.odb", "build/smu_slice/pdn.odb", "build/smu_slice/scan.odb", "build/smu_slice/place.odb", "build/smu_slice/repair.odb"]
 release = true
 
-# one scan flop's enable tied low in the routed netlist, which only the shift sees
+# one scan flop's enable tied low in release 1.2's routed netlist, which only the shift sees
 [[fault]]
 name = "scan_enable_low"
 build = "bash tests/faults/scan_enable_low.sh"
-command = "make scan-shift DB=build/smu_slice/final.v SCAN_SHIFT_OUT=build/scan_shift/smu_slice"
+command = "make scan-shift DB=build/eco/smu_slice/final.v SCAN_SHIFT_OUT=build/scan_shift/smu_slice"
 says = ": FAIL: stage"
-needs = ["build/smu_slice/final.v"]
+needs = ["build/eco/smu_slice/final.v"]
 release = true
 
-# every logic cell of the routed slice swapped to SLVT
+# every logic cell of release 1.2's routed slice swapped to SLVT
 [[fault]]
 name = "slvt_everywhere"
 build = "openroad -no_init -exit -threads 1 tests/faults/slvt_everywhere.tcl"
-command = "make targets LEVEL=smu_slice DB=build/smu_slice/final.odb"
+command = "make targets LEVEL=smu_slice DB=build/eco/smu_slice/final.odb"
 says = "SLVT share 100.0% over 25%"
-needs = ["build/smu_slice/final.odb"]
+needs = ["build/eco/smu_slice/final.odb"]
 release = true
 
-# a clock-path slew limit of 20 ps, which the slice's clock tree cannot meet
+# a clock-path slew limit of 20 ps, which release 1.2's slice clock tree cannot meet
 [[fault]]
 name = "clock_slew_limit"
 patch = "tests/faults/clock_slew_limit.patch"
 command = "make clock-tree LEVEL=smu_slice"
 says = "limits violated"
-needs = ["build/smu_slice/final.odb", "build/smu_slice/final.spef"]
+needs = ["build/eco/smu_slice/final.odb", "build/eco/smu_slice/final.spef"]
 release = true
 
-# the VDD straps of M6 across the lower bank row taken out of the routed slice
+# the VDD straps of M6 across the lower bank row taken out of release 1.2's routed slice
 [[fault]]
 name = "slice_straps_cut"
 build = "openroad -no_init -exit -threads 1 tests/faults/slice_straps_cut.tcl"
 command = "make ir-drop"
 says = "ir-drop: FAIL: VDD"
-needs = ["build/smu_slice/final.odb", "build/smu_slice/final.spef"]
+needs = ["build/eco/smu_slice/final.odb", "build/eco/smu_slice/final.spef"]
 release = true

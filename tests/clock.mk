@@ -1,7 +1,8 @@
 LEVEL ?= smu_slice
 CLOCK_TREE_OUT ?= build/clock_tree/$(LEVEL)
-CLOCK_TREE_DB ?= build/$(LEVEL)/final.odb
-CLOCK_TREE_SPEF ?= build/$(LEVEL)/final.spef
+# release 1.1: make clock-tree LAYOUTS=build, which also takes its slice views
+CLOCK_TREE_DB ?= $(LAYOUTS)/$(LEVEL)/final.odb
+CLOCK_TREE_SPEF ?= $(LAYOUTS)/$(LEVEL)/final.spef
 # constraints in place of the level's, for trying a limit; MODE in the path
 # stands for func or shift
 CLOCK_TREE_SDC ?=
@@ -25,7 +26,7 @@ $(clock_tree_sessions): clock-tree-%:
 	@log=$(CLOCK_TREE_OUT)/$(subst -,_,$*).log; \
 	  CLOCK_TREE_STEP=session CLOCK_TREE_LEVEL=$(LEVEL) CLOCK_TREE_OUT=$(CLOCK_TREE_OUT) \
 	  CLOCK_TREE_MODE=$(word 1,$(subst -, ,$*)) CLOCK_TREE_CORNER=$(word 2,$(subst -, ,$*)) \
-	  CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+	  CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
 	    timeout $(CLOCK_TREE_TIMEOUT) openroad -no_init -no_splash -exit -threads 2 scripts/clock_tree.tcl > $$log 2>&1 \
 	    || { status=$$?; tail -5 $$log; \
 	         if [ $$status -eq 124 ]; then echo "clock-tree: FAIL: $(subst -, ,$*) timed out after $(CLOCK_TREE_TIMEOUT) s"; \

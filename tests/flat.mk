@@ -1,10 +1,12 @@
+# release 1.1's layouts, with results of their own:
+# make flat-results LAYOUTS=build FLAT_OUT=build/flat_release_1.1
+FLAT_OUT ?= build/flat
 # ASAP7 has one extraction corner, so one SPEF serves SS and FF; CORNER in a
 # parasitics path stands for SS or FF where there are two
-FLAT_OUT ?= build/flat
-SLICE_NETLIST ?= build/smu_slice/final.v
-SLICE_SPEF ?= build/smu_slice/final.spef
-TOP_NETLIST ?= build/erodium_smu/final.v
-TOP_SPEF ?= build/erodium_smu/final.spef
+SLICE_NETLIST ?= $(LAYOUTS)/smu_slice/final.v
+SLICE_SPEF ?= $(LAYOUTS)/smu_slice/final.spef
+TOP_NETLIST ?= $(LAYOUTS)/erodium_smu/final.v
+TOP_SPEF ?= $(LAYOUTS)/erodium_smu/final.spef
 # development only: times without parasitics, which is no result
 NO_SPEF ?= 0
 FLAT_TIMEOUT ?= 3600
@@ -13,7 +15,7 @@ LEVEL ?= smu_slice
 TARGETS_OUT ?= build/targets
 # DB has another default in the gate-level checks, so here it counts only
 # when given on the command line or in the environment
-targets_db_default := $(if $(filter smu_slice,$(LEVEL)),build/smu_slice/repair.odb,$(firstword $(wildcard build/erodium_smu/final.odb build/erodium_smu/cts.odb build/erodium_smu/repair.odb build/erodium_smu/place.odb)))
+targets_db_default := $(wildcard $(LAYOUTS)/$(LEVEL)/final.odb)
 targets_db := $(if $(filter command line environment,$(origin DB)),$(DB),$(targets_db_default))
 
 .PHONY: flat-timing flat-results targets

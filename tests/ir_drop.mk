@@ -1,7 +1,8 @@
 LEVEL ?= smu_slice
 IR_DROP_OUT ?= build/ir_drop/$(LEVEL)
-IR_DROP_DB ?= build/$(LEVEL)/final.odb
-IR_DROP_SPEF ?= build/$(LEVEL)/final.spef
+# release 1.1: make ir-drop LAYOUTS=build, which also takes its slice views
+IR_DROP_DB ?= $(LAYOUTS)/$(LEVEL)/final.odb
+IR_DROP_SPEF ?= $(LAYOUTS)/$(LEVEL)/final.spef
 # the top's slices at the power that the slice's own run wrote, fed from the
 # bumps of the top's sign-off configuration
 IR_DROP_SLICE_POWER ?= build/ir_drop/smu_slice/power.txt
@@ -16,7 +17,7 @@ ir-drop:
 	@rm -f $(IR_DROP_OUT)/$(LEVEL).log $(IR_DROP_OUT)/*_voltage.csv $(IR_DROP_OUT)/*_sources.csv $(IR_DROP_OUT)/power.txt
 	@log=$(IR_DROP_OUT)/$(LEVEL).log; status=0; \
 	  IR_DROP_LEVEL=$(LEVEL) IR_DROP_DB=$(IR_DROP_DB) IR_DROP_SPEF=$(IR_DROP_SPEF) IR_DROP_OUT=$(IR_DROP_OUT) \
-	  IR_DROP_SLICE_POWER=$(IR_DROP_SLICE_POWER) IR_DROP_SOURCES=$(IR_DROP_SOURCES) \
+	  IR_DROP_SLICE_POWER=$(IR_DROP_SLICE_POWER) IR_DROP_SOURCES=$(IR_DROP_SOURCES) SLICE_VIEWS=$(SLICE_VIEWS) \
 	    timeout $(IR_DROP_TIMEOUT) openroad -no_init -no_splash -exit -threads 3 scripts/ir_drop.tcl > $$log 2>&1 \
 	    || status=$$?; \
 	  grep -E "^(power|VDD|VSS):" $$log || true; \

@@ -1,7 +1,9 @@
-# gate-level scan shift, four-state reset and bump list checks
+# gate-level scan shift, four-state reset, bump list, spare cell and
+# identification checks
 
 DB ?= build/smu_slice/place.odb
-SLICE_DB ?= build/smu_slice/final.v
+# the slice under a top's chains; release 1.1: SLICE_DB=build/smu_slice/final.v
+SLICE_DB ?= $(LAYOUTS)/smu_slice/final.v
 SCAN_SHIFT_OUT ?= build/scan_shift
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/erodium_smu.json"))["files"]))')
@@ -32,9 +34,64 @@ four-state:
 	  fi
 
 # the sign-off bump list against the one that the top's grid stage wrote
+# The ECO keeps release 1.1's floorplan and power grid, so the list is still
+# the one of release 1.1's grid stage.
 BUMPS_SIGNOFF ?= signoff/erodium_smu.toml
 BUMPS_GRID ?= build/erodium_smu/power_sources.toml
 
 .PHONY: check-bumps
 check-bumps:
 	@python3 scripts/check_bumps.py $(BUMPS_SIGNOFF) $(BUMPS_GRID)
+
+# spare cells of a level's final layout, with its spare map; both levels
+# unless LEVEL is given
+SPARES_OUT ?= build/spares
+SPARES_TIMEOUT ?= 900
+spares_levels := $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),smu_slice erodium_smu)
+
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(SPARES_OUT)
+	@for level in $(spares_levels); do \
+	  log=$(SPARES_OUT)/$$level.log; status=0; \
+	  rm -f $(SPARES_OUT)/$${level}_spares.tsv; \
+	  SPARES_DB=$(LAYOUTS)/$$level/final.odb SPARES_LEVEL=$$level SPARES_OUT=$(SPARES_OUT) \
+	  SPARES_SLICE_LEF=$(SLICE_VIEWS)/smu_slice.lef \
+	    timeout $(SPARES_TIMEOUT) openroad -no_init -exit -threads 2 scripts/check_spares.tcl > $$log 2>&1 \
+	    || status=$$?; \
+	  grep "^spares: [0-9]" $$log || true; \
+	  verdict=$$(tail -1 $$log); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "spares: PASS" ] && [ -s $(SPARES_OUT)/$${level}_spares.tsv ]; then \
+	    echo "$$level $$verdict"; \
+	  elif [ $$status -eq 124 ]; then \
+	    echo "$$level spares: FAIL: timed out after $(SPARES_TIMEOUT) s"; exit 1; \
+	  elif [[ "$$verdict" == "spares: FAIL: "* ]]; then \
+	    echo "$$level $$verdict"; exit 1; \
+	  else \
+	    tail -5 $$log; echo "$$level spares: FAIL: no verdict or no spare map, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# the identification register's value, its revision from the tie pairs of
+# the top's final layout and its other fields from the package
+IDENTIFICATION_DB ?= $(LAYOUTS)/erodium_smu/final.odb
+IDENTIFICATION_PACKAGE ?= $(ECO_SOURCE)/rtl/smu_pkg.sv
+IDENTIFICATION_OUT ?= build/identification
+
+.PHONY: check-identification
+check-identification:
+	@mkdir -p $(IDENTIFICATION_OUT)
+	@log=$(IDENTIFICATION_OUT)/identification.log; status=0; \
+	  IDENTIFICATION_DB=$(IDENTIFICATION_DB) IDENTIFICATION_PACKAGE=$(IDENTIFICATION_PACKAGE) \
+	  IDENTIFICATION_OUT=$(IDENTIFICATION_OUT) \
+	    timeout 600 openroad -no_init -exit -threads 2 scripts/identification.tcl > $$log 2>&1 \
+	    || status=$$?; \
+	  grep -E "^(revision|identification)" $$log | grep -v "^identification: " || true; \
+	  verdict=$$(tail -1 $$log); \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "identification: PASS"* ]] && [ -s $(IDENTIFICATION_OUT)/identification.tsv ]; then \
+	    echo "$$verdict"; \
+	  elif [[ "$$verdict" == "identification: FAIL: "* ]]; then \
+	    echo "$$verdict"; exit 1; \
+	  else \
+	    tail -5 $$log; echo "identification: FAIL: no verdict, see $$log"; exit 1; \
+	  fi

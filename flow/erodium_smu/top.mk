@@ -67,6 +67,8 @@ top-final: top-fill
 	$(call stage,final,$(TOP_BUILD)/fill.odb $(top_slice_gds) $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/final.tcl $(top_flow_sdc),$(TOP_BUILD)/final.gds,{ $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl && $(top_gds_merge); })
 
 # the placed top held to its floorplan targets
+# This stays on release 1.1's placed top, because the ECO moves neither the
+# slices nor the pins and keeps the floorplan as it is.
 check-top-floorplan: top-repair
 	@$(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/check_floorplan.log 2>&1 \
 	  || { grep FAIL $(TOP_BUILD)/check_floorplan.log | head -40; exit 1; }
@@ -85,19 +87,33 @@ top-views: top-final
 # constraints for chip integration, one level and mode a session: each
 # mode's constraints with the register that its port budgets count from
 # named, so that they load without the sign-off command's helper
-handoff_sdc = HANDOFF_SDC=$(1)/handoff/$(2)_$(3).sdc MODE=$(3) DESIGN=$(2) \
-  openroad -no_init -exit -threads 8 flow/handoff_sdc.tcl
-handoff_sdc_modes = mkdir -p $(1)/handoff && $(call handoff_sdc,$(1),$(2),func) && $(call handoff_sdc,$(1),$(2),shift)
+# the layout folder and the slice views are given to each session
+handoff_sdc = HANDOFF_SDC=$(1)/handoff/$(2)_$(3).sdc HANDOFF_LAYOUT=$(1) SLICE_VIEWS=$(4) MODE=$(3) DESIGN=$(2) \
+  $(OPENROAD) flow/handoff_sdc.tcl
+handoff_sdc_modes = mkdir -p $(1)/handoff && $(call handoff_sdc,$(1),$(2),func,$(3)) && $(call handoff_sdc,$(1),$(2),shift,$(3))
+handoff_sdc_flow := flow/handoff_sdc.tcl flow/slice_views.tcl
 
 .PHONY: handoff-sdc check-handoff-sdc
 handoff-sdc: slice-views top-views
-	$(call stage,handoff_sdc,build/smu_slice/final.odb build/smu_slice/final.spef $(platform) flow/handoff_sdc.tcl $(all_sdc),build/smu_slice/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,build/smu_slice,smu_slice); })
+	$(call stage,handoff_sdc,build/smu_slice/final.odb build/smu_slice/final.spef $(platform) $(handoff_sdc_flow) $(all_sdc),build/smu_slice/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,build/smu_slice,smu_slice,build/smu_slice/views); })
 	@$(MAKE) --no-print-directory top-handoff-sdc
 
 .PHONY: top-handoff-sdc
 top-handoff-sdc: BUILD := $(TOP_BUILD)
 top-handoff-sdc:
-	$(call stage,handoff_sdc,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef build/smu_slice/views/smu_slice_tt.lib $(top_platform) flow/handoff_sdc.tcl $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(TOP_BUILD)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(TOP_BUILD),erodium_smu); })
+	$(call stage,handoff_sdc,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef build/smu_slice/views/smu_slice_tt.lib $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(TOP_BUILD)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(TOP_BUILD),erodium_smu,build/smu_slice/views); })
+
+# release 1.2's constraints for chip integration, on the ECO's layouts
+# BUILD is set late here because eco.mk, which names the folders, comes after.
+.PHONY: eco-handoff-sdc eco-top-handoff-sdc
+eco-handoff-sdc: private BUILD = $(ECO_SLICE)
+eco-handoff-sdc: eco-layouts
+	$(call stage,handoff_sdc,$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(platform) $(handoff_sdc_flow) $(all_sdc),$(ECO_SLICE)/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_SLICE),smu_slice,$(ECO_SLICE)/views); })
+	@$(MAKE) --no-print-directory eco-top-handoff-sdc
+
+eco-top-handoff-sdc: private BUILD = $(ECO_TOP)
+eco-top-handoff-sdc:
+	$(call stage,handoff_sdc,$(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(eco_slice_views) $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(ECO_TOP)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_TOP),erodium_smu,$(ECO_SLICE)/views); })
 
 # each listed constraint file of the hand-off read in a plain OpenSTA
 # session with the package and the kit's Liberty
@@ -115,9 +131,11 @@ check-handoff-sdc:
 	  done <<< "$$rows"
 
 # what chip integration takes, for each level: GDS, abstract, Liberty at
-# SS, TT and FF, netlist, SPEF and the constraints of both modes, with the
-# flat timing of both levels and a manifest of every file
-HANDOFF := build/handoff
+# SS, TT and FF, netlist, SPEF, the constraints of both modes and the spare
+# cell map, with the identification register's value and the flat timing of
+# both levels and a manifest of every file; all of release 1.2, from the ECO
+# stages' layouts in build/eco
+HANDOFF := build/eco/handoff
 # Every stage is brought up to date with the checkout before the copy, so
 # the checkout's commit is the one that each file was built from.
 handoff_commit := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-dirty)
@@ -127,30 +145,36 @@ handoff_copy = cp $(1) $(HANDOFF)/$(2) \
   && printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(2) '$(3)' $(4) $(5) $(6) $(handoff_commit) \
     $$(sha256sum < $(HANDOFF)/$(2) | cut -c1-64) >> $(HANDOFF)/MANIFEST.tsv
 
-handoff: slice-views top-views handoff-sdc flat-results
+# The release 1.1 slice views come first, because the ECO stages of the top
+# read them without naming them as a prerequisite. The spare maps and the
+# identification are written by their checks, which must pass.
+handoff: slice-views eco-layouts eco-handoff-sdc flat-results check-spares check-identification
 	@test -n "$(handoff_commit)" || { echo "handoff: FAIL: no commit to name"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/smu_slice $(HANDOFF)/erodium_smu $(HANDOFF)/constraints $(HANDOFF)/flat
 	@printf 'path\twhat\tlevel\tcorner\tmode\tcommit\tsha256\n' > $(HANDOFF)/MANIFEST.tsv
 
-	@$(call handoff_copy,build/smu_slice/views/smu_slice.gds,smu_slice/smu_slice.gds,layout,smu_slice,-,-)
-	@$(call handoff_copy,build/smu_slice/views/smu_slice.lef,smu_slice/smu_slice.lef,abstract,smu_slice,-,-)
-	@$(call handoff_copy,build/smu_slice/views/smu_slice_ss.lib,smu_slice/smu_slice_ss.lib,timing view,smu_slice,SS,func)
-	@$(call handoff_copy,build/smu_slice/views/smu_slice_tt.lib,smu_slice/smu_slice_tt.lib,timing view,smu_slice,TT,func)
-	@$(call handoff_copy,build/smu_slice/views/smu_slice_ff.lib,smu_slice/smu_slice_ff.lib,timing view,smu_slice,FF,func)
-	@$(call handoff_copy,build/smu_slice/views/smu_slice.v,smu_slice/smu_slice.v,netlist,smu_slice,-,-)
-	@$(call handoff_copy,build/smu_slice/final.spef,smu_slice/smu_slice.spef,parasitics for every corner,smu_slice,-,-)
+	@$(call handoff_copy,$(ECO_SLICE)/views/smu_slice.gds,smu_slice/smu_slice.gds,layout,smu_slice,-,-)
+	@$(call handoff_copy,$(ECO_SLICE)/views/smu_slice.lef,smu_slice/smu_slice.lef,abstract,smu_slice,-,-)
+	@$(call handoff_copy,$(ECO_SLICE)/views/smu_slice_ss.lib,smu_slice/smu_slice_ss.lib,timing view,smu_slice,SS,func)
+	@$(call handoff_copy,$(ECO_SLICE)/views/smu_slice_tt.lib,smu_slice/smu_slice_tt.lib,timing view,smu_slice,TT,func)
+	@$(call handoff_copy,$(ECO_SLICE)/views/smu_slice_ff.lib,smu_slice/smu_slice_ff.lib,timing view,smu_slice,FF,func)
+	@$(call handoff_copy,$(ECO_SLICE)/views/smu_slice.v,smu_slice/smu_slice.v,netlist,smu_slice,-,-)
+	@$(call handoff_copy,$(ECO_SLICE)/final.spef,smu_slice/smu_slice.spef,parasitics for every corner,smu_slice,-,-)
+	@$(call handoff_copy,$(SPARES_OUT)/smu_slice_spares.tsv,smu_slice/smu_slice_spares.tsv,spare cell map,smu_slice,-,-)
 
-	@$(call handoff_copy,$(TOP_BUILD)/final.gds,erodium_smu/erodium_smu.gds,layout with the slice layouts,erodium_smu,-,-)
-	@$(call handoff_copy,$(TOP_BUILD)/views/erodium_smu.lef,erodium_smu/erodium_smu.lef,abstract,erodium_smu,-,-)
-	@$(call handoff_copy,$(TOP_BUILD)/views/erodium_smu_ss.lib,erodium_smu/erodium_smu_ss.lib,timing view,erodium_smu,SS,func)
-	@$(call handoff_copy,$(TOP_BUILD)/views/erodium_smu_tt.lib,erodium_smu/erodium_smu_tt.lib,timing view,erodium_smu,TT,func)
-	@$(call handoff_copy,$(TOP_BUILD)/views/erodium_smu_ff.lib,erodium_smu/erodium_smu_ff.lib,timing view,erodium_smu,FF,func)
-	@$(call handoff_copy,$(TOP_BUILD)/final.v,erodium_smu/erodium_smu.v,netlist,erodium_smu,-,-)
-	@$(call handoff_copy,$(TOP_BUILD)/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
+	@$(call handoff_copy,$(ECO_TOP)/final.gds,erodium_smu/erodium_smu.gds,layout with the slice layouts,erodium_smu,-,-)
+	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu.lef,erodium_smu/erodium_smu.lef,abstract,erodium_smu,-,-)
+	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu_ss.lib,erodium_smu/erodium_smu_ss.lib,timing view,erodium_smu,SS,func)
+	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu_tt.lib,erodium_smu/erodium_smu_tt.lib,timing view,erodium_smu,TT,func)
+	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu_ff.lib,erodium_smu/erodium_smu_ff.lib,timing view,erodium_smu,FF,func)
+	@$(call handoff_copy,$(ECO_TOP)/final.v,erodium_smu/erodium_smu.v,netlist,erodium_smu,-,-)
+	@$(call handoff_copy,$(ECO_TOP)/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
+	@$(call handoff_copy,$(SPARES_OUT)/erodium_smu_spares.tsv,erodium_smu/erodium_smu_spares.tsv,spare cell map,erodium_smu,-,-)
+	@$(call handoff_copy,$(IDENTIFICATION_OUT)/identification.tsv,erodium_smu/identification.tsv,identification register 0x07,erodium_smu,-,-)
 
 	@$(foreach level,smu_slice erodium_smu,$(foreach mode,func shift, \
-	  $(call handoff_copy,build/$(level)/handoff/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,constraints with the reference pin of each budget,$(level),-,$(mode));))
+	  $(call handoff_copy,$(ECO_BUILD)/$(level)/handoff/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,constraints with the reference pin of each budget,$(level),-,$(mode));))
 
 	@$(foreach mode,func shift,$(foreach corner,SS FF, \
 	  $(call handoff_copy,$(FLAT_OUT)/$(mode)_$(corner).paths.rpt,flat/$(mode)_$(corner).paths.rpt,flat timing worst paths,both,$(corner),$(mode)); \
@@ -173,7 +197,7 @@ handoff: slice-views top-views handoff-sdc flat-results
 ingest-hold:
 	@mkdir -p build/ingest_hold
 	@for corner in FF SS; do \
-	  LAYOUT=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef CORNER=$$corner \
+	  LAYOUT=$(LAYOUTS)/erodium_smu/final.odb SPEF=$(LAYOUTS)/erodium_smu/final.spef SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner \
 	    openroad -no_init -exit -threads 4 scripts/ingest_hold.tcl > build/ingest_hold/$$corner.log 2>&1 \
 	    || { tail -5 build/ingest_hold/$$corner.log; exit 1; }; \
 	  grep "^ingest-hold" build/ingest_hold/$$corner.log; \

@@ -1,6 +1,6 @@
 # deliberate test bug: the VDD straps of M6 across the lower bank row taken
 # out of the routed slice, with their V5 vias and pin shapes
-read_db build/smu_slice/final.odb
+read_db build/eco/smu_slice/final.odb
 set block [ord::get_db_block]
 set low [ord::microns_to_dbu 28.8]
 set high [ord::microns_to_dbu 50.7]
@@ -40,4 +40,4 @@ foreach shape $kept {
   odb::dbBox_create $bpin {*}$shape
 }
 $bpin setPlacementStatus $status
-write_db build/smu_slice/final.odb
+write_db build/eco/smu_slice/final.odb
