@@ -35,8 +35,17 @@ eco-slice-patch eco-slice-final eco-slice-views: private BUILD := $(ECO_SLICE)
 eco-slice-patch: final
 	$(call stage,patch,build/smu_slice/final.odb build/smu_slice/final.spef $(platform) $(eco_flow) $(FLOW)/patch.tcl $(func_sdc),$(ECO_SLICE)/patch.odb,$(OPENROAD) $(FLOW)/patch.tcl)
 
+# the slice's GDS as release 1.1's, from the ECO's DEF
+eco_slice_gds_merge := $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $(platform_dir)/KLayout/asap7.lyt --output $(ECO_SLICE)/klayout.lyt \
+    --lef-files $(layout_lefs) --reference-dir $(ECO_SLICE) \
+  && GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=smu_slice \
+    -rd in_def=$(ECO_SLICE)/final.def -rd in_files="$(cell_layouts)" -rd seal_file= \
+    -rd out_file=$(ECO_SLICE)/final.gds -rd tech_file=$(ECO_SLICE)/klayout.lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py
+
 eco-slice-final: eco-slice-patch
-	$(call stage,final,$(ECO_SLICE)/patch.odb $(platform) flow/summary.tcl flow/outputs.tcl flow/eco_final.tcl $(func_sdc),$(ECO_SLICE)/final.gds,{ $(OPENROAD) flow/eco_final.tcl && $(gds_merge); })
+	$(call stage,final,$(ECO_SLICE)/patch.odb $(platform) flow/summary.tcl flow/outputs.tcl flow/eco_final.tcl $(func_sdc),$(ECO_SLICE)/final.gds,{ $(OPENROAD) flow/eco_final.tcl && $(eco_slice_gds_merge); })
 
 eco_view_corners = CORNER=SS $(1) flow/eco_views.tcl && CORNER=FF $(1) flow/eco_views.tcl && CORNER=TT $(1) flow/eco_views.tcl
 eco-slice-views: eco-slice-final
