@@ -84,3 +84,10 @@ eco-top-views: eco-top-final
 
 eco-top: eco-top-views
 eco-layouts: eco-slice eco-top
+
+# pictures of each level's cells with its spare groups ringed, for the
+# documents (reports/spares.png in each level's folder)
+.PHONY: eco-pictures
+eco-pictures: eco-layouts
+	DESIGN=smu_slice $(OPENROAD) flow/spare_picture.tcl > $(ECO_SLICE)/reports/spare_picture.log 2>&1
+	DESIGN=erodium_smu $(OPENROAD) flow/spare_picture.tcl > $(ECO_TOP)/reports/spare_picture.log 2>&1

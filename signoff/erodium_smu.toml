@@ -35,14 +35,11 @@ gds = "build/eco/erodium_smu/final.gds"
 
 # Release 1.2 is an ECO on release 1.1's routed top. The identification
 # register's read select is patched in from the resynthesised netlist and
-# the old select's cells are removed (listed, as the ECO wrote them, in the
-# included file). Spare groups and the revision ties are new cells, and
-# the filler is taken out before the new cells are placed and put back
-# after routing.
+# the old select's cells are removed, as the included file lists them.
 [frozen]
 start = "build/erodium_smu/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the old read select's cells are swept by the ECO; spare cells, revision ties and filler are new or placed again"
+reason = "the old read select's cells are removed by the ECO, which writes their list"
 
 # the list of removed cells, written by the ECO stage
 [[rebuilt]]
