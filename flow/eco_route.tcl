@@ -44,6 +44,19 @@ proc eco_legalise {added} {
 
 # the given nets and those of every cell changed since the start routed
 # again, the rest of the wiring kept
+# the wires of the named signal nets taken off; gives how many had one
+proc eco_unroute {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
 proc eco_route {touched start} {
   global build_dir threads
   set block [ord::get_db_block]
@@ -69,38 +82,50 @@ proc eco_route {touched start} {
   global_route -end_incremental
   puts "eco: $rerouted nets routed again"
 
-  # the incremental global route leaves one thread
   # The router stops (DRT-1231) on a pin that it finds without an access
   # point, on a net that the ECO did not touch: in the slice, the SI pin of
   # s1_data[82] each time. That cell's nets are routed again too, and the
-  # router is run again.
+  # router is run again. It also left 214 violations in the slice, 128 of
+  # them against a spare flop's M2 obstruction, because it routes only the
+  # nets without wires and keeps the rest: the nets that its report names
+  # are routed again, three times at most.
   set violations_file $build_dir/reports/patch_violations.rpt
-  for {set attempt 1} {1} {incr attempt} {
+  set attempt 0
+  set round 0
+  while 1 {
+    # the incremental global route leaves one thread
     set_thread_count $threads
+    file delete $violations_file
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
-      error $message
-    }
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    if {$failed} {
+      if {[incr attempt] > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
+        error $message
       }
+      set names [lmap iterm [[$block findInst $name] getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+      }]
+      incr rerouted [eco_unroute $names]
+      puts "eco: $name had no access point, its nets routed again"
+      continue
     }
-    puts "eco: $name had no access point, its nets routed again"
+    set report ""
+    if {[file exists $violations_file]} {
+      set channel [open $violations_file]
+      set report [read $channel]
+      close $channel
+    }
+    set violations [regexp -all {violation type} $report]
+    puts "eco: $violations routing violations"
+    if {!$violations} break
+    if {[incr round] > 3} {
+      error "eco: $violations routing violations after three rounds"
+    }
+    set names [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} $report] {set name}]]
+    incr rerouted [eco_unroute $names]
+    puts "eco: the [llength $names] nets in the router's report routed again"
   }
-  set violations 0
-  if {[file exists $violations_file]} {
-    set channel [open $violations_file]
-    set violations [regexp -all {violation type} [read $channel]]
-    close $channel
-  }
-  puts "eco: $violations routing violations"
   check_placement -verbose
   return $rerouted
 }
