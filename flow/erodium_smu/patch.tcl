@@ -22,8 +22,8 @@ read_constraints flow
 report_summary patch_start
 
 # Hold may not end thinner than the start's worst. Setup need only stay
-# positive: a swap to a faster Vt for a path below the start's worst took
-# the router to 214 violations on the slice, so 5 ps is the floor.
+# positive, with 5 ps kept for the flow's timing against sign-off's (the
+# slice's start read 13.3 ps here and 12.4 ps at sign-off).
 set hold_floor [eco_worst ff min]
 set setup_floor 5.0
 set block [ord::get_db_block]
