@@ -168,7 +168,9 @@ proc apply_eco_patch {patch_file} {
   }
   set removed [eco_sweep $old_nets]
 
-  # the ties stay for a later change in metal alone
+  # the ties stay for a later change in metal alone; supplies first, since
+  # global_connect skips a dont_touch cell (ODB-0383)
+  global_connect
   foreach inst $ties {
     $inst setDoNotTouch 1
   }
