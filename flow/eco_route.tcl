@@ -44,16 +44,20 @@ proc eco_legalise {added} {
 
 # the given nets and those of every cell changed since the start routed
 # again, the rest of the wiring kept
-# the wires of the named signal nets taken off; gives how many had one
+# the wires of the named signal nets taken off and the nets routed again
+# globally, so that the detailed router has guides for them; gives how many
+# had a wire
 proc eco_unroute {names} {
   set block [ord::get_db_block]
   set count 0
+  global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr count
   }
+  global_route -end_incremental
   return $count
 }
 
