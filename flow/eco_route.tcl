@@ -44,9 +44,12 @@ proc eco_legalise {added} {
 
 # the given nets and those of every cell changed since the start routed
 # again, the rest of the wiring kept
-# the wires of the named signal nets taken off and the nets routed again
-# globally, so that the detailed router has guides for them; gives how many
-# had a wire
+# the wires and guides of the named signal nets taken off and the nets
+# routed again globally; gives how many had a wire
+# A net keeps its guides once routed, and the detailed router routed such a
+# net again along them, through the same short. The incremental global
+# route takes a net again only when a pin of it changes, so one pin is
+# disconnected and connected again, dont_touch lifted around it.
 proc eco_unroute {names} {
   set block [ord::get_db_block]
   set count 0
@@ -55,6 +58,16 @@ proc eco_unroute {names} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch [lindex $kept 0]
+    $net setDoNotTouch [lindex $kept 1]
     incr count
   }
   global_route -end_incremental
