@@ -44,33 +44,30 @@ proc eco_legalise {added} {
 
 # the given nets and those of every cell changed since the start routed
 # again, the rest of the wiring kept
-# the wires and guides of the named signal nets taken off and the nets
-# routed again globally; gives how many had a wire
-# A net keeps its guides once routed, and the detailed router routed such a
-# net again along them, through the same short. The incremental global
-# route takes a net again only when a pin of it changes, so one pin is
-# disconnected and connected again, dont_touch lifted around it.
-proc eco_unroute {names} {
+# the wires of the signal nets whose guides meet any of the boxes taken
+# off, so that the detailed router can move each of them; gives how many
+proc eco_unroute_near {boxes} {
   set block [ord::get_db_block]
   set count 0
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    $net clearGuides
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch [lindex $kept 0]
-    $net setDoNotTouch [lindex $kept 1]
-    incr count
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
-  global_route -end_incremental
   return $count
 }
 
@@ -103,9 +100,10 @@ proc eco_route {touched start} {
   # point, on a net that the ECO did not touch: in the slice, the SI pin of
   # s1_data[82] each time. That cell's nets are routed again too, and the
   # router is run again. It also left 214 violations in the slice, 128 of
-  # them against a spare flop's M2 obstruction, because it routes only the
-  # nets without wires and keeps the rest: the nets that its report names
-  # are routed again, three times at most.
+  # them against a spare flop's M2 obstruction, because it keeps the wires
+  # of the nets that it was not given. Routing again only the nets that its
+  # report names left every one of them in place, along the same guides, so
+  # every net whose guides meet a violation's neighbourhood is routed again.
   set violations_file $build_dir/reports/patch_violations.rpt
   set attempt 0
   set round 0
@@ -120,10 +118,13 @@ proc eco_route {touched start} {
       if {[incr attempt] > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
         error $message
       }
-      set names [lmap iterm [[$block findInst $name] getITerms] {
-        expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
-      }]
-      incr rerouted [eco_unroute $names]
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
       puts "eco: $name had no access point, its nets routed again"
       continue
     }
@@ -139,9 +140,15 @@ proc eco_route {touched start} {
     if {[incr round] > 3} {
       error "eco: $violations routing violations after three rounds"
     }
-    set names [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} $report] {set name}]]
-    incr rerouted [eco_unroute $names]
-    puts "eco: the [llength $names] nets in the router's report routed again"
+    set reach [expr {2.0 * $round}]
+    set boxes {}
+    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - $reach}]] [ord::microns_to_dbu [expr {$y0 - $reach}]] \
+        [ord::microns_to_dbu [expr {$x1 + $reach}]] [ord::microns_to_dbu [expr {$y1 + $reach}]]]
+    }
+    set count [eco_unroute_near $boxes]
+    incr rerouted $count
+    puts "eco: $count nets within $reach um of a violation routed again"
   }
   check_placement -verbose
   return $rerouted
