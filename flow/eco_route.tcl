@@ -44,33 +44,6 @@ proc eco_legalise {added} {
 
 # the given nets and those of every cell changed since the start routed
 # again, the rest of the wiring kept
-# the wires of the signal nets whose guides meet any of the boxes taken
-# off, so that the detailed router can move each of them; gives how many
-proc eco_unroute_near {boxes} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set near 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-          set near 1
-          break
-        }
-      }
-      if {$near} break
-    }
-    if {$near} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 proc eco_route {touched start} {
   global build_dir threads
   set block [ord::get_db_block]
@@ -99,14 +72,17 @@ proc eco_route {touched start} {
   # The router stops (DRT-1231) on a pin that it finds without an access
   # point, on a net that the ECO did not touch: in the slice, the SI pin of
   # s1_data[82] each time. That cell's nets are routed again too, and the
-  # router is run again. It also left 214 violations in the slice, 128 of
-  # them against a spare flop's M2 obstruction, because it keeps the wires
-  # of the nets that it was not given. Routing again only the nets that its
-  # report names left every one of them in place, along the same guides, so
-  # every net whose guides meet a violation's neighbourhood is routed again.
+  # router is run again.
+  # In the slice the router then held 214 violations, 128 of them against a
+  # spare flop's M2 obstruction, and routing again the nets that its report
+  # named, or every net whose guides came within 4 um of one, gave the same
+  # 214: the kept guides lead those nets back through the same places. So a
+  # layout that the ECO's routing leaves with violations is routed again
+  # whole, globally and in detail, as the level's own routing stages route
+  # it, and the figures say so.
   set violations_file $build_dir/reports/patch_violations.rpt
   set attempt 0
-  set round 0
+  set whole 0
   while 1 {
     # the incremental global route leaves one thread
     set_thread_count $threads
@@ -128,27 +104,27 @@ proc eco_route {touched start} {
       puts "eco: $name had no access point, its nets routed again"
       continue
     }
-    set report ""
+    set violations 0
     if {[file exists $violations_file]} {
       set channel [open $violations_file]
-      set report [read $channel]
+      set violations [regexp -all {violation type} [read $channel]]
       close $channel
     }
-    set violations [regexp -all {violation type} $report]
     puts "eco: $violations routing violations"
     if {!$violations} break
-    if {[incr round] > 3} {
-      error "eco: $violations routing violations after three rounds"
+    if {$whole} {
+      error "eco: $violations routing violations once routed again whole"
     }
-    set reach [expr {2.0 * $round}]
-    set boxes {}
-    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - $reach}]] [ord::microns_to_dbu [expr {$y0 - $reach}]] \
-        [ord::microns_to_dbu [expr {$x1 + $reach}]] [ord::microns_to_dbu [expr {$y1 + $reach}]]]
+    set whole 1
+    set rerouted 0
+    global_route -congestion_report_file $build_dir/reports/patch_congestion.rpt
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
-    set count [eco_unroute_near $boxes]
-    incr rerouted $count
-    puts "eco: $count nets within $reach um of a violation routed again"
+    puts "eco: every net, $rerouted, routed again"
   }
   check_placement -verbose
   return $rerouted

@@ -26,6 +26,7 @@ set block [ord::get_db_block]
 set start [eco_cell_states]
 remove_fillers
 set_routing_layers -signal M2-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
 global_route -start_incremental
 
 # spare groups within 20 um of every logic cell, about 2 % of the cell
