@@ -73,58 +73,36 @@ proc eco_route {touched start} {
   # point, on a net that the ECO did not touch: in the slice, the SI pin of
   # s1_data[82] each time. That cell's nets are routed again too, and the
   # router is run again.
-  # In the slice the router then held 214 violations, 128 of them against a
-  # spare flop's M2 obstruction, and routing again the nets that its report
-  # named, or every net whose guides came within 4 um of one, gave the same
-  # 214: the kept guides lead those nets back through the same places. So a
-  # layout that the ECO's routing leaves with violations is routed again
-  # whole, globally and in detail, as the level's own routing stages route
-  # it, and the figures say so.
   set violations_file $build_dir/reports/patch_violations.rpt
-  set attempt 0
-  set whole 0
-  while 1 {
+  for {set attempt 1} {1} {incr attempt} {
     # the incremental global route leaves one thread
     set_thread_count $threads
     file delete $violations_file
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {$failed} {
-      if {[incr attempt] > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
-        error $message
-      }
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr rerouted
-        }
-      }
-      puts "eco: $name had no access point, its nets routed again"
-      continue
+    if {!$failed} break
+    if {$attempt > 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
+      error $message
     }
-    set violations 0
-    if {[file exists $violations_file]} {
-      set channel [open $violations_file]
-      set violations [regexp -all {violation type} [read $channel]]
-      close $channel
-    }
-    puts "eco: $violations routing violations"
-    if {!$violations} break
-    if {$whole} {
-      error "eco: $violations routing violations once routed again whole"
-    }
-    set whole 1
-    set rerouted 0
-    global_route -congestion_report_file $build_dir/reports/patch_congestion.rpt
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
       }
     }
-    puts "eco: every net, $rerouted, routed again"
+    puts "eco: $name had no access point, its nets routed again"
+  }
+  set violations 0
+  if {[file exists $violations_file]} {
+    set channel [open $violations_file]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "eco: $violations routing violations"
+  if {$violations} {
+    error "eco: $violations routing violations, see $violations_file"
   }
   check_placement -verbose
   return $rerouted

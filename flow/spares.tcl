@@ -124,41 +124,15 @@ proc tied {iterm prefix} {
     && [$tie getName] eq "${prefix}_[spare_group $inst $prefix]_tielo_0"}]
 }
 
-# free row area in square bins, the filler already taken out
-proc free_bins {size} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set free {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set j [expr {int(([$box yMin] - [$core yMin]) / $size)}]
-    for {set x [$box xMin]} {$x < [$box xMax]} {set x $next} {
-      set i [expr {int(($x - [$core xMin]) / $size)}]
-      set next [expr {min([$box xMax], [$core xMin] + ($i + 1) * $size)}]
-      dict incr free [list $i $j] [expr {($next - $x) * ([$box yMax] - [$box yMin])}]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
-    lassign [centre $inst] x y
-    set key [list [expr {int(($x - [$core xMin]) / $size)}] [expr {int(($y - [$core yMin]) / $size)}]]
-    if {[dict exists $free $key]} {
-      set box [$inst getBBox]
-      dict incr free $key [expr {-[$box getDX] * [$box getDY]}]
-    }
-  }
-  return $free
-}
-
 # group sites over the logic
-# Each grid square with logic takes a group in the bin of free row space
-# nearest to its logic's centroid, among the bins with at least half the
-# square's best free share around them, so that the group's cells land
-# among as few routed cells as the square allows. A square without rows
-# (over a bank or a slice) takes the logic cell nearest the centroid. A cell still out of reach
-# takes a group of its own, and the grid is made denser until the groups
-# reach the area share. Sites are planned to 90 % of the radius to leave
-# room for the legaliser.
+# Each grid square with logic takes a group at the logic cell nearest to
+# its logic's centroid, since a centroid can fall on a bank or a slice, far
+# from any free row. Groups put in the free row space nearest the centroid
+# instead left the router with 214 violations against the spare flops' M2
+# obstruction in the slice, however much of it was routed again (run
+# eco-1). A cell still out of reach takes a group of its own, and the grid
+# is made denser until the groups reach the area share. Sites are planned
+# to 90 % of the radius to leave room for the legaliser.
 proc spare_sites {radius share prefix} {
   set core [[ord::get_db_block] getCoreArea]
   set reach [ord::microns_to_dbu [expr {0.9 * $radius}]]
@@ -169,23 +143,6 @@ proc spare_sites {radius share prefix} {
   }
   set wanted [expr {$share * [cell_area [standard_cells $prefix]] / $group_area}]
 
-  set size [ord::microns_to_dbu 2.7]
-  set free [free_bins $size]
-  set around {}
-  dict for {key area} $free {
-    lassign $key i j
-    set sum 0
-    foreach di {-1 0 1} {
-      foreach dj {-1 0 1} {
-        set other [list [expr {$i + $di}] [expr {$j + $dj}]]
-        if {[dict exists $free $other]} {
-          incr sum [dict get $free $other]
-        }
-      }
-    }
-    dict set around $key [expr {double($sum) / (9 * $size * $size)}]
-  }
-
   set pitch [expr {$reach * sqrt(2)}]
   while 1 {
     set squares {}
@@ -193,31 +150,9 @@ proc spare_sites {radius share prefix} {
       lassign $point x y
       dict lappend squares [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]] $point
     }
-    set bins {}
-    dict for {key share_free} $around {
-      lassign $key i j
-      set x [expr {[$core xMin] + ($i + 0.5) * $size}]
-      set y [expr {[$core yMin] + ($j + 0.5) * $size}]
-      dict lappend bins [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]] \
-        [list [expr {round($x)}] [expr {round($y)}] $share_free]
-    }
     set sites {}
-    dict for {square members} $squares {
-      set centroid [mean_point $members]
-      set candidates {}
-      if {[dict exists $bins $square]} {
-        set best [tcl::mathfunc::max {*}[lmap bin [dict get $bins $square] {lindex $bin 2}]]
-        foreach bin [dict get $bins $square] {
-          if {$best > 0 && [lindex $bin 2] >= 0.5 * $best} {
-            lappend candidates [lrange $bin 0 1]
-          }
-        }
-      }
-      if {[llength $candidates]} {
-        lappend sites [lindex $candidates [lindex [nearest $centroid $candidates] 0]]
-      } else {
-        lappend sites [lindex $members [lindex [nearest $centroid $members] 0]]
-      }
+    foreach members [dict values $squares] {
+      lappend sites [lindex $members [lindex [nearest [mean_point $members] $members] 0]]
     }
     foreach point $points {
       if {[lindex [nearest $point $sites] 1] > $reach} {
