@@ -3,9 +3,11 @@ Design review
 
 The architecture plan was reviewed against the requirements before the RTL
 was written, by working concrete cases through it. A second set of cases
-(S1 to S4) was worked through later, again before the RTL. Every finding
-below held for the plan. The fix stands in the specification, and the last
-column names the bench run or layout run that covers it. A run named as
+(S1 to S4) was worked through later, again before the RTL. Every finding up
+to S4 held for the plan. S5 and S6 were found after release 1.1 and are met
+by release 1.2, the one change to the RTL after its freeze. The fix stands
+in the specification, and the last column names the bench run or layout run
+that covers it. A run named as
 "open" has run and still fails.
 
 .. list-table::
@@ -117,3 +119,25 @@ column names the bench run or layout run that covers it. A run named as
        VSS in run top-route-3; sign-off at 410.2 mW: 0.694 % VDD and
        0.809 % VSS in run release-3; ``make ir-drop LEVEL=erodium_smu`` in
        the release run (README)
+   * - S5
+     - The block has no identification register. Software cannot tell
+       release 1.0 from 1.1, nor a metal revision from its base.
+     - minor
+     - ``ID`` at 0x07, read-only, reads 0x3D57_1200 in release 1.2, with
+       block code, major and minor release, and a metal revision whose bits
+       each come from a tie cell beside one of the opposite value, so that
+       a change in metal alone can set it. The value is selected in ``reg_clk`` and
+       the read waits for the core's acknowledge like any other.
+     - bench runs ``registers``, ``core_reset``, ``reg_reset`` and
+       ``both_resets``, and ``make check-identification``, in run release-5
+   * - S6
+     - The block has no spare cells. After the masks, every fix would need
+       a new base.
+     - serious
+     - Groups of 12 spare cells (two flops among them) over each level's
+       logic, within 20 um of every logic cell in the slice and 40 um at
+       the top, 2 % of the standard-cell area, their inputs tied and their
+       flops on a clock leaf within 20 um (clock tied where none is), added
+       as an ECO to release 1.1's layouts.
+     - ``make check-spares`` at both levels and the frozen check of each
+       level against release 1.1's layout, in run release-5
