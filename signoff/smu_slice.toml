@@ -116,12 +116,11 @@ odb = "build/eco/smu_slice/final.odb"
 gds = "build/eco/smu_slice/final.gds"
 
 # Release 1.2 adds spare groups to release 1.1's routed slice, whose
-# function does not change.
+# function does not change. The spares drive nothing, so the logic is kept
+# whole, with no exception.
 [frozen]
 start = "build/smu_slice/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*"]
-reason = "spare cells are new cells that no logic reads, kept for changes in metal alone"
 
 # scan is stitched after placement; functional mode holds its enable low
 [[inserted]]
