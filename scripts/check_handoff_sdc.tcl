@@ -103,10 +103,22 @@ foreach port [get_ports *] {
 }
 
 # register clock pins
+# A spare flop with no clock leaf in reach has its clock pin on its group's
+# tie cell, so it has no clock by design and is counted apart.
+proc tied_clock {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+  expr {[llength $drivers] == 1
+    && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]}
+}
 set problems {}
 set registers 0
+set tied 0
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
+  if {[tied_clock $pin]} {
+    incr tied
+    continue
+  }
   incr registers
   foreach edge {rise fall} {
     set arrival [get_property $pin arrival_max_$edge]
@@ -137,7 +149,11 @@ proc check_setup_problems {what no_clock unconstrained} {
     if {![regexp {There (?:is|are) (\d+) } $message -> count] || $count != [llength $pins]} {
       fail "$::label: unparsed report of $what: $message ([llength $pins] pins)"
     }
-    lappend problems "[regsub {^Warning: (.*)\.$} [string trim $message] {\1}], first [join [lrange $pins 0 2] {, }]"
+    if {$no_clock} {
+      set pins [lmap pin $pins {expr {[tied_clock [get_pins $pin]] ? [continue] : $pin}}]
+      if {![llength $pins]} continue
+    }
+    lappend problems "[regsub {^Warning: (.*)\.$} [string trim $message] {\1}] ([llength $pins] not tied), first [join [lrange $pins 0 2] {, }]"
   }
   return $problems
 }
@@ -174,4 +190,4 @@ if {[llength $problems]} {
   fail "$label: [lindex $problems end]"
 }
 
-puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against a reference pin, [expr {$ports - $budgeted}] clock or held ports, $timed endpoints timed"
+puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against a reference pin, [expr {$ports - $budgeted}] clock or held ports, $timed endpoints timed, $tied register clock pins tied"
