@@ -3,21 +3,21 @@ erodium_smu,bench_lanes,4
 erodium_smu,bench_latency_max_cycles,7
 erodium_smu,bench_latency_min_cycles,7
 erodium_smu,bench_stencils_per_cycle,32
-erodium_smu,cell_area_um2,2190.97
+erodium_smu,cell_area_um2,2243.64
 erodium_smu,core_area_um2,62544
 erodium_smu,die_area_um2,63741
 erodium_smu,excepted_endpoints,584
 erodium_smu,exceptions,18
-erodium_smu,hold_slack_ns,0.010073
+erodium_smu,hold_slack_ns,0.010147
 erodium_smu,latency_spread_cycles,0
 erodium_smu,max_delays_ns,0.941176
 erodium_smu,period_ns,0.941176
-erodium_smu,power_mw,408.609
-erodium_smu,setup_slack_ns,0.039396
+erodium_smu,power_mw,408.634
+erodium_smu,setup_slack_ns,0.038034
 erodium_smu,stencils_per_lane_cycle,1
-erodium_smu,synth_cells,6179
+erodium_smu,synth_cells,6221
 erodium_smu,timed_endpoints,29082
-erodium_smu,wire_length_um,144651
+erodium_smu,wire_length_um,146903
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7
