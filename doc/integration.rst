@@ -5,11 +5,17 @@ Erodium-SMU is delivered as one hard block, ``erodium_smu``, for each of the
 chip's four compute clusters, with eight instances of the hardened slice
 ``smu_slice`` inside. Ports and registers are given in *Erodium-SMU
 interface*. A figure that comes from a layout or sign-off run is marked with
-the run's name, and is replaced when that run is repeated. Release 1.1 is
-commit ``c63d2c9``, signed off by run release-4, whose slice is the layout
-of run slice-route-4 byte for byte. Release 1.0 was commit ``12ce881`` (run
-release-3). The two differ in the top's hold repair on the ingest paths and
-in the ``shift`` constraint files.
+the run's name, and is replaced when that run is repeated. Release 1.2 is
+commit ``784fdcb`` and is not yet signed off: its release run at ``78bada4``
+(run release-5) failed only on the build of one planted fault, which
+``784fdcb`` mends (Sign-off coverage, below). It adds the
+identification register ``ID`` and spare cells at both levels, made as an
+ECO on release 1.1's routed layouts that keeps their ports, pins, outlines
+and placement (*Erodium-SMU specification*, section Release 1.2 ECO).
+Release 1.1 was commit ``c63d2c9``, signed off by run release-4, whose slice
+is the layout of run slice-route-4 byte for byte. Release 1.0 was commit
+``12ce881`` (run release-3). The two differ in the top's hold repair on the
+ingest paths and in the ``shift`` constraint files.
 
 Block
 -----
@@ -17,8 +23,8 @@ Block
 ===============  =======================  ===========================  ===============
 Level            Outline (abstract view)  Routing                      Run
 ===============  =======================  ===========================  ===============
-``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    release-4  
-``smu_slice``    58.2 x 116.4 um          M1 to M6                     slice-route-4
+``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    release-5
+``smu_slice``    58.2 x 116.4 um          M1 to M6                     release-5
 ===============  =======================  ===========================  ===============
 
 Each abstract obstructs every layer that its level uses. The slices stand
@@ -59,17 +65,22 @@ register outright (Views, below). The chip's tree must therefore treat each
 clock pin as a sink with the insertion delay below, the mean arrival over
 the top's own registers on extracted parasitics (``make clock-tree``).
 
-======  =============  ===========  =============  ===============
-Corner  ``clk``        ``clk`` at   ``reg_clk``    Run
-        registers      slice pins   registers
-======  =============  ===========  =============  ===============
-SS      383.4 ps       189.5 ps     67.5 ps        release-4
-TT      292.3 ps       146.8 ps     50.5 ps        release-4
-FF      240.3 ps       122.4 ps     41.1 ps        release-4
-======  =============  ===========  =============  ===============
+======  ==============================  ==========================  ==================================  =========
+Corner  ``clk`` registers               ``clk`` at slice pins       ``reg_clk`` registers               Run
+======  ==============================  ==========================  ==================================  =========
+SS      383.7 ps                        189.7 to 200.2 ps           68.5 ps                             release-5
+TT      292.5 ps                        146.9 to 157.2 ps           51.2 ps                             release-5
+FF      240.4 ps                        122.4 to 132.0 ps           41.7 ps                             release-5
+======  ==============================  ==========================  ==================================  =========
 
-A slice clocks its registers 216.3 ps behind its pin at SS, 162.3 ps at TT
-and 132.6 ps at FF (run slice-route-4).
+A slice clocks its registers 216.3 ps behind its pin
+at SS, 162.3 ps at TT and
+132.6 ps at FF (run release-5). Release 1.2's spare
+flops, at the top only, hang on leaves of its ``clk`` tree, two on a leaf at
+most, or have their clock pins tied where no register lies within 20 um
+(48 of the 72, in the north strip and at its edges). In release 1.1 (run release-4) the top's registers took ``clk`` 383.4,
+292.3 and 240.3 ps after the port at SS, TT and FF, and the slice's
+registers 216.3, 162.3 and 132.6 ps after the slice's pin.
 
 Port budgets
 ------------
@@ -123,13 +134,16 @@ given in *Erodium-SMU interface*, section Resets.
 Power
 -----
 
-The block draws 408.6 mW at the workload, 649 mA at 0.63 V: 50.15 mW in
-each slice and 7.4 mW in the top's own cells, with each bank at the 5.9 mW
-that its typical Liberty view charges (sign-off, run release-4). The
-project's own IR-drop check, at a vectorless activity of 0.5 transitions a
-cycle on every input, charges 457.3 mW (726 mA; run release-4);
-size the supply for that. The specification's Power section
-derives these figures.
+The block draws 408.6 mW at the workload, 649 mA
+at 0.63 V, with 50.15 mW in each slice and
+7.46 mW in the top's own cells, each bank at the 5.9 mW that
+its typical Liberty view charges (sign-off, run release-5). The project's
+own IR-drop check, at a vectorless activity of 0.5 transitions a cycle on
+every input, charges 458.3 mW
+(727 mA, run release-5), and the supply should be
+sized for that. Release 1.1 drew 408.6 mW at the workload and 457.3 mW in
+the own check (run release-4). The specification's Power section derives
+these figures.
 
 ======  ===========================================  ==========================================
 Layer   ``smu_slice`` grid                           ``erodium_smu`` grid
@@ -152,42 +166,60 @@ strap under each pad, as its sign-off configuration lists them.
 The IR-drop limit of 3 % a rail is shared as 1.0 % inside the slice and 2.0 %
 in the top, because the drops of the two levels add.
 
-===============  =====  ======  ======  ==================================================
-Level            Limit  VDD     VSS     Run
-===============  =====  ======  ======  ==================================================
-``smu_slice``    1.0 %  0.69 %  0.67 %  ``signoff``, workload, 50.15 mW, release-4
-``erodium_smu``  2.0 %  0.69 %  0.81 %  ``signoff``, workload, 408.6 mW, release-4
-``smu_slice``    1.0 %  0.85 %  0.83 %  ``make ir-drop``, vectorless, release-4
-``erodium_smu``  2.0 %  0.90 %  1.09 %  ``make ir-drop``, vectorless, release-4
-===============  =====  ======  ======  ==================================================
+===============  =====  ==========================  ==========================  =======================================================
+Level            Limit  VDD                         VSS                         Run
+===============  =====  ==========================  ==========================  =======================================================
+``smu_slice``    1.0 %  0.690 %                     0.675 %                     ``signoff``, workload, 50.15 mW, release-5
+``erodium_smu``  2.0 %  0.694 %                     0.809 %                     ``signoff``, workload, 408.6 mW, release-5
+``smu_slice``    1.0 %  0.852 %                     0.833 %                     ``make ir-drop``, vectorless, release-5
+``erodium_smu``  2.0 %  0.898 %                     1.094 %                     ``make ir-drop``, vectorless, release-5
+===============  =====  ==========================  ==========================  =======================================================
+
+Release 1.1's drops on VDD and VSS (run release-4) were 0.69 % and 0.67 %
+in the slice and 0.69 % and 0.81 % at the top at sign-off's power, and
+0.85 % and 0.83 % in the slice and 0.90 % and 1.09 % at the top in the own
+check.
 
 Views
 -----
 
-``make handoff`` brings both levels up to date with the checkout and writes
-their views into ``build/handoff``. It also copies the flat timing reports
-into ``build/handoff/flat`` (worst paths and wraps in ``func`` and ``shift``
-at SS and FF, and ``instance_slack``), and writes ``MANIFEST.tsv`` with each
-file's level, corner, mode, commit and SHA-256.
+``make handoff`` brings release 1.2's layouts of both levels up to date
+with the checkout, which runs the ECO stages on release 1.1's layouts, and
+writes their views into ``build/eco/handoff``. It also copies the flat
+timing reports into its folder ``flat`` (worst paths and wraps in ``func``
+and ``shift`` at SS and FF, and ``instance_slack``), and writes
+``MANIFEST.tsv`` with each file's level, corner, mode, commit and SHA-256.
 
-===========  ======================================  ========================================  ============
-View         ``smu_slice/``                          ``erodium_smu/``                          Corner
-===========  ======================================  ========================================  ============
-GDS          ``smu_slice.gds`` (banks empty)         ``erodium_smu.gds`` (slices merged)       none
-Abstract     ``smu_slice.lef``                       ``erodium_smu.lef``                       SS session
-Liberty      ``smu_slice_ss.lib``, ``_tt``, ``_ff``  ``erodium_smu_ss.lib``, ``_tt``, ``_ff``  one each
-Netlist      ``smu_slice.v``                         ``erodium_smu.v``                         none
-Parasitics   ``smu_slice.spef``                      ``erodium_smu.spef``                      every corner
-===========  ======================================  ========================================  ============
+==============  ======================================  ========================================  ============
+View            ``smu_slice/``                          ``erodium_smu/``                          Corner
+==============  ======================================  ========================================  ============
+GDS             ``smu_slice.gds`` (banks empty)         ``erodium_smu.gds`` (slices merged)       none
+Abstract        ``smu_slice.lef``                       ``erodium_smu.lef``                       SS session
+Liberty         ``smu_slice_ss.lib``, ``_tt``, ``_ff``  ``erodium_smu_ss.lib``, ``_tt``, ``_ff``  one each
+Netlist         ``smu_slice.v``                         ``erodium_smu.v``                         none
+Parasitics      ``smu_slice.spef``                      ``erodium_smu.spef``                      every corner
+Spare map       ``smu_slice_spares.tsv``                ``erodium_smu_spares.tsv``                none
+Identification  none                                    ``identification.tsv``                    none
+==============  ======================================  ========================================  ============
+
+The spare maps and the identification file are written by their checks on
+the final layouts (``make check-spares`` and ``make
+check-identification``), which must pass for the hand-off to be written. A
+spare map lists one spare cell a line, with its instance, cell, place (the
+cell's origin in um), orientation and the input pins on its group's tie
+net. ``identification.tsv`` gives each field of ``ID`` and the register's
+value, with the revision read from the ties in the top's final layout and
+the other fields from the RTL package.
 
 Views are written from the routed layout and its parasitics, one corner a
 session, because with several corners loaded ``write_timing_model`` gives
 every view the slow corner's clock-to-output. The constraints are read
 without the clock port's driving cell, which the model would otherwise count
-into every arc. The slice's views (``flow/smu_slice/views.tcl``) time the
-scan enable as an input. The top's (``flow/erodium_smu/handoff.tcl``) read
-the slices' views of the same corner and hold ``scan_en`` at 0, so ``shift``
-is timed on the netlists.
+into every arc. Release 1.2's views are written by ``flow/eco_views.tcl`` as
+release 1.1's were (``flow/smu_slice/views.tcl`` and
+``flow/erodium_smu/handoff.tcl``). The slice's time the scan enable as an
+input. The top's read the release 1.2 slice's views of the same corner and
+hold ``scan_en`` at 0, so ``shift`` is timed on the netlists.
 
 An integrator loads one constraint file a level and mode, each a single
 file in ``constraints/`` of the package:
@@ -207,7 +239,9 @@ replaced by ``-clock`` and the ``-reference_pin`` of the register that the
 helper chose there, the one nearest the mean clock arrival at all three
 corners. Every other line, the reasons of the exceptions among them, stands
 as in the project's file. The file's head names each reference register and
-its arrival against the mean at each corner; all lie within 1.1 ps of it (commit and run in the Sign-off coverage section).
+its arrival against the mean at each corner. In release 1.2 all lie within
+0.3 ps of it (run release-5), and in release 1.1
+within 1.1 ps.
 
 At the top, load the package's netlist ``erodium_smu/erodium_smu.v`` with
 the slice's Liberty view at the corner; for the slice alone, its netlist
@@ -229,25 +263,83 @@ delays, so an OpenSTA session times 6 endpoints more than the sign-off
 command in the slice and 16 more at the top. The project's own ``shift``
 constraints, which sign-off reads, hold the port. The reference registers
 of the ``shift`` files are chosen with the hold at the fanout's ends, so
-that every register (1,813 in the slice, 2,602 at the top) enters the mean
-as it does in sign-off.
+that every register enters the mean as it does in sign-off (1,813 in the
+slice and 2,602 at the top in release 1.1).
+
+Changes in metal alone
+----------------------
+
+A fault found after the masks can be mended in the metal and via layers
+alone, with the base layers of both levels unchanged. Two kinds of cell
+stand ready for it, the spare groups of both levels and the revision ties of
+the top's ``ID`` register (*Erodium-SMU specification*, sections Spare cells
+and Identification). Such a change rewires nets between cells that are
+already placed. It touches only the layers on which the router draws those
+nets, within M1 to M6 in the slice and M1 to M7 at the top.
+
+===============  ======  ======================  ============================  =======================  ==============================  =========
+Level            Radius  Groups                  Spare area                    Share                    Largest distance                Run
+===============  ======  ======================  ============================  =======================  ==============================  =========
+``smu_slice``    20 um   42                      27.56 um2                     2.10 %                   9.7 um                          release-5
+``erodium_smu``  40 um   36                      44.61 um2                     2.03 %                   22.6 um                         release-5
+===============  ======  ======================  ============================  =======================  ==============================  =========
+
+A top group is 12 cells of 1.24 um2 in all (two each of ``INVx1``,
+``NAND2xp5``, ``NOR2xp33`` and ``DFFHQNx1``, one each of ``AOI22xp5``,
+``XOR2xp5`` and ``BUFx2``, and the ``TIELOx1`` that ties their inputs). A
+slice group is the same without the two flops, 10 cells of 0.66 um2
+(specification, section Spare cells). The
+share is of the level's standard-cell area without the spares, and the
+distance runs from each logic cell to the nearest group. Every slice
+instance carries the slice's groups, and the top's groups serve its own
+logic. The spare maps of the hand-off give every spare's name, cell and
+place.
+
+A spare is used as follows:
+
+#. Clear dont_touch on the spare and on its group's tie net
+   (``spare_<group>_tie``). OpenDB refuses to connect or disconnect a pin of
+   a dont_touch cell or net (ODB-0372).
+#. Take the inputs that the fix uses off the tie net and connect them, and
+   the output, to the fix's nets. Inputs left on the tie net stay tied.
+#. Route the changed nets again with every cell in its place, and keep the
+   rest of the wiring.
+
+No cell is added, moved or resized. A spare flop is already clocked from
+the leaf of a nearby register, with its ``D`` tied and its output open.
+
+The revision field of ``ID`` is set the same way. Each bit ``i`` is driven
+by one of the two abutted ties of ``u_reg_host.g_revision[i].u_tie``, and
+its net is the one on the output pin of ``g_low.u_drive`` in the hand-off
+netlist. In release 1.2 every bit is 0, so each ``u_drive`` is a
+``TIELOx1_ASAP7_75t_R`` and each ``u_other`` a ``TIEHIx1_ASAP7_75t_R``. A
+bit is set to 1 by clearing dont_touch on both ties of its pair and moving
+its net from ``L`` of ``u_drive`` to ``H`` of ``u_other``. Only that net's
+wiring between the pair and its first via is drawn again, on the layers that
+the router chose for that net, M1 to M3 with V1 and V2 in practice. Each
+change in metal sets a new revision, and ``ID_REVISION`` in the RTL package
+is set with it. ``make check-identification`` compares the two.
 
 Sign-off coverage
 -----------------
 
-In run release-4, ``make signoff`` with the release bars from a clean
-checkout with the locked limits beside it, every sign-off check passed at
-both levels, the lock check among them, and so did every one
-of the project's own checks. The checks left out or estimated the
+Release 1.2 was taken through run release-5, ``make signoff`` with the
+release bars from a clean checkout of ``78bada4`` with the locked limits
+beside it, at both levels and with the project's own checks on the ECO's
+layouts. Every check passed but the faults check of the slice, where the
+build of ``slvt_everywhere`` failed on the spares' dont_touch, and the top's
+levels check, which reads the slice's verdict. Commit ``784fdcb`` mends that
+build, and its release run had not ended when this was written. Release 1.1
+was signed off by run release-4. The checks left out or estimated the
 following.
 
 ===================  =========================================================================
 Item                 Extent
 ===================  =========================================================================
-DRC                  The deck ran on a sample of 10 um windows, 36 of the slice's 72 (run
-                     slice-route-4) and 138 of the top's 686 (run release-4). The
-                     banks are checked as their LEF pins, and rules that stock blocks also
-                     break are not judged.
+DRC                  The deck ran on a sample of 10 um windows, 36 of
+                     the slice's 72 and 138 of the top's 686 (run
+                     release-5). The banks are checked as their LEF pins, and rules that
+                     stock blocks also break are not judged.
 Antenna              Not checked, because the kit has no antenna rules.
 Banks                The bank has a typical Liberty view only, read at every corner, so its
                      arcs and power are estimates. The constraints derate its arcs by 10 %,
@@ -262,6 +354,13 @@ Power and IR         Power comes from the bench's workload at TT, without cell d
                      levels again at a vectorless activity (drops under Power).
 Clock slew           Sign-off limits slew at register clock pins at TT only. The
                      project's own check holds every pin of both trees to 90 ps at every
-                     corner: the worst is 68.7 ps in the slice and 48.6 ps at the top, at
-                     SS (runs slice-route-4 and release-4).
+                     corner. The worst is 68.7 ps in the slice
+                     and 48.6 ps at the top, at SS (run release-5).
+ECO                  The frozen check keeps the ports, pins, pin order, outline and the
+                     place of every start cell at both levels, and the slice's logic. It
+                     does not keep the base layers, because the ECO adds cells. The
+                     cells that the ECO removed at the top are its only exceptions.
+Spares               ``make check-spares`` judges the spares' count, share, reach, ties,
+                     dont_touch and clocking, not whether a given fix can be built from
+                     the spares within reach.
 ===================  =========================================================================

@@ -100,31 +100,60 @@ read that follows it returns the new value.
 Registers
 ---------
 
-Addresses are register numbers. An address not listed reads 0 and ignores
-writes, and is acknowledged like the others. Every register is cleared by
-``rst_n``.
+Addresses are register numbers. An address not listed (0x08 to 0xFF) reads 0
+and ignores writes, and is acknowledged like the others. Every register but
+``ID`` is cleared by ``rst_n``.
 
-=======  ===================  ======  ===========================================
-Address  Name                 Access  Fields
-=======  ===================  ======  ===========================================
-0x00     ``CTRL``             RW      [0] ``ENABLE``; [1] ``FLUSH``, write 1 to
-                                      flush, reads 0
-0x01     ``SHAPE``            RW      shadow: [7:0] ``HEIGHT`` (``H-1``),
-                                      [15:8] ``DEPTH`` (``D-1``), [16] ``PERIODIC``
-0x02     ``BOUNDARY``         RW      shadow: [31:0] boundary value
-0x03     ``STATUS``           RO      [0] ``STREAM_ACTIVE``, [1] ``FLUSH_BUSY``,
-                                      [2] ``PIPE_BUSY``
-0x04     ``ERROR``            RW1C    [0] ``DROP_DISABLED``, [1] ``DROP_FLUSH``,
-                                      [2] ``FLUSH_PARTIAL``; sticky, a write of 1
-                                      clears a bit
-0x05     ``ACTIVE_SHAPE``     RO      the active copy of ``SHAPE``
-0x06     ``ACTIVE_BOUNDARY``  RO      the active copy of ``BOUNDARY``
-=======  ===================  ======  ===========================================
+========  ===================  ======  ===========  ===========================================
+Address   Name                 Access  Reset        Fields
+========  ===================  ======  ===========  ===========================================
+0x00      ``CTRL``             RW      0            [0] ``ENABLE``; [1] ``FLUSH``, write 1 to
+                                                    flush, reads 0
+0x01      ``SHAPE``            RW      0            shadow: [7:0] ``HEIGHT`` (``H-1``),
+                                                    [15:8] ``DEPTH`` (``D-1``), [16] ``PERIODIC``
+0x02      ``BOUNDARY``         RW      0            shadow: [31:0] boundary value
+0x03      ``STATUS``           RO      0            [0] ``STREAM_ACTIVE``, [1] ``FLUSH_BUSY``,
+                                                    [2] ``PIPE_BUSY``
+0x04      ``ERROR``            RW1C    0            [0] ``DROP_DISABLED``, [1] ``DROP_FLUSH``,
+                                                    [2] ``FLUSH_PARTIAL``; sticky, a write of 1
+                                                    clears a bit
+0x05      ``ACTIVE_SHAPE``     RO      0            the active copy of ``SHAPE``
+0x06      ``ACTIVE_BOUNDARY``  RO      0            the active copy of ``BOUNDARY``
+0x07      ``ID``               RO      0x3D57_1200  [31:16] block code, [15:12] major release,
+                                                    [11:8] minor release, [7:0] metal revision
+========  ===================  ======  ===========  ===========================================
 
 Unused bits read 0. ``STREAM_ACTIVE`` is 1 from the first accepted row of a
 stream until the stream ends. ``PIPE_BUSY`` is 1 while an accepted row or
 flush row has not yet left the output register. A write to ``ERROR`` in the
 same cycle as a new error leaves that error set.
+
+Identification
+--------------
+
+``ID`` tells software which block, release and metal revision it talks to.
+Its value is fixed in the layout, so it is the same after reset and at any
+time after.
+
+========  ==============  ===========  ============================================
+Bits      Field           Release 1.2  Content
+========  ==============  ===========  ============================================
+[31:16]   block code      0x3D57       the same in every release of Erodium-SMU
+[15:12]   major release   1
+[11:8]    minor release   2
+[7:0]     metal revision  0x00         0 for a new base, set anew by each revision in
+                                       the metal layers alone
+========  ==============  ===========  ============================================
+
+A write to ``ID`` is acknowledged and changes nothing, in ``ID`` or in any
+other register. Releases 1.0 and 1.1 have no ``ID``, and their address 0x07
+reads 0 like every unlisted address, so a read of 0 there identifies either
+of them.
+
+``ID`` is read through the same handshake as every register. The value is
+taken on the ``reg_clk`` side, but ``reg_ack`` still waits for the core's
+acknowledge, so a read of ``ID`` requested while ``rst_n`` is low is
+acknowledged only after the core has left reset.
 
 Configuration
 -------------

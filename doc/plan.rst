@@ -25,8 +25,9 @@ Level                     Content
                           ``fakeregfile_128x64`` banks, instantiated eight
                           times as ``u_slice0`` (west) to ``u_slice7`` (east)
 ``erodium_smu``           the top: ingest registers, row and plane sequencer,
-                          register port, configuration and status registers,
-                          reset distribution, port buffers, exchange wrap
+                          register port, configuration, status and
+                          identification registers, reset distribution, port
+                          buffers, exchange wrap
 ========================  ===================================================
 
 ``LANES`` in ``smu_pkg`` sets the lanes per slice. It is 4. The tile width is
@@ -239,8 +240,9 @@ handshake with the core:
    acknowledge is low, it loads the command flops and raises the internal
    request.
 #. It waits for the synchronized acknowledge, then loads the read-data
-   holding register from the core's read-data register and drops the internal
-   request.
+   holding register and drops the internal request. On a read of 0x07 the
+   holding register takes the ``ID`` value, and on any other read the core's
+   read-data register.
 #. It waits for the synchronized acknowledge to fall, then raises
    ``reg_ack``.
 #. It drops ``reg_ack`` once the host has dropped ``reg_req``.
@@ -251,6 +253,40 @@ raises its acknowledge, which passes a two-flop synchronizer into ``reg_clk``.
 The core drops its acknowledge when the synchronized request falls. The core's
 read-data register has no reset and loads only on a read, so a core reset
 cannot change the data that the holding register copies.
+
+The core treats 0x07 as it treats every unlisted address. ``ID`` is selected
+in ``smu_reg_host`` by the ``reg_clk`` command address flops, and its value
+is constant, so its data path never crosses clocks and is timed on
+``reg_clk``. Only the acknowledge crosses, as for every register, and the
+synchronizer and qualified-data crossings that sign-off lists cover it
+unchanged.
+
+Identification
+--------------
+
+``ID`` (address 0x07) reads 0x3D57_1200 in release 1.2, which is block code
+0x3D57, release 1.2 and metal revision 0. The block code and the release are
+``ID_BLOCK``, ``ID_MAJOR`` and ``ID_MINOR`` in ``smu_pkg``, constants of the
+synthesised logic. Each bit ``i`` of the revision comes from a tie cell of
+its own in the wrapper ``smu_tie_pair``, instance
+``u_reg_host.g_revision[i].u_tie``. Its cell ``u_drive`` gives the bit's
+value (``g_low.u_drive``, a ``TIELOx1_ASAP7_75t_R``, for a 0), and its cell
+``u_other``, a tie of the opposite value (``TIEHIx1_ASAP7_75t_R``), stands
+unused beside it. Both are dont_touch, and the ECO places each pair abutting
+in one row.
+
+A revision is set in metal alone. A bit changes when its net is taken off the
+output pin of the tie that drives it and put on the output pin of the other
+tie of its pair (for bit ``i`` at 0, off ``L`` of ``u_drive`` and onto ``H``
+of ``u_other``). Nothing else changes. Both cells stay, with their M1 pin
+shapes, so the base layers are unchanged. Only the net's wiring between the
+pair and its first via is drawn again. The metal and via layers that this
+wiring uses are the router's choice for that net, in practice M1 to M3 with
+V1 and V2, and the hand-off netlist names the net (*Erodium-SMU
+integration*, section Changes in metal alone). ``ID_REVISION`` in
+``smu_pkg`` is set to the new revision with the change, so that the RTL, the
+bench and the layout agree. ``make check-identification`` reads the revision
+from the top's final layout and compares it with ``ID_REVISION``.
 
 Resets
 ------
@@ -362,12 +398,15 @@ of the slice's registers being taken from its view. Strip and slice
 registers then take the clock through the same cells at every corner, and
 share it down to the tap.
 
-In runs slice-route-4 and release-4 the slice's registers take the clock
-216.3 ps after its pin at SS (132.6 ps at FF), the slices' pins 189.5 to
-200.1 ps after the top's, and the top's registers 383.4 ps (240.3 ps at
-FF), with 16 delay buffers in the strips. In top-route-5 the strips' means
-lay within 8.8 ps of each other at SS. The run record clock-1 gives the
-figures before and after the distribution was designed.
+In release 1.1 (runs slice-route-4 and release-4) the slice's registers
+take the clock 216.3 ps after its pin at SS (132.6 ps at FF), the slices'
+pins 189.5 to 200.1 ps after the top's, and the top's registers 383.4 ps
+(240.3 ps at FF), with 16 delay buffers in the strips. In top-route-5 the
+strips' means lay within 8.8 ps of each other at SS. The run record clock-1
+gives the figures before and after the distribution was designed. Release
+1.2 adds spare flops to some leaves (section Spare cells), and its figures
+are given in the integration notes (*Erodium-SMU integration*, section
+Clocks).
 
 Every pin of both trees is held to a transition of 90 ps at every corner.
 Sign-off holds register clock pins to 60 ps at the typical corner, and the
@@ -425,7 +464,9 @@ Routing every net again in the ECO stage moves hold slack by up to 1.5 ps.
 The fill stage gives each register that launches a path under 10.5 ps at
 FF on the ECO's parasitics the RVT cell of its kind, with the same layout
 and a slower clock-to-output, unless one of its pins has less than 40 ps
-of setup slack at SS (100 registers in release-4).
+of setup slack at SS (100 registers in release-4). Release 1.2 keeps these
+cells, because its ECO repairs only the paths that it left below release
+1.1's worst slack (section Release 1.2 ECO).
 
 Budgets
 -------
@@ -515,11 +556,11 @@ limits add nothing to it, and every power figure here takes a bank at its
 view's 5.9 mW. At 2 mW a bank a slice would draw about 31 mW less.
 
 Sign-off gives the power at the workload, from the bench's activity at TT,
-and the static drop at that power. The slice's power is 50.15 mW, 46.85 mW
-of it in its eight banks. The top counts each slice instance at that power,
-so the block draws 408.6 mW, or 649 mA at 0.63 V, 7.44 mW of it in the
-top's own cells (9.00 mW in release 1.0, before the ingest paths' delay
-cells). The project's own check
+and the static drop at that power. In release 1.1 the slice's power is
+50.15 mW, 46.85 mW of it in its eight banks. The top counts each slice
+instance at that power, so the block draws 408.6 mW, or 649 mA at 0.63 V,
+7.44 mW of it in the top's own cells (9.00 mW in release 1.0, before the
+ingest paths' delay cells). The project's own check
 (``make ir-drop``) runs beside it at both levels, with power from the timer
 at a vectorless activity of 0.5 transitions a cycle on every input, the
 banks at their view's power, which charges more:
@@ -531,8 +572,9 @@ Level            Sign-off: power, VDD, VSS   Own check: power, VDD, VSS  Limit
 ``erodium_smu``  408.6 mW, 0.694 %, 0.809 %  457.3 mW, 0.897 %, 1.092 %  2.0 %
 ===============  ==========================  ==========================  ===========
 
-Sign-off and own-check figures from run release-4, whose slice is
-slice-route-4's layout byte for byte. The own check takes each
+These are release 1.1's figures, from run release-4, whose slice is
+slice-route-4's layout byte for byte. Release 1.2's, with the spare cells,
+are given in the integration notes (section Power). The own check takes each
 slice at the slice's 56.0 mW, fed at the bumps, and reaches 728 mA. The slice's worst drop lies at the banks. Its bank clock buffers
 stand on the one VDD strap that crosses their channel, because a buffer
 1.8 um from it put the slice at 1.006 % (run record slice-route-4). The two
@@ -556,6 +598,68 @@ top-route-1). Trials of the grid on the placed top put most of that drop in
 the M7 straps and their vias down to the slice pins, and in M9 beside the
 feed point, which set the grid above.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after the masks can be
+mended in the metal layers alone. They stand in groups of RVT cells, 12 of
+1.24 um2 at the top and 10 of 0.66 um2 in the slice, whose groups hold no
+flops:
+
+==============  =====  =====  ==============================================
+Cell            Top    Slice  Connection
+==============  =====  =====  ==============================================
+``TIELOx1``     1      1      its output ties every input of its group
+``INVx1``       2      2      inputs tied, output open
+``NAND2xp5``    2      2      inputs tied, output open
+``NOR2xp33``    2      2      inputs tied, output open
+``AOI22xp5``    1      1      inputs tied, output open
+``XOR2xp5``     1      1      inputs tied, output open
+``BUFx2``       1      1      input tied, output open
+``DFFHQNx1``    2      0      clocked from a leaf of the ``clk`` tree, ``D``
+                              tied, output open
+==============  =====  =====  ==============================================
+
+A spare is named ``spare_<group>_<kind>_<n>`` (``spare_3_nand2_1``, say) and
+its group's tie net ``spare_<group>_tie``. Every spare and every tie net is
+dont_touch, so that no later stage sizes, buffers or removes them.
+
+Groups are placed where the logic is, within a radius of every logic cell:
+20 um in the slice and 40 um at the top. A grid of squares is laid over the
+core, each with a half diagonal of 90 % of the radius, which leaves a tenth
+of the radius for the legaliser. Each square that holds logic takes a group
+at the logic cell nearest the centroid of its logic, because a centroid can
+fall on a bank or a slice, far from any free row. A logic cell still out of
+reach takes a group of its own, and the grid is made denser until the
+spares reach 2 % of the level's standard-cell area. The distance is taken
+from each logic cell's center to the nearest group's center, the mean of
+its cells' centers. The standard-cell area counts the tie cells and leaves
+out the taps, the filler and the spares. The spares must lie within the
+radius and take 1.5 to 3 % of that area.
+
+The spares are legalised into free sites with every cell of the start
+locked, and a site is kept free on each side of every new cell.
+
+Each group's two flops take the clock-tree leaf of the nearest register of
+``clk``, gated or not, whose leaf has no spares yet and whose register lies
+within 20 um of the group, so no leaf drives more than one group's two
+flops. A group with no such register ties its flops' clock pins to its tie
+cell, and a change that uses one of them must bring it a clock. The top's
+north strip holds no register, and its groups' flops hung on south strip
+leaves about 120 um away put two leaves over the slew limit and a hold
+path at -1.9 ps (run eco-1).
+
+The slice's groups were to hold two flops each as well. With them, the
+slice's router held 214 to 235 violations against the flops' M2
+obstruction, with the groups at the logic nearest each square's centroid or
+in the free row space nearest it, and after routing again the nets that it
+named, every net within 4 um of one or the whole slice (run eco-1). The
+slice's spare groups therefore hold none, and this stands open in the
+pending list.
+
+A spare is used by a change in metal alone, which the integration notes give
+(*Erodium-SMU integration*, section Changes in metal alone).
+
 RTL freeze
 ----------
 
@@ -567,3 +671,98 @@ on, an RTL change needs a reason from a report, a review or a failing test,
 and the design review table records it with the run that covers it.
 Coverage of lines and branches (90 % at both levels) and the mutants run in
 continuous integration with every change.
+
+Release 1.2 is the first change to the RTL after the freeze. The block had
+no identification register, so software could not tell release 1.0 from
+1.1, nor a metal revision from its base. It had no spare cells either, so
+every fix after the masks would have needed a new base. The design review
+table records both findings (S5 and S6). Release 1.2 adds the ``ID``
+register with its revision ties and the spare groups of both levels, and it
+is made as an ECO on release 1.1's routed layouts (section Release 1.2 ECO).
+Its RTL and bench changes are the patches ``eco/id_register_rtl.patch`` and
+``eco/id_register_bench.patch``, which ``make`` applies to a copy in
+``build/eco/source``. The files under ``rtl/`` and ``tb/`` stay release
+1.1's, so ``make`` still builds release 1.1 unchanged. The slice's RTL does
+not change.
+
+========  =================================  ============================================
+Release   Commit and run                     Change
+========  =================================  ============================================
+1.0       ``12ce881``, release-3             first release
+1.1       ``c63d2c9``, release-4             the top's hold repair on the ingest paths in
+                                             delay cells, and ``shift`` hand-off
+                                             constraints that clock every register, with
+                                             RTL, bench and slice as in release 1.0
+1.2       ``784fdcb``, eco-1 and release-5   ``ID`` register with revision ties, spare
+                                             groups at both levels, as an ECO on release
+                                             1.1's routed layouts
+========  =================================  ============================================
+
+Release 1.2 ECO
+---------------
+
+The ECO stages (``flow/eco.mk``) start from release 1.1's final layouts and
+write release 1.2 into ``build/eco``. Run eco-1 holds the ECO's development,
+and run release-5 its sign-off.
+
+=====================  ===================================================================
+Stage                  Content
+=====================  ===================================================================
+``eco-source``         copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/source`` and
+                       applies the patches in ``eco/``
+``eco-synth``          synthesises the patched top with the unchanged synthesis script
+``eco-slice-patch``    places and routes the spare groups in release 1.1's routed slice
+``eco-slice-final``    filler, final database, netlist, parasitics and GDS
+``eco-slice-views``    the slice's abstract, netlist, GDS and Liberty at SS, TT and FF
+``eco-top-patch``      the functional patch and the spare groups in release 1.1's routed
+                       top, read with release 1.2's slice views
+``eco-top-final``      as at the slice, the GDS merged with release 1.2's slice
+``eco-top-views``      the top's abstract and Liberty at SS, TT and FF
+=====================  ===================================================================
+
+The changed logic is found by comparing the two synthesised netlists of the
+top, release 1.1's and the patched one, written to JSON by Yosys with the
+kit's cell functions. For every register and macro input and every output
+port bit, the logic cone down to registers, ports, macro outputs and named
+tie cells is first compared in structure. Synthesis restructures logic far
+from a change, so 284 register inputs differ in structure in this change.
+Their cones are then compared in function by z3, over the same register
+outputs, ports and macro outputs in both netlists. The 32 that differ are
+``u_reg_host.reg_rdata[31:0]``, and an input that z3 leaves undecided would
+be patched as changed. The patch covers changed next-state logic of
+registers that both netlists hold under the same names. It stops where a
+register or port is added or removed, or where an output port's logic
+changes.
+
+The 32 registers' new cones (145 logic cells, named ``eco_*``) are copied
+into release 1.1's routed top and the registers' inputs moved to them. The
+eight revision tie pairs are created, and the cells of the old select that
+nothing reads any more are removed back to the registers (66 cells). Each
+new cell is placed at the mean place of the placed cells that it connects
+to, and each tie pair is abutted and locked in the free row space nearest
+its driving tie's place, within 10 um.
+The spare groups are added as above, and the new cells are legalised with
+every start cell locked. The filler is taken out first and put back last.
+
+Only the nets of the new cells, of the moved register inputs and of every
+cell whose place, master or connections changed are routed again
+(``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``), and the rest of the wiring is kept. Where the router
+stops on a pin without an access point (DRT-1231), the nets of that cell
+are routed again too. The stage fails on any violation that the router
+leaves.
+
+Hold at FF is then compared with the start's worst slack, and setup at SS
+with 5 ps, which covers the flow's timing against sign-off's. Where the ECO
+left either below, hold is repaired up to the start's worst and setup by Vt
+swaps alone, with every placed cell locked, and the repaired nets are
+routed again, in two rounds at most. Paths above the start's worst keep
+their cells.
+The slice's ECO is the same without the functional patch, so its function
+does not change.
+
+The ECO keeps the ports, the pins and their order, the outline and the place
+of every start cell at both levels, and the slice's logic. The sign-off
+configuration of each level holds these as its frozen check against release
+1.1's final layout, with the cells removed at the top as the only
+exceptions (verification manual, section Release 1.2 ECO).

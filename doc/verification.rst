@@ -4,10 +4,14 @@ Verification
 The top-level testbench ``erodium_smu_tb`` drives ``erodium_smu`` at its
 ports and checks it against a reference model of the interface manual that
 runs inside the bench. It was written from the specification and the
-interface manual alone. Every cycle it compares ``out_valid`` and all 7,168
+interface manual alone. Release 1.2's bench is release 1.1's with the patch
+``eco/id_register_bench.patch``, applied with the RTL patch to the copy in
+``build/eco/source``. Every cycle it compares ``out_valid`` and all 7,168
 bits of ``out_data`` with the model, checks that ``out_data`` holds while
-``out_valid`` is low, checks the register handshake (no ``reg_ack`` without a
-request, ``reg_rdata`` changing only when a read completes). ``scan_out`` is
+``out_valid`` is low, and checks the register handshake. No ``reg_ack`` may
+rise without a request, nor during a core reset for a request raised after
+``rst_n`` fell, and ``reg_rdata`` may change only when a read completes. A
+wrong ``ID`` is reported field by field. ``scan_out`` is
 not checked, because the stitched netlist drives it from the chains. The bank model stops a run with a failed assertion on a
 read and a write of one address at one edge. The slice is tested where it
 stands, in all eight places.
@@ -15,47 +19,79 @@ stands, in all eight places.
 ``model/smu_model.py`` is the reference model in Python. It prints the
 specification's worked example, checks that the eight words of every row and
 parity lie in eight different banks, and runs the banked datapath against the
-stencil definition for heights 1 to 9, 255 and 256.
+stencil definition for heights 1 to 9, 255 and 256. In release 1.2 it also
+holds the register map with ``ID`` and a register-read function, and checks
+that ``ID`` reads 0x3D57_1200 field by field after reset, during a stream
+and after a partial flush, and that 0x08 to 0xFF read 0.
 
 Runs
 ----
 
-=============================  ===================================================
-Run                            Content
-=============================  ===================================================
-``workload``                   back-to-back tiles of one stream, periodic and not,
-                               flush at the end; prints throughput and latency
-``heights``                    heights 1, 2 and 3, back to back and with bubbles
-``tall``                       height 256 with bubbles
-``boundaries``                 periodic and boundary tiles, depths 1 and 2,
-                               several boundary values
-``streams``                    flush and a second stream with another shape and
-                               boundary started as soon as allowed; configuration
-                               written during a stream; ``ENABLE`` written while
-                               idle and cleared mid-stream at several cycles
-``drops``                      rows during a flush and while disabled, error bits,
-                               flush of an incomplete plane, of no stream and of a
-                               one-plane stream
-``core_reset``                 ``rst_n`` alone at its minimum length in mid-traffic
-                               and in each ``reg_clk`` cycle of a read and of a
-                               write, with a row and a transfer in the first cycle
-                               after it
-``reg_reset``                  ``reg_rst_n`` alone, likewise
-``both_resets`` (two seeds)    both resets together at their minimum length from a
-                               random point of random traffic
-``registers``                  reset values, read and write of every register,
-                               unused bits and addresses
-``random``                     random shapes, stream endings and register traffic
-=============================  ===================================================
+===========================  =====================================================
+Run                          Content
+===========================  =====================================================
+``workload``                 back-to-back tiles of one stream, periodic and not,
+                             flush at the end; prints throughput and latency
+``heights``                  heights 1, 2 and 3, back to back and with bubbles
+``tall``                     height 256 with bubbles
+``boundaries``               periodic and boundary tiles, depths 1 and 2,
+                             several boundary values
+``streams``                  flush and a second stream with another shape and
+                             boundary started as soon as allowed; configuration
+                             written during a stream; ``ENABLE`` written while
+                             idle and cleared mid-stream at several cycles
+``drops``                    rows during a flush and while disabled, error bits,
+                             flush of an incomplete plane, of no stream and of a
+                             one-plane stream
+``core_reset``               ``rst_n`` alone at its minimum length in mid-traffic
+                             and in each ``reg_clk`` cycle of a read and of a
+                             write, with a row and a transfer in the first cycle
+                             after it and ``ID`` read after each reset, and three
+                             ``ID`` reads requested 0, 1 and 2 ``reg_clk`` cycles
+                             into a core reset of 120 ns
+``reg_reset``                ``reg_rst_n`` alone, likewise, with ``ID`` read after
+                             each reset
+``both_resets`` (two seeds)  both resets together at their minimum length from a
+                             random point of random traffic, ``ID`` read after
+                             them
+``registers``                reset values, read and write of every register,
+                             unused bits and addresses, and ``ID`` written with
+                             0xFFFF_FFFF, 0 and a random value while a stream is
+                             active, and read with registers 0x00 to 0x06 after
+                             each write, all unchanged
+``random``                   random shapes, stream endings and register traffic
+===========================  =====================================================
 
-All twelve runs take about 1.5 s of Verilator time together.
+Release 1.2 keeps the twelve runs, which took about 1.5 s of Verilator time
+together in release 1.1. Every run that reads all registers reads 0x00 to
+0x07, ``ID`` among them. The 120 ns core reset of ``core_reset`` is three
+times the minimum, so that a ``reg_ack`` raised too early would fall inside
+it.
+
+Results
+-------
+
+The function checks of run release-5 give these results for release 1.2, as
+items passed or mutants caught:
+
+======================  ==================  ======================
+Check                   ``erodium_smu``     ``smu_slice``
+======================  ==================  ======================
+design                  14 of 14            14 of 14
+bench                   16 of 16            15 of 15
+coverage, lines         100 % (285 of 285)  100 % (76 of 76)
+coverage, branches      100 % (98 of 98)    100 % (18 of 18)
+mutants, all modules    28 of 30            29 of 30
+mutants, control logic  17 of 20            19 of 20
+======================  ==================  ======================
 
 Mutants
 -------
 
 ``signoff`` draws 30 mutants over all modules and 20 more in control logic at
 each level. The survivors of the draw at commit ``92ef47a`` are listed here
-with the reason that no test catches them. Each changes no output under any
+with the reason that no test catches them, and release 1.2's draw (run
+release-5) leaves the same ones. Each changes no output under any
 sequence that the interface manual allows.
 
 =====  ========================================  ===================================================
@@ -153,7 +189,26 @@ Make target               Check
                           and M9 at the resistance of the platform's extraction rules;
                           fails above the top's IR-drop limit and when the slice's power
                           is missing (``scripts/ir_drop.tcl``)
+``check-spares``          the spare groups, cells and area of each level's final layout (or
+                          of the level that ``LEVEL`` names), their share of the
+                          standard-cell area and the largest distance from a logic cell to
+                          the nearest group, written with the spare map. It fails when there
+                          is no spare, the share is outside 1.5 to 3 %, the distance exceeds
+                          the level's radius, a spare is not dont_touch, a spare input is
+                          off its group's tie net or a spare flop's clock is off the ``clk``
+                          tree (``scripts/check_spares.tcl``)
+``check-identification``  the metal revision of ``ID`` read from the top's final layout, each
+                          bit from the tie of its pair that drives a net with loads, written
+                          with the register's fields and value. It fails when a bit lacks
+                          its pair of one ``TIEHI`` and one ``TIELO``, when a pair is not
+                          dont_touch, not abutted or has not exactly one driving tie, and
+                          when the revision differs from ``ID_REVISION`` of the RTL package
+                          (``scripts/identification.tcl``)
 ========================  ==================================================================
+
+In release 1.2 the checks read the ECO's final layouts, except
+``ci-place``, ``check-floorplan``, ``check-top-floorplan`` and
+``check-bumps``, which judge stages that the ECO keeps from release 1.1.
 
 Each check was seen to fail on a deliberately damaged input. One such input
 for every check is planted again at each release. The sign-off
@@ -161,7 +216,7 @@ configurations list them as faults, with their scripts and patches in
 ``tests/faults``, and ``signoff run --release`` requires each check to pass
 on a clean copy of the project and its build and to fail with its message on
 the damaged copy. The times are those of the check on the damaged and on the
-clean copy in a release run on three cores, except for
+clean copy in run release-4 on three cores, except for
 ``check-handoff-sdc``, whose times are of the check run alone on the
 damaged and the clean hand-off.
 
@@ -191,7 +246,17 @@ Check                    Fault                          Damaged input           
 =======================  =============================  ==================================================  ========
 
 In run release-4, as in release-3, every planted fault made its check fail
-with its message.
+with its message. In run release-5, 10 of the 11 did. The build of
+``slvt_everywhere`` failed there, because the spares' dont_touch refused its
+swap to SLVT (ODB-0368), so the faults check could not judge it. The build
+now lifts dont_touch first, and on a copy of release 1.2's slice it made
+``targets`` fail with ``SLVT share 100.0% over 25%``.
+``check-spares``, which release 1.2 adds, was seen to fail on release 1.1's
+layouts, which hold no spares (``no spare cells``), and on a spare NAND2
+input taken off its tie (``1 inputs untied``). ``check-identification`` was
+seen to fail on release 1.1's top, which holds no revision ties, and on a
+scratch top whose bit 5 ties stood one site apart or whose bit 0 was driven
+by its TIEHI.
 In release-1, ``slice_straps_cut`` could not be judged, because the IR-drop
 check then failed on the clean copy too (1.006 % on the slice's VDD).
 
@@ -228,7 +293,9 @@ routed top: 16 through one slice chain each and the top's own chains of
 2,598 flops on ``clk`` and 77 on ``reg_clk``. At the top the shift runs as
 up to three simulations, each holding the clocks of the slices that it
 does not check. A chain cut into a closed loop is reported as flops in no chain,
-without naming the chain. The four-state run drives idle inputs only, so a
+without naming the chain. These are release 1.1's chains. Release 1.2's
+spare flops are plain ``DFFHQNx1`` cells outside every chain, and the check
+counts scan flops only. The four-state run drives idle inputs only, so a
 flop that reloads every cycle from an unreset source is not exercised.
 
 On the layout of slice-signoff-3 the IR-drop check put the slice at
@@ -244,4 +311,53 @@ each slice at the slice's 56.0 mW, 457.3 mW in all, the worst drop is
 0.90 % on VDD and 1.09 % on VSS. This power is an estimate and not the
 testbench workload. Sign-off's own power and IR checks take the workload:
 50.15 mW and 0.690 % on VDD, 0.675 % on VSS in the slice, 408.6 mW and
-0.694 % on VDD, 0.809 % on VSS at the top (release-4).
+0.694 % on VDD, 0.809 % on VSS at the top (release-4). These are release
+1.1's figures, and release 1.2's are given in the integration notes
+(*Erodium-SMU integration*, section Power).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2's layouts are an ECO on release 1.1's (*Erodium-SMU
+specification*, section Release 1.2 ECO). The ECO finds the changed logic
+with its own comparison of the two synthesised netlists, and sign-off
+judges the result independently with these checks:
+
+========  ================================================================
+Check     On release 1.2
+========  ================================================================
+frozen    each level's final layout against release 1.1's
+          (``build/<level>/final.odb``), keeping ports, pins, pin order,
+          outline and placement at both levels and the logic of the slice.
+          The only exceptions are the cells that the ECO removed at the
+          top. The slice's spares drive nothing, so its logic is kept
+          whole.
+equiv     the final netlist against ``files.synth``, which at the top is
+          the resynthesised netlist of the patched RTL, so the patched
+          layout is proved equal to release 1.2's synthesis. The slice's
+          ``files.synth`` is release 1.1's, because its RTL is unchanged.
+rtl       the final netlist against the design files, which name the
+          patched copy in ``build/eco/source``
+gatesim   every bench run of release 1.2 on ``files.synth`` and on the
+          final netlist
+========  ================================================================
+
+The ECO stage writes the top's removed cells as the frozen check's
+exceptions. The top's sign-off configuration
+reads them from ``signoff/erodium_smu.removed.toml``, and ``make signoff``
+compares that file with the one that the ECO stage wrote, so that the
+exceptions are those of the layout signed off. Both levels' spare checks and
+the top's identification check run beside sign-off (Own checks, above).
+
+=================  =======================  =====================
+Figure             ``smu_slice``            ``erodium_smu``
+=================  =======================  =====================
+cells added        420                      596
+cells removed      0                        66
+cells resized      0                        0
+cells moved        0                        0
+nets routed again  69 of 10,139             625 of 25,785
+=================  =======================  =====================
+
+The figures are the frozen check's, from run release-5. Run eco-1 holds the
+ECO's development.

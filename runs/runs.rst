@@ -370,3 +370,36 @@ standard cells (banks and slices aside).
      - 0
      - 1,314.8 slice, 2,191.6 top
      - ``release-4.rst``
+   * - eco-1
+     - ``61b03f5`` to ``78bada4``
+     - both
+     - release 1.2's ECO stages developed on release 1.1's routed layouts: slice spare flops left 214 to 235 router violations in every try, slice groups without flops routed clean; top patched (32 registers, 161 cells in, 66 out) and routed clean
+     - +13.3 slice, +17.3 top (flow)
+     - 0
+     - +6.1 slice, +10.1 top (flow)
+     - 0
+     - 0 (slice with flops: 214 to 235)
+     - 1,342.4 slice, 2,243.6 top
+     - ``eco-1.rst``
+   * - eco-record
+     - ``78bada4``
+     - both
+     - ``signoff --record`` on release 1.2 at both levels in the working build: SIGNOFF PASS (29 and 31 checks), record renewed; 15 of 15 own checks pass
+     - +12.4 slice, +38.0 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - 0
+     - 1,342.4 slice, 2,243.6 top
+     - ``release-5.rst``
+   * - release-5
+     - ``78bada4``
+     - both
+     - ``make signoff`` with the release bars from a clean clone beside the locked files: the slice 30 checks pass and faults fail (``slvt_everywhere``'s build refused by the spares' dont_touch), the top 32 pass and levels fails on the slice's verdict; starts equal release-4 by DEF digest; release 1.2 not yet signed off
+     - +12.4 slice, +38.0 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - 0
+     - 1,342.4 slice, 2,243.6 top
+     - ``release-5.rst``
