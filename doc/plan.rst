@@ -602,9 +602,8 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a fault found after the masks can be
-mended in the metal layers alone. They stand in groups of RVT cells, 12 of
-1.24 um2 at the top and 10 of 0.66 um2 in the slice, whose groups hold no
-flops:
+mended in the metal layers alone. They stand in groups of 12 RVT cells of
+1.24 um2 at both levels:
 
 ==============  =====  =====  ==============================================
 Cell            Top    Slice  Connection
@@ -616,7 +615,7 @@ Cell            Top    Slice  Connection
 ``AOI22xp5``    1      1      inputs tied, output open
 ``XOR2xp5``     1      1      inputs tied, output open
 ``BUFx2``       1      1      input tied, output open
-``DFFHQNx1``    2      0      clocked from a leaf of the ``clk`` tree, ``D``
+``DFFHQNx1``    2      2      clocked from a leaf of the ``clk`` tree, ``D``
                               tied, output open
 ==============  =====  =====  ==============================================
 
@@ -640,6 +639,20 @@ radius and take 1.5 to 3 % of that area.
 The spares are legalised into free sites with every cell of the start
 locked, and a site is kept free on each side of every new cell.
 
+A flop's M2 obstruction covers two tracks across most of its width, and the
+router does not move the wiring of a net that the ECO did not touch. In the
+slice, whose M2 is crowded, flops legalised with their groups shorted with
+such wires, and the router held 214 to 235 violations however much of the
+slice it routed again, the whole slice included (run eco-1). Each spare
+flop is therefore moved after the legaliser to the nearest free site within
+8 um where its M2 and V1 obstructions, widened by the M2 spacing rules (36
+nm along the track, 9 nm across it), meet no wire or via on M1 or M2 of a
+net other than its clock, with a site kept free on each side. Where no site
+within reach is clear, the flop takes the site crossed by the fewest nets,
+and those nets are routed again. In run eco-2 this moved 30 of the slice's
+50 flops and 28 of the top's 72, one net was routed again for them at each
+level, and both levels routed with no violation.
+
 Each group's two flops take the clock-tree leaf of the nearest register of
 ``clk``, gated or not, whose leaf has no spares yet and whose register lies
 within 20 um of the group, so no leaf drives more than one group's two
@@ -648,14 +661,6 @@ cell, and a change that uses one of them must bring it a clock. The top's
 north strip holds no register, and its groups' flops hung on south strip
 leaves about 120 um away put two leaves over the slew limit and a hold
 path at -1.9 ps (run eco-1).
-
-The slice's groups were to hold two flops each as well. With them, the
-slice's router held 214 to 235 violations against the flops' M2
-obstruction, with the groups at the logic nearest each square's centroid or
-in the free row space nearest it, and after routing again the nets that it
-named, every net within 4 um of one or the whole slice (run eco-1). The
-slice's spare groups therefore hold none, and this stands open in the
-pending list.
 
 A spare is used by a change in metal alone, which the integration notes give
 (*Erodium-SMU integration*, section Changes in metal alone).
@@ -702,8 +707,8 @@ Release 1.2 ECO
 ---------------
 
 The ECO stages (``flow/eco.mk``) start from release 1.1's final layouts and
-write release 1.2 into ``build/eco``. Run eco-1 holds the ECO's development,
-and run release-5 its sign-off.
+write release 1.2 into ``build/eco``. Runs eco-1 and eco-2 hold the ECO's
+development, and run release-8 its sign-off.
 
 =====================  ===================================================================
 Stage                  Content
@@ -741,8 +746,8 @@ nothing reads any more are removed back to the registers (66 cells). Each
 new cell is placed at the mean place of the placed cells that it connects
 to, and each tie pair is abutted and locked in the free row space nearest
 its driving tie's place, within 10 um.
-The spare groups are added as above, and the new cells are legalised with
-every start cell locked. The filler is taken out first and put back last.
+The spare groups are added as above, the new cells are legalised with
+every start cell locked, and the spare flops are moved off routed wiring. The filler is taken out first and put back last.
 
 Only the nets of the new cells, of the moved register inputs and of every
 cell whose place, master or connections changed are routed again
@@ -753,11 +758,14 @@ are routed again too. The stage fails on any violation that the router
 leaves.
 
 Hold at FF is then compared with the start's worst slack, and setup at SS
-with 5 ps, which covers the flow's timing against sign-off's. Where the ECO
-left either below, hold is repaired up to the start's worst and setup by Vt
-swaps alone, with every placed cell locked, and the repaired nets are
-routed again, in two rounds at most. Paths above the start's worst keep
-their cells.
+with 5 ps, which covers the flow's timing against sign-off's. At the top
+the hold floor is at least 10.5 ps, release 1.1's sign-off figure with
+0.4 ps for the flow against sign-off, because the slice's release 1.2
+views, whose clock leaves carry spare flops, put the top's start at 9.3 ps
+(run eco-2). Where the ECO left either below, hold is repaired up to the
+floor and setup by Vt swaps alone, with every placed cell locked, and the
+repaired nets are routed again, in two rounds at most. Paths above the
+floor keep their cells.
 The slice's ECO is the same without the functional patch, so its function
 does not change.
 

@@ -128,9 +128,7 @@ proc tied {iterm prefix} {
 # Each grid square with logic takes a group at the logic cell nearest to
 # its logic's centroid, since a centroid can fall on a bank or a slice, far
 # from any free row. Groups put in the free row space nearest the centroid
-# instead left the router with 214 violations against the spare flops' M2
-# obstruction in the slice, however much of it was routed again (run
-# eco-1). A cell still out of reach takes a group of its own, and the grid
+# routed no better in the slice (run eco-1). A cell still out of reach takes a group of its own, and the grid
 # is made denser until the groups reach the area share. Sites are planned
 # to 90 % of the radius to leave room for the legaliser.
 proc spare_sites {radius share prefix} {
@@ -275,6 +273,183 @@ proc add_spares {radius share clock_reach {prefix spare}} {
   }
   puts "spares: $group groups added"
   return $group
+}
+
+# a box and its owner, added to each row that it covers
+proc bin_box {bins_name box owner row_height origin} {
+  upvar $bins_name bins
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner]
+  for {set row [expr {([$box yMin] - $origin) / $row_height}]} \
+      {$row * $row_height + $origin < [$box yMax]} {incr row} {
+    dict lappend bins $row $entry
+  }
+}
+
+# signal wiring and vias on the given layers, as boxes binned by row
+proc routed_boxes {layers row_height origin} {
+  set bins {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [[$shape getVia] getTechVia]
+          }
+          set hit [expr {[[$via getBottomLayer] getName] in $layers || [[$via getTopLayer] getName] in $layers}]
+        } else {
+          set hit [expr {[[$shape getTechLayer] getName] in $layers}]
+        }
+        if {!$hit} continue
+        bin_box bins $shape $net $row_height $origin
+      }
+    }
+  }
+  return $bins
+}
+
+proc overlaps {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# spare flops moved off routed wiring
+# A flop's M2 obstruction shorts with any routed M2 wire that crosses it,
+# and the router kept such shorts however much of the slice it routed
+# again (run eco-1). Each spare flop is moved to the nearest free site
+# within reach, with a site free on each side, where its M2 and V1
+# obstructions, widened by the spacing rules, meet no wire or via on M1 or
+# M2 of a net other than its clock. Where no site is clear, the one crossed
+# by the fewest nets is taken, and those nets are returned to be routed
+# again.
+proc clear_spare_flops {reach {prefix spare}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set origin [$core yMin]
+  set wires [routed_boxes {M1 M2} $row_height $origin]
+  set margin_x [ord::microns_to_dbu 0.036]
+  set margin_y [ord::microns_to_dbu 0.009]
+
+  set cells {}
+  foreach inst [$block getInsts] {
+    bin_box cells [$inst getBBox] $inst $row_height $origin
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      bin_box cells [$blockage getBBox] blockage $row_height $origin
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [expr {([$box yMin] - $origin) / $row_height}] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+
+  set steps [expr {[ord::microns_to_dbu $reach] / $site_width}]
+  set row_steps [expr {[ord::microns_to_dbu $reach] / $row_height}]
+  set moved 0
+  set crossed {}
+  foreach inst [spare_instances $prefix] {
+    if {![string match ${prefix}_*_dff_* [$inst getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set obstructions [lmap box [$master getObstructions] {
+      expr {[[$box getTechLayer] getName] in {M2 V1} ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : [continue]}
+    }]
+    lassign [$inst getLocation] x y
+    set home_row [expr {($y - $origin) / $row_height}]
+
+    set candidates {}
+    for {set dr -$row_steps} {$dr <= $row_steps} {incr dr} {
+      set row [expr {$home_row + $dr}]
+      if {![dict exists $rows $row]} continue
+      for {set dx -$steps} {$dx <= $steps} {incr dx} {
+        lappend candidates [list [expr {hypot($dx * $site_width, $dr * $row_height)}] $row [expr {$x + $dx * $site_width}]]
+      }
+    }
+    set best {}
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate distance row cx
+      set orient ""
+      foreach segment [dict get $rows $row] {
+        lassign $segment row_x0 row_x1 segment_orient
+        if {$cx - $site_width >= $row_x0 && $cx + $width + $site_width <= $row_x1} {
+          set orient $segment_orient
+        }
+      }
+      if {$orient eq ""} continue
+      set cy [expr {$origin + $row * $row_height}]
+      set padded [list [expr {$cx - $site_width}] $cy [expr {$cx + $width + $site_width}] [expr {$cy + $row_height}]]
+      set others {}
+      foreach entry [expr {[dict exists $cells $row] ? [dict get $cells $row] : {}}] {
+        lassign $entry x0 y0 x1 y1 other
+        if {$other eq $inst} continue
+        # other spares keep their own free site
+        if {$other ne "blockage" && [string match ${prefix}_* [$other getName]]} {
+          set entry [list [expr {$x0 - $site_width}] $y0 [expr {$x1 + $site_width}] $y1 $other]
+        }
+        lappend others $entry
+      }
+      if {[overlaps $padded $others]} continue
+      set crossing {}
+      foreach box $obstructions {
+        lassign $box x0 y0 x1 y1
+        if {$orient eq "MX"} {
+          lassign [list [expr {$row_height - $y1}] [expr {$row_height - $y0}]] y0 y1
+        }
+        set placed [list [expr {$cx + $x0 - $margin_x}] [expr {$cy + $y0 - $margin_y}] \
+          [expr {$cx + $x1 + $margin_x}] [expr {$cy + $y1 + $margin_y}]]
+        foreach entry [expr {[dict exists $wires $row] ? [dict get $wires $row] : {}}] {
+          set net [lindex $entry 4]
+          if {$net ne $clock && [overlaps $placed [list $entry]]} {
+            dict set crossing $net 1
+          }
+        }
+      }
+      if {![llength $best] || [dict size $crossing] < [llength [lindex $best 4]]} {
+        set best [list $distance $row $cx $orient [dict keys $crossing]]
+      }
+      if {![dict size $crossing]} break
+    }
+    if {![llength $best]} {
+      error "spares: no free site for [$inst getName] within $reach um"
+    }
+    lassign $best distance row cx orient nets
+    set cy [expr {$origin + $row * $row_height}]
+    lappend crossed {*}[lmap net $nets {$net getName}]
+    if {$distance > 0} {
+      # the cell's old entry leaves the occupancy, its new one enters
+      set box [$inst getBBox]
+      set old_row [expr {([$box yMin] - $origin) / $row_height}]
+      dict set cells $old_row [lmap entry [dict get $cells $old_row] {
+        expr {[lindex $entry 4] eq $inst ? [continue] : $entry}
+      }]
+      $inst setOrient $orient
+      $inst setLocation $cx $cy
+      dict lappend cells $row [list $cx $cy [expr {$cx + $width}] [expr {$cy + $row_height}] $inst]
+      incr moved
+    }
+  }
+  set crossed [lsort -unique $crossed]
+  puts "spares: $moved flops moved off routed wiring, [llength $crossed] nets still crossing one within $reach um"
+  return $crossed
 }
 
 # start cells locked around the legaliser, so that only spares move

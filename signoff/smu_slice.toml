@@ -116,11 +116,13 @@ odb = "build/eco/smu_slice/final.odb"
 gds = "build/eco/smu_slice/final.gds"
 
 # Release 1.2 adds spare groups to release 1.1's routed slice, whose
-# function does not change. The spares drive nothing, so the logic is kept
-# whole, with no exception.
+# function does not change. The logic check counts the spare flops as added
+# registers, so they are its only exception.
 [frozen]
 start = "build/smu_slice/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
+except = ["spare_*_dff_*"]
+reason = "the spare flops are new registers with their data inputs tied and no load, left for changes in metal alone"
 
 # scan is stitched after placement; functional mode holds its enable low
 [[inserted]]

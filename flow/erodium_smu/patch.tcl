@@ -21,10 +21,14 @@ set ::clock_tree_built 1
 read_constraints flow
 report_summary patch_start
 
-# Hold may not end thinner than the start's worst. Setup need only stay
+# Hold may not end thinner than the start's worst, nor than release 1.1's
+# sign-off figure (+10.1 ps at FF) with 0.4 ps kept for the flow's timing
+# against sign-off's. Read with release 1.2's slice views, whose clock
+# leaves carry spare flops, the start gives 9.3 ps here, and the ECO held to
+# that alone signed off at +9.7 ps (run eco-2). Setup need only stay
 # positive, with 5 ps kept for the flow's timing against sign-off's (the
 # slice's start read 13.3 ps here and 12.4 ps at sign-off).
-set hold_floor [eco_worst ff min]
+set hold_floor [expr {max([eco_worst ff min], 10.5)}]
 set setup_floor 5.0
 set block [ord::get_db_block]
 set start [eco_cell_states]
@@ -51,7 +55,8 @@ foreach inst [spare_instances spare] {
 }
 
 eco_legalise $added
-eco_route $touched $start
+set crossed [clear_spare_flops 8]
+eco_route [concat $touched $crossed] $start
 global_connect
 save_stage patch
 extract_spef $build_dir/patch.spef ss ff

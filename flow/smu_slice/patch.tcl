@@ -30,14 +30,6 @@ set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
 global_route -start_incremental
 
 # spare groups within 20 um of every logic cell, about 2 % of the cell area
-# The slice's groups hold no flops. With two DFFHQNx1 a group, the router
-# held 214 to 235 violations against the flops' M2 obstruction wherever the
-# groups stood and however much of the slice was routed again, the whole
-# slice included (run eco-1).
-set spare_content [lmap {name master count} $spare_content {
-  expr {$name eq "dff" ? [continue] : [list $name $master $count]}
-}]
-set spare_content [concat {*}$spare_content]
 add_spares 20 0.02 20
 set added [spare_instances spare]
 set touched {}
@@ -50,7 +42,8 @@ foreach inst $added {
 }
 
 eco_legalise $added
-eco_route $touched $start
+set crossed [clear_spare_flops 8]
+eco_route [concat $touched $crossed] $start
 global_connect
 save_stage patch
 extract_spef $build_dir/patch.spef ss ff
