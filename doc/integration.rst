@@ -280,15 +280,16 @@ nets, within M1 to M6 in the slice and M1 to M7 at the top.
 ===============  ======  ======================  ============================  =======================  ==============================  =========
 Level            Radius  Groups                  Spare area                    Share                    Largest distance                Run
 ===============  ======  ======================  ============================  =======================  ==============================  =========
-``smu_slice``    20 um   42                      27.56 um2                     2.10 %                   9.7 um                          release-5
-``erodium_smu``  40 um   36                      44.61 um2                     2.03 %                   22.6 um                         release-5
+``smu_slice``    20 um   25                      30.98 um2                     2.36 %                   16.4 um                         release-8
+``erodium_smu``  40 um   36                      44.61 um2                     2.03 %                   22.6 um                         release-8
 ===============  ======  ======================  ============================  =======================  ==============================  =========
 
-A top group is 12 cells of 1.24 um2 in all (two each of ``INVx1``,
+A group is 12 cells of 1.24 um2 in all (two each of ``INVx1``,
 ``NAND2xp5``, ``NOR2xp33`` and ``DFFHQNx1``, one each of ``AOI22xp5``,
-``XOR2xp5`` and ``BUFx2``, and the ``TIELOx1`` that ties their inputs). A
-slice group is the same without the two flops, 10 cells of 0.66 um2
-(specification, section Spare cells). The
+``XOR2xp5`` and ``BUFx2``, and the ``TIELOx1`` that ties their inputs),
+at both levels (specification, section Spare cells). A group's flops can
+stand up to 8 um from its other cells, where the routed wiring left room
+for their M2 obstruction. The
 share is of the level's standard-cell area without the spares, and the
 distance runs from each logic cell to the nearest group. Every slice
 instance carries the slice's groups, and the top's groups serve its own

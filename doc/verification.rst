@@ -329,9 +329,9 @@ Check     On release 1.2
 frozen    each level's final layout against release 1.1's
           (``build/<level>/final.odb``), keeping ports, pins, pin order,
           outline and placement at both levels and the logic of the slice.
-          The only exceptions are the cells that the ECO removed at the
-          top. The slice's spares drive nothing, so its logic is kept
-          whole.
+          The exceptions are the cells that the ECO removed at the top,
+          and at the slice the spare flops, which the logic check counts
+          as added registers.
 equiv     the final netlist against ``files.synth``, which at the top is
           the resynthesised netlist of the patched RTL, so the patched
           layout is proved equal to release 1.2's synthesis. The slice's

@@ -80,9 +80,9 @@ standard cells (banks and slices aside).
      - +7.6
      - 0
      - +4.0
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``flat-1.rst``
    * - slice-route-2
      - ``bee50d4``
@@ -124,9 +124,9 @@ standard cells (banks and slices aside).
      - -32.2
      - -123.8
      - -1.0
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``top-route-2.rst``
    * - top-route-3
      - ``20344ac``
@@ -146,9 +146,9 @@ standard cells (banks and slices aside).
      - -6.0
      - -6.0
      - -14.1
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``top-route-3.rst``
    * - top-balance-1
      - ``c98d5ac``
@@ -159,7 +159,7 @@ standard cells (banks and slices aside).
      - -54.6 (before repair)
      - 0
      - not routed
-     - 
+     - not reached
      - ``top-balance-1.rst``
    * - top-route-4
      - ``750cef9``
@@ -179,9 +179,9 @@ standard cells (banks and slices aside).
      - +24.3
      - 0
      - -7.1
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``top-route-4.rst``
    * - top-route-4 ECO
      - ``75b7f08``
@@ -201,9 +201,9 @@ standard cells (banks and slices aside).
      - +22.9
      - 0
      - +6.7
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``top-route-4.rst``
    * - slice-signoff-3
      - ``75b7f08``
@@ -245,9 +245,9 @@ standard cells (banks and slices aside).
      - +25.8
      - 0
      - +5.5
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``clock-1.rst``
    * - release-1
      - ``c47d9d2``
@@ -258,7 +258,7 @@ standard cells (banks and slices aside).
      - +5.5 slice, +9.5 top
      - 0
      - 0
-     - 
+     - not reached
      - ``release-1.rst``
    * - slice-route-4
      - ``1350c16``
@@ -289,9 +289,9 @@ standard cells (banks and slices aside).
      - +31.0
      - 0
      - +6.1
-     - 
-     - 
-     - 
+     - not reached
+     - not reached
+     - not reached
      - ``slice-route-4.rst``
    * - release-2
      - ``5868b76``
@@ -302,7 +302,7 @@ standard cells (banks and slices aside).
      - +6.1 slice, +9.6 top
      - 0
      - 0
-     - 
+     - not reached
      - ``release-2.rst``
    * - rebuild-1
      - ``a089523``
@@ -313,7 +313,7 @@ standard cells (banks and slices aside).
      - +6.1 slice, +9.6 top
      - 0
      - 0
-     - 
+     - not reached
      - ``slice-route-4.rst``
    * - power-1
      - ``2f1b936``
@@ -324,7 +324,7 @@ standard cells (banks and slices aside).
      - +6.1 slice, +9.6 top
      - 0
      - 0
-     - 
+     - not reached
      - ``power-1.rst``
    * - release-3
      - ``12ce881``
@@ -335,17 +335,17 @@ standard cells (banks and slices aside).
      - +6.1 slice, +9.6 top
      - 0
      - 0
-     - 
+     - not reached
      - ``release-3.rst``
    * - ingest-hold-1
      - ``12ce881``
      - top
      - release 1.0's routed top read at FF and SS: 4,577 BUFx2 of 333.66 um2 on the ingest paths
      - +116.0 (ingest ports)
-     - 
+     - not reached
      - +9.9 (ingest ports)
-     - 
-     - 
+     - not reached
+     - not reached
      - 2,424.7 own
      - ``ingest-hold-1.rst``
    * - top-route-7
@@ -403,3 +403,36 @@ standard cells (banks and slices aside).
      - 0
      - 1,342.4 slice, 2,243.6 top
      - ``release-5.rst``
+   * - release-6
+     - ``784fdcb``
+     - both
+     - ``make signoff`` with the release bars from a clean clone; ended with the working session at the top's detailed routing, so it decided nothing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - none
+   * - release-7
+     - ``214f51f``
+     - both
+     - ``make signoff`` with the release bars from a clean clone; stopped by hand at the top's detailed routing once the slice's spare flops routed clean, because its layouts would not be release 1.2's
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - none
+   * - eco-2
+     - ``55ff5b3``
+     - both
+     - spare flops moved off routed M2 wiring at both levels: the slice's groups hold their flops and route clean; the top's hold floor raised to release 1.1's figure; ``signoff --record`` SIGNOFF PASS at both levels (29 and 31 checks), record renewed
+     - +12.6 slice, +38.5 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - 0
+     - 1,345.8 slice, 2,246.3 top
+     - ``eco-2.rst``

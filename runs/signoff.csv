@@ -3,34 +3,34 @@ erodium_smu,bench_lanes,4
 erodium_smu,bench_latency_max_cycles,7
 erodium_smu,bench_latency_min_cycles,7
 erodium_smu,bench_stencils_per_cycle,32
-erodium_smu,cell_area_um2,2243.64
+erodium_smu,cell_area_um2,2246.27
 erodium_smu,core_area_um2,62544
 erodium_smu,die_area_um2,63741
 erodium_smu,excepted_endpoints,584
 erodium_smu,exceptions,18
-erodium_smu,hold_slack_ns,0.010147
+erodium_smu,hold_slack_ns,0.010104
 erodium_smu,latency_spread_cycles,0
 erodium_smu,max_delays_ns,0.941176
 erodium_smu,period_ns,0.941176
-erodium_smu,power_mw,408.634
-erodium_smu,setup_slack_ns,0.038034
+erodium_smu,power_mw,408.829
+erodium_smu,setup_slack_ns,0.038457
 erodium_smu,stencils_per_lane_cycle,1
 erodium_smu,synth_cells,6221
 erodium_smu,timed_endpoints,29082
-erodium_smu,wire_length_um,146903
+erodium_smu,wire_length_um,146925
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7
 smu_slice,bench_stencils_per_cycle,32
-smu_slice,cell_area_um2,1342.38
+smu_slice,cell_area_um2,1345.81
 smu_slice,core_area_um2,6525.05
 smu_slice,die_area_um2,6774.13
 smu_slice,excepted_endpoints,0
 smu_slice,exceptions,2
-smu_slice,hold_slack_ns,0.006116
+smu_slice,hold_slack_ns,0.006109
 smu_slice,period_ns,0.941176
-smu_slice,power_mw,50.1466
-smu_slice,setup_slack_ns,0.012351
+smu_slice,power_mw,50.1705
+smu_slice,setup_slack_ns,0.012563
 smu_slice,synth_cells,6033
 smu_slice,timed_endpoints,10470
-smu_slice,wire_length_um,131015
+smu_slice,wire_length_um,131161
