@@ -129,7 +129,7 @@ that covers it. A run named as
        a change in metal alone can set it. The value is selected in ``reg_clk`` and
        the read waits for the core's acknowledge like any other.
      - bench runs ``registers``, ``core_reset``, ``reg_reset`` and
-       ``both_resets``, and ``make check-identification``, in run release-5
+       ``both_resets``, and ``make check-identification``, in run release-8
    * - S6
      - The block has no spare cells. After the masks, every fix would need
        a new base.
@@ -140,4 +140,4 @@ that covers it. A run named as
        flops on a clock leaf within 20 um (clock tied where none is), added
        as an ECO to release 1.1's layouts.
      - ``make check-spares`` at both levels and the frozen check of each
-       level against release 1.1's layout, in run release-5
+       level against release 1.1's layout, in run release-8

@@ -6,9 +6,7 @@ chip's four compute clusters, with eight instances of the hardened slice
 ``smu_slice`` inside. Ports and registers are given in *Erodium-SMU
 interface*. A figure that comes from a layout or sign-off run is marked with
 the run's name, and is replaced when that run is repeated. Release 1.2 is
-commit ``784fdcb`` and is not yet signed off: its release run at ``78bada4``
-(run release-5) failed only on the build of one planted fault, which
-``784fdcb`` mends (Sign-off coverage, below). It adds the
+commit ``d6fdcdf``, signed off by run release-8. It adds the
 identification register ``ID`` and spare cells at both levels, made as an
 ECO on release 1.1's routed layouts that keeps their ports, pins, outlines
 and placement (*Erodium-SMU specification*, section Release 1.2 ECO).
@@ -23,8 +21,8 @@ Block
 ===============  =======================  ===========================  ===============
 Level            Outline (abstract view)  Routing                      Run
 ===============  =======================  ===========================  ===============
-``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    release-5
-``smu_slice``    58.2 x 116.4 um          M1 to M6                     release-5
+``erodium_smu``  487.8 x 130.7 um         M1 to M7, M8 and M9 power    release-8
+``smu_slice``    58.2 x 116.4 um          M1 to M6                     release-8
 ===============  =======================  ===========================  ===============
 
 Each abstract obstructs every layer that its level uses. The slices stand
@@ -68,17 +66,18 @@ the top's own registers on extracted parasitics (``make clock-tree``).
 ======  ==============================  ==========================  ==================================  =========
 Corner  ``clk`` registers               ``clk`` at slice pins       ``reg_clk`` registers               Run
 ======  ==============================  ==========================  ==================================  =========
-SS      383.7 ps                        189.7 to 200.2 ps           68.5 ps                             release-5
-TT      292.5 ps                        146.9 to 157.2 ps           51.2 ps                             release-5
-FF      240.4 ps                        122.4 to 132.0 ps           41.7 ps                             release-5
+SS      383.8 ps                        189.6 to 199.8 ps           68.1 ps                             release-8
+TT      292.6 ps                        146.9 to 156.7 ps           50.9 ps                             release-8
+FF      240.5 ps                        122.4 to 131.6 ps           41.5 ps                             release-8
 ======  ==============================  ==========================  ==================================  =========
 
-A slice clocks its registers 216.3 ps behind its pin
-at SS, 162.3 ps at TT and
-132.6 ps at FF (run release-5). Release 1.2's spare
-flops, at the top only, hang on leaves of its ``clk`` tree, two on a leaf at
-most, or have their clock pins tied where no register lies within 20 um
-(48 of the 72, in the north strip and at its edges). In release 1.1 (run release-4) the top's registers took ``clk`` 383.4,
+A slice clocks its registers 216.4 ps behind its pin
+at SS, 162.4 ps at TT and
+132.7 ps at FF (run release-8). Release 1.2's spare
+flops hang on leaves of each level's ``clk`` tree, two on a leaf at most,
+or have their clock pins tied where no register lies within 20 um (48 of
+the top's 72, in the north strip and at its edges, and 2 of the slice's
+50). In release 1.1 (run release-4) the top's registers took ``clk`` 383.4,
 292.3 and 240.3 ps after the port at SS, TT and FF, and the slice's
 registers 216.3, 162.3 and 132.6 ps after the slice's pin.
 
@@ -134,13 +133,13 @@ given in *Erodium-SMU interface*, section Resets.
 Power
 -----
 
-The block draws 408.6 mW at the workload, 649 mA
-at 0.63 V, with 50.15 mW in each slice and
+The block draws 408.8 mW at the workload, 649 mA
+at 0.63 V, with 50.17 mW in each slice and
 7.46 mW in the top's own cells, each bank at the 5.9 mW that
-its typical Liberty view charges (sign-off, run release-5). The project's
+its typical Liberty view charges (sign-off, run release-8). The project's
 own IR-drop check, at a vectorless activity of 0.5 transitions a cycle on
-every input, charges 458.3 mW
-(727 mA, run release-5), and the supply should be
+every input, charges 458.7 mW
+(728 mA, run release-8), and the supply should be
 sized for that. Release 1.1 drew 408.6 mW at the workload and 457.3 mW in
 the own check (run release-4). The specification's Power section derives
 these figures.
@@ -169,10 +168,10 @@ in the top, because the drops of the two levels add.
 ===============  =====  ==========================  ==========================  =======================================================
 Level            Limit  VDD                         VSS                         Run
 ===============  =====  ==========================  ==========================  =======================================================
-``smu_slice``    1.0 %  0.690 %                     0.675 %                     ``signoff``, workload, 50.15 mW, release-5
-``erodium_smu``  2.0 %  0.694 %                     0.809 %                     ``signoff``, workload, 408.6 mW, release-5
-``smu_slice``    1.0 %  0.852 %                     0.833 %                     ``make ir-drop``, vectorless, release-5
-``erodium_smu``  2.0 %  0.898 %                     1.094 %                     ``make ir-drop``, vectorless, release-5
+``smu_slice``    1.0 %  0.690 %                     0.675 %                     ``signoff``, workload, 50.17 mW, release-8
+``erodium_smu``  2.0 %  0.695 %                     0.809 %                     ``signoff``, workload, 408.8 mW, release-8
+``smu_slice``    1.0 %  0.852 %                     0.833 %                     ``make ir-drop``, vectorless, release-8
+``erodium_smu``  2.0 %  0.900 %                     1.095 %                     ``make ir-drop``, vectorless, release-8
 ===============  =====  ==========================  ==========================  =======================================================
 
 Release 1.1's drops on VDD and VSS (run release-4) were 0.69 % and 0.67 %
@@ -240,8 +239,10 @@ helper chose there, the one nearest the mean clock arrival at all three
 corners. Every other line, the reasons of the exceptions among them, stands
 as in the project's file. The file's head names each reference register and
 its arrival against the mean at each corner. In release 1.2 all lie within
-0.3 ps of it (run release-5), and in release 1.1
-within 1.1 ps.
+0.4 ps of it (run release-8), and in release 1.1
+within 1.1 ps. In the slice the register chosen is a spare flop,
+``spare_24_dff_0``, whose clock pin stays on its leaf whether or not a
+change uses it.
 
 At the top, load the package's netlist ``erodium_smu/erodium_smu.v`` with
 the slice's Liberty view at the corner; for the slice alone, its netlist
@@ -324,14 +325,10 @@ is set with it. ``make check-identification`` compares the two.
 Sign-off coverage
 -----------------
 
-Release 1.2 was taken through run release-5, ``make signoff`` with the
-release bars from a clean checkout of ``78bada4`` with the locked limits
+Release 1.2 was signed off by run release-8, ``make signoff`` with the
+release bars from a clean checkout of ``d6fdcdf`` with the locked limits
 beside it, at both levels and with the project's own checks on the ECO's
-layouts. Every check passed but the faults check of the slice, where the
-build of ``slvt_everywhere`` failed on the spares' dont_touch, and the top's
-levels check, which reads the slice's verdict. Commit ``784fdcb`` mends that
-build, and its release run had not ended when this was written. Release 1.1
-was signed off by run release-4. The checks left out or estimated the
+layouts. Release 1.1 was signed off by run release-4. The checks left out or estimated the
 following.
 
 ===================  =========================================================================
@@ -339,7 +336,7 @@ Item                 Extent
 ===================  =========================================================================
 DRC                  The deck ran on a sample of 10 um windows, 36 of
                      the slice's 72 and 138 of the top's 686 (run
-                     release-5). The banks are checked as their LEF pins, and rules that
+                     release-8). The banks are checked as their LEF pins, and rules that
                      stock blocks also break are not judged.
 Antenna              Not checked, because the kit has no antenna rules.
 Banks                The bank has a typical Liberty view only, read at every corner, so its
@@ -356,11 +353,12 @@ Power and IR         Power comes from the bench's workload at TT, without cell d
 Clock slew           Sign-off limits slew at register clock pins at TT only. The
                      project's own check holds every pin of both trees to 90 ps at every
                      corner. The worst is 68.7 ps in the slice
-                     and 48.6 ps at the top, at SS (run release-5).
+                     and 48.4 ps at the top, at SS (run release-8).
 ECO                  The frozen check keeps the ports, pins, pin order, outline and the
                      place of every start cell at both levels, and the slice's logic. It
-                     does not keep the base layers, because the ECO adds cells. The
-                     cells that the ECO removed at the top are its only exceptions.
+                     does not keep the base layers, because the ECO adds cells. Its
+                     exceptions are the cells that the ECO removed at the top and the
+                     slice's spare flops, which the logic check counts as registers.
 Spares               ``make check-spares`` judges the spares' count, share, reach, ties,
                      dont_touch and clocking, not whether a given fix can be built from
                      the spares within reach.

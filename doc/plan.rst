@@ -690,18 +690,18 @@ Its RTL and bench changes are the patches ``eco/id_register_rtl.patch`` and
 1.1's, so ``make`` still builds release 1.1 unchanged. The slice's RTL does
 not change.
 
-========  =================================  ============================================
-Release   Commit and run                     Change
-========  =================================  ============================================
-1.0       ``12ce881``, release-3             first release
-1.1       ``c63d2c9``, release-4             the top's hold repair on the ingest paths in
-                                             delay cells, and ``shift`` hand-off
-                                             constraints that clock every register, with
-                                             RTL, bench and slice as in release 1.0
-1.2       ``784fdcb``, eco-1 and release-5   ``ID`` register with revision ties, spare
-                                             groups at both levels, as an ECO on release
-                                             1.1's routed layouts
-========  =================================  ============================================
+========  ========================================  ============================================
+Release   Commit and run                            Change
+========  ========================================  ============================================
+1.0       ``12ce881``, release-3                    first release
+1.1       ``c63d2c9``, release-4                    the top's hold repair on the ingest paths in
+                                                    delay cells, and ``shift`` hand-off
+                                                    constraints that clock every register, with
+                                                    RTL, bench and slice as in release 1.0
+1.2       ``d6fdcdf``, eco-1, eco-2 and release-8   ``ID`` register with revision ties, spare
+                                                    groups at both levels, as an ECO on release
+                                                    1.1's routed layouts
+========  ========================================  ============================================
 
 Release 1.2 ECO
 ---------------

@@ -71,7 +71,7 @@ it.
 Results
 -------
 
-The function checks of run release-5 give these results for release 1.2, as
+The function checks of run release-8 give these results for release 1.2, as
 items passed or mutants caught:
 
 ======================  ==================  ======================
@@ -91,7 +91,7 @@ Mutants
 ``signoff`` draws 30 mutants over all modules and 20 more in control logic at
 each level. The survivors of the draw at commit ``92ef47a`` are listed here
 with the reason that no test catches them, and release 1.2's draw (run
-release-5) leaves the same ones. Each changes no output under any
+release-8) leaves the same ones. Each changes no output under any
 sequence that the interface manual allows.
 
 =====  ========================================  ===================================================
@@ -249,8 +249,9 @@ In run release-4, as in release-3, every planted fault made its check fail
 with its message. In run release-5, 10 of the 11 did. The build of
 ``slvt_everywhere`` failed there, because the spares' dont_touch refused its
 swap to SLVT (ODB-0368), so the faults check could not judge it. The build
-now lifts dont_touch first, and on a copy of release 1.2's slice it made
-``targets`` fail with ``SLVT share 100.0% over 25%``.
+now lifts dont_touch first, and in run release-8 all 11 planted faults,
+``slvt_everywhere`` among them, made their checks fail with their
+messages.
 ``check-spares``, which release 1.2 adds, was seen to fail on release 1.1's
 layouts, which hold no spares (``no spare cells``), and on a spare NAND2
 input taken off its tie (``1 inputs untied``). ``check-identification`` was
@@ -352,12 +353,12 @@ the top's identification check run beside sign-off (Own checks, above).
 =================  =======================  =====================
 Figure             ``smu_slice``            ``erodium_smu``
 =================  =======================  =====================
-cells added        420                      596
+cells added        300                      632
 cells removed      0                        66
 cells resized      0                        0
 cells moved        0                        0
-nets routed again  69 of 10,139             625 of 25,785
+nets routed again  88 of 10,122             835 of 25,821
 =================  =======================  =====================
 
-The figures are the frozen check's, from run release-5. Run eco-1 holds the
-ECO's development.
+The figures are the frozen check's, from run release-8. Runs eco-1 and
+eco-2 hold the ECO's development.

@@ -108,5 +108,6 @@ Record
 at both levels (29 and 31 checks) and renewed ``runs/signoff.csv``. The
 project's own checks passed on the same layouts: hand-off constraints,
 spares, identification, targets, clock trees, scan shift, four-state, IR
-drop and flat timing (func setup +33.1 ps at SS and hold +6.1 ps at FF
-before the top's hold floor was raised).
+drop and flat timing (func setup +34.7 ps at SS and hold +6.1 ps at FF).
+The bump list and the top's floorplan checks were not run there, since the
+ECO changes neither.

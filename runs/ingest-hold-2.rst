@@ -29,22 +29,22 @@ BUFx2 (29.86 um2 for 1,024 HB4xp67) where a delay cell stands in for the
 port buffer. The stage's other hold buffers are those of the generic
 repair that follows, on every other path.
 
-===  =========================================  ======================  ======  =====  ==========  =====
-Try  Ingest paths                               Cells                   Area    Share  Other hold  Worst
-===  =========================================  ======================  ======  =====  ==========  =====
---   release 1.0: BUFx2 chains, 10 ps margin    4,560 BUFx2             332.42  100 %  148         10.3
-A    HB4xp67 port buffer, one delay cell after  1,026                   107.06  32 %   148         15.0
-     it chosen from the cells' table delay
-B    HB4xp67 port buffer, the smallest delay    322 HB1, 702 HB2        99.96   30 %   148         10.7
-     cell ahead of it, made larger while the
-     path is under 11 ps
-B'   as B, the cell after the port buffer       332 HB1, 692 HB2        99.67   30 %   148         10.1
-C    B', and each strip's capture gate fed      890 HB1                 81.91   25 %   1,696       10.0
-     from the strip's root buffer, one level
-     (about 14 ps at FF) early
-kept B' to 12.5 ps, HB1 for the generic         137 HB1, 883 HB2,       102.96  31 %   145 HB1     10.1
-     repair                                     4 HB3
-===  =========================================  ======================  ======  =====  ==========  =====
+====  =========================================  ======================  ======  =====  ==========  =====
+Try   Ingest paths                               Cells                   Area    Share  Other hold  Worst
+====  =========================================  ======================  ======  =====  ==========  =====
+--    release 1.0: BUFx2 chains, 10 ps margin    4,560 BUFx2             332.42  100 %  148         10.3
+A     HB4xp67 port buffer, one delay cell after  1,026                   107.06  32 %   148         15.0
+      it chosen from the cells' table delay
+B     HB4xp67 port buffer, the smallest delay    322 HB1, 702 HB2        99.96   30 %   148         10.7
+      cell ahead of it, made larger while the
+      path is under 11 ps
+B'    as B, the cell after the port buffer       332 HB1, 692 HB2        99.67   30 %   148         10.1
+C     B', and each strip's capture gate fed      890 HB1                 81.91   25 %   1,696       10.0
+      from the strip's root buffer, one level
+      (about 14 ps at FF) early
+kept  B' to 12.5 ps, HB1 for the generic         137 HB1, 883 HB2,       102.96  31 %   145 HB1     10.1
+      repair                                     4 HB3
+====  =========================================  ======================  ======  =====  ==========  =====
 
 A chose from the table's delay at a light load and overshot: its paths
 averaged 21 ps of slack against the 12 ps aimed at. B and B' take the

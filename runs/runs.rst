@@ -436,3 +436,14 @@ standard cells (banks and slices aside).
      - 0
      - 1,345.8 slice, 2,246.3 top
      - ``eco-2.rst``
+   * - release-8
+     - ``d6fdcdf``
+     - both
+     - ``make signoff`` with the release bars from a clean clone beside the locked files: SIGNOFF PASS at both levels (31 and 33 checks), lock applied, record compared, 11 of 11 faults caught, 18 of 18 own checks pass; starts equal release-4 and ECOs equal the record run by DEF digest; release 1.2
+     - +12.6 slice, +38.5 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - 0
+     - 1,345.8 slice, 2,246.3 top
+     - ``release-8.rst``

@@ -11,8 +11,8 @@ registers, the row and plane sequencer and a register port on its own clock.
 
 <img src="doc/images/erodium_smu_final.png" alt="routed erodium_smu" width="560">
 
-The routed top of release 1.2 (487.8 x 130.7 um, run release-5 at commit
-`78bada4`): eight slices abreast, the top's own logic and clock trunk in
+The routed top of release 1.2 (487.8 x 130.7 um, run release-8 at commit
+`d6fdcdf`): eight slices abreast, the top's own logic and clock trunk in
 the south strip, the output buffers and wrap repeaters in the north strip.
 The routed slice (58.2 x 116.4 um) is in `doc/images/smu_slice_final.png`,
 and each level's cells with its spare groups ringed in red are in
@@ -20,106 +20,110 @@ and each level's cells with its spare groups ringed in red are in
 The pictures are written by `make eco-layouts` and `make eco-pictures` and
 scaled down with ImageMagick.
 
-**Status: release 1.1 signed off; release 1.2 built and checked, not yet
-signed off.** Release 1.2 is an ECO on release 1.1's routed layouts: an
-identification register with its revision in metal, and spare cells at both
-levels. Its release run, `make signoff` with the release bars
-(`SIGNOFF_FLAGS=--release`) from a clean checkout at commit `78bada4` beside
-the locked limits (run release-5, 122 minutes on 8 threads), rebuilt
-release 1.1 at both levels equal to release-4 by their DEF digests, then the
-ECO, and passed every check at the slice but one: the build of the planted
-fault `slvt_everywhere` failed, because the spares' dont_touch refused its
-swap to SLVT, so the faults check could not judge it. At the top, 32 checks passed, every planted fault was caught and every recorded figure compared, and only the levels check failed, because it reads the slice's verdict. Commit
-`784fdcb` mends the fault's build alone, and was seen to make its check fail
-with its message on a copy; its release run had not ended when this was
-written. Release 1.1 (commit `c63d2c9`, run release-4) stays the signed-off
-release. `tb/pending` lists the ingest hold repair's quarter (Release 1.1,
-below) and the slice's spare groups, which hold no flops (Release 1.2).
+**Status: release 1.2 signed off.** Release 1.2 is an ECO on release 1.1's
+routed layouts: an identification register with its revision in metal, and
+spare cells at both levels. Its release run, `make signoff` with the
+release bars (`SIGNOFF_FLAGS=--release`) from a clean checkout at commit
+`d6fdcdf` beside the locked limits (run release-8, 102 minutes on 8
+threads), rebuilt release 1.1 at both levels equal to release-4 by their
+DEF digests, then the ECO, equal to the recorded run's, and gave SIGNOFF
+PASS at both levels with every planted fault caught, and 18 of 18 of the
+project's own checks passing. Release 1.1 (commit `c63d2c9`, run
+release-4) and release 1.0 (commit `12ce881`, run release-3) were signed
+off before it. `tb/pending` lists one open item, the ingest hold repair's
+quarter (Release 1.1, below).
 
 ## Targets and results
 
-Figures of release 1.2 from run release-5 (`make signoff` with the release
-bars from a clean checkout at commit `78bada4`, which rebuilt both levels
-from their RTL and then release 1.2's ECO) unless the run column says
-otherwise. Commit `784fdcb` changes only the build of the planted fault
-`slvt_everywhere`, and the commits after it documents and records.
+Figures of release 1.2 from run release-8 (`make signoff` with the release
+bars from a clean checkout at commit `d6fdcdf` beside the locked limits,
+which rebuilt both levels from their RTL and then release 1.2's ECO) unless
+the run column says otherwise. The commits after `d6fdcdf` change documents
+alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS at the release bars | not yet: 30 checks pass, the lock and frozen checks among them, 18 of 18 recorded figures equal, 5 of 6 planted faults caught; the build of `slvt_everywhere` failed on the spares' dont_touch (mended in `784fdcb`) | `signoff --release`, release-5 |
-| Top sign-off | SIGNOFF PASS at the release bars | not yet: 32 checks pass, the lock, frozen, equiv, rtl and gatesim checks among them, 5 of 5 planted faults caught, 21 of 21 recorded figures equal; the levels check fails on the slice's verdict | `signoff --release`, release-5 |
-| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.4 ps at SS, hold +6.1 ps at FF, extracted | `signoff`, release-5 |
-| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +38.0 ps at SS, hold +10.1 ps at FF, extracted | `signoff`, release-5 |
-| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +32.5 ps at SS, hold +6.1 ps at FF in both modes; the wraps +131.2 and +120.3 ps; every slice port group positive in all eight instances | `make flat-timing`, release-5 |
+| Slice sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 31 checks pass, the lock, frozen, equiv, rtl and gatesim checks among them, 18 of 18 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, release-8 |
+| Top sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 33 checks pass, the lock, rebuilt, frozen, equiv, rtl, gatesim and levels checks among them, 21 of 21 recorded figures compared, 5 of 5 planted faults caught | `signoff --release`, release-8 |
+| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.6 ps at SS, hold +6.1 ps at FF, extracted | `signoff`, release-8 |
+| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +38.5 ps at SS, hold +10.1 ps at FF, extracted | `signoff`, release-8 |
+| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +34.7 ps at SS, hold +6.1 ps at FF in both modes; the wraps +133.0 and +122.6 ps; every slice port group positive in all eight instances | `make flat-timing`, release-8 |
 | Rebudget | once, from flat timing | made once from flat-1; budgets before and after, and each instance's flat slack, in the specification | commit `301645e`, flat-7 |
-| Throughput | 32 stencils per cycle | 32.0 | bench `workload`, release-5 |
-| Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | release-5 |
+| Throughput | 32 stencils per cycle | 32.0 | bench `workload`, release-8 |
+| Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | release-8 |
 | Slice size | planned 24,000 cells | 6,033 cells and 8 banks at synthesis; plan corrected | `make synth`, commit `6829eda` |
-| Top's own size | planned 12,000 cells | 6,221 cells at synthesis of release 1.2 (6,179 in release 1.1); plan corrected | release-5 |
-| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, release-5 |
-| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.2 % routed with the spares | `make targets`, release-5 |
-| Channels between slices | at most 10 um | 2.1 um | `make targets`, release-5 |
-| SLVT share | at most 25 % of cells | slice 7.0 %, top 1.6 %, routed | `make targets`, release-5 |
-| Power at the workload | banks estimated at 2 mW each | slice 50.15 mW (banks 46.85 mW, their typical view's 5.9 mW each); top 408.6 mW, 7.46 mW of it in the top's own cells | `signoff`, release-5 |
-| Static IR drop | 1.0 % slice, 2.0 % top | sign-off at the workload's power: slice 0.690 % VDD, 0.675 % VSS; top 0.694 % VDD, 0.809 % VSS. Own check, vectorless: slice 0.852 % and 0.833 %, top 0.898 % and 1.094 % | `signoff`, `make ir-drop`, release-5 |
-| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 48.6 ps, at SS | `make clock-tree`, release-5 |
-| Clock slew at TT | at most 60 ps at register pins | slice 42.3 ps; top 27.5 ps | `signoff`, release-5 |
-| Port skew at SS | at most 47.1 ps | slice 21.5 ps; top 7.7 ps | `signoff`, release-5 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, release-5 |
-| Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, release-5 |
-| Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift`, release-5 |
-| Four-state after reset | no control output unknown | pass | `make four-state`, release-5 |
-| Hand-off constraints | load without the sign-off install and time every register | all four load in plain OpenSTA with every register clocked and no endpoint unconstrained (48 spare flops at the top have their clock tied): 5,235 and 5,241 slice endpoints timed in `func` and `shift`, 14,541 and 14,557 at the top | `make check-handoff-sdc`, release-5 |
-| ECO, frozen check | ports, pins, pin order, outline and placement of release 1.1 kept, the slice's logic too | kept at both levels; cells moved 0 and resized 0 at both | `signoff`, release-5 |
-| Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 9.7 um and 2.10 %, top 22.6 um and 2.03 % | `make check-spares`, release-5 |
-| Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1200, revision 0 read from the tie pairs | `make check-identification`, release-5 |
+| Top's own size | planned 12,000 cells | 6,221 cells at synthesis of release 1.2 (6,179 in release 1.1); plan corrected | release-8 |
+| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, release-8 |
+| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.2 % routed with the spares | `make targets`, release-8 |
+| Channels between slices | at most 10 um | 2.1 um | `make targets`, release-8 |
+| SLVT share | at most 25 % of cells | slice 7.1 %, top 1.6 %, routed | `make targets`, release-8 |
+| Power at the workload | banks estimated at 2 mW each | slice 50.17 mW (banks 46.85 mW, their typical view's 5.9 mW each); top 408.8 mW, 7.46 mW of it in the top's own cells | `signoff`, release-8 |
+| Static IR drop | 1.0 % slice, 2.0 % top | sign-off at the workload's power: slice 0.690 % VDD, 0.675 % VSS; top 0.695 % VDD, 0.809 % VSS. Own check, vectorless: slice 0.852 % and 0.833 %, top 0.900 % and 1.095 % | `signoff`, `make ir-drop`, release-8 |
+| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 48.4 ps, at SS | `make clock-tree`, release-8 |
+| Clock slew at TT | at most 60 ps at register pins | slice 29.7 ps; top 26.9 ps | `signoff`, release-8 |
+| Port skew at SS | at most 47.1 ps | slice 22.3 ps; top 7.7 ps | `signoff`, release-8 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, release-8 |
+| Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, release-8 |
+| Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift`, release-8 |
+| Four-state after reset | no control output unknown | pass | `make four-state`, release-8 |
+| Hand-off constraints | load without the sign-off install and time every register | all four load in plain OpenSTA with every register clocked and no endpoint unconstrained (spare flops with their clock tied: 2 in the slice, 48 at the top): 5,235 and 5,241 slice endpoints timed in `func` and `shift`, 14,541 and 14,557 at the top | `make check-handoff-sdc`, release-8 |
+| ECO, frozen check | ports, pins, pin order, outline and placement of release 1.1 kept, the slice's logic too | kept at both levels; cells moved 0 and resized 0 at both | `signoff`, release-8 |
+| Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 16.4 um and 2.36 %, top 22.6 um and 2.03 % | `make check-spares`, release-8 |
+| Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1200, revision 0 read from the tie pairs | `make check-identification`, release-8 |
 
 ## Release 1.2
 
-Release 1.2 is commit `784fdcb`, not yet signed off: run release-5 at
-`78bada4` (record `runs/release-5.rst`) failed only where a planted fault's
-build met the spares (Status, above). It is the block's first functional change after
+Release 1.2 is commit `d6fdcdf`, signed off by run release-8 (record
+`runs/release-8.rst`). It is the block's first functional change after
 release, made as an ECO on release 1.1's routed layouts, which `make` still
 builds from the same RTL and scripts (specification, section Release 1.2
-ECO; run eco-1). The RTL and bench changes are patches in `eco/`, applied
-by `make eco-source` to a copy in `build/eco/source`.
+ECO; runs eco-1 and eco-2). The RTL and bench changes are patches in
+`eco/`, applied by `make eco-source` to a copy in `build/eco/source`.
 
 - Register `0x07`, `ID`, reads 0x3D57_1200: block code 0x3D57, release 1.2
   and metal revision 0 (interface manual, section Identification). Each
   revision bit comes from its own tie cell with a tie of the other value
   abutting it, so that a change in metal alone can set any revision.
-- Spare groups (two INV, NAND2 and NOR2, an AOI22, an XOR2, a BUF and
-  their tie, and at the top two flops) within 20 um of every logic cell in
-  the slice and 40 um at the top, about 2 % of each level's cell area.
+- Spare groups of 12 cells (two each of INV, NAND2, NOR2 and flops, an
+  AOI22, an XOR2, a BUF and their tie) within 20 um of every logic cell in
+  the slice and 40 um at the top, about 2 % of each level's cell area. Each
+  spare flop stands where the routed M2 wiring leaves room for its M2
+  obstruction, up to 8 um from its group.
 - The top's changed logic was found by comparing the two synthesised
   netlists: 284 register inputs differ in structure, 32 in function (z3),
   and only those 32 cones were copied into the routed top.
 
 | Figure | `smu_slice`, 1.1 | `smu_slice`, 1.2 | `erodium_smu`, 1.1 | `erodium_smu`, 1.2 |
 |---|---|---|---|---|
-| Cells added, removed, resized, moved (frozen check) | | 420, 0, 0, 0 | | 596, 66, 0, 0 |
-| Added by kind | | 420 spares (42 groups of 10, no flops) | | 145 logic cells of the new select (31 INVx1, 25 OR3x1, 24 BUFx2, 20 OA211x2, 12 OA21x2, 12 NOR2x1, 8 NAND2x1, 8 AOI211x1, 5 others), 16 revision ties, 432 spares, 3 hold buffers |
-| Nets routed again | | 69 of 10,139 (0.7 %) | | 625 of 25,785 (2.4 %) |
-| Spare groups, cells, area, share | | 42, 420, 27.56 um2, 2.10 % | | 36, 432, 44.61 um2, 2.03 % |
-| Spare reach, largest | at most 20 um | 9.7 um | at most 40 um | 22.6 um |
-| Cell area | 1,314.8 um2 | 1,342.4 um2 | 2,191.6 um2 | 2,243.6 um2 |
-| Setup at SS, sign-off | +12.4 ps | +12.4 ps | +38.5 ps | +38.0 ps |
-| Hold at FF, sign-off | +6.1 ps | +6.1 ps | +10.1 ps | +10.1 ps |
-| Flat timing of both levels: setup, hold | | | +33.7, +6.1 ps | +32.5, +6.1 ps |
-| Power at the workload | 50.15 mW | 50.15 mW | 408.6 mW | 408.6 mW |
-| IR drop, sign-off, VDD and VSS | 0.690, 0.675 % | 0.690, 0.675 % | 0.694, 0.809 % | 0.694, 0.809 % |
-| IR drop, own check (vectorless) | 0.852, 0.833 % | 0.852, 0.833 % | 0.897, 1.092 % | 0.898, 1.094 % |
+| Cells added, removed, resized, moved (frozen check) | | 300, 0, 0, 0 | | 632, 66, 0, 0 |
+| Added by kind (names new in the final DEF) | | 300 spares (25 groups of 12) | | 145 logic cells of the new select (31 INVx1, 25 OR3x1, 24 BUFx2, 20 OA211x2, 12 OA21x2, 12 NOR2x1, 8 NAND2x1, 8 AOI211x1, 5 others), 16 revision ties, 432 spares, 47 hold buffers |
+| Nets routed again | | 88 of 10,122 (0.9 %) | | 835 of 25,821 (3.2 %) |
+| Spare groups, cells, area, share | | 25, 300, 30.98 um2, 2.36 % | | 36, 432, 44.61 um2, 2.03 % |
+| Spare reach, largest | at most 20 um | 16.4 um | at most 40 um | 22.6 um |
+| Spare flops with their clock tied | | 2 of 50 | | 48 of 72 |
+| Cell area | 1,314.8 um2 | 1,345.8 um2 | 2,191.6 um2 | 2,246.3 um2 |
+| Setup at SS, sign-off | +12.4 ps | +12.6 ps | +38.5 ps | +38.5 ps |
+| Hold at FF, sign-off | +6.1 ps (6.095) | +6.1 ps (6.109) | +10.1 ps (10.073) | +10.1 ps (10.104) |
+| Flat timing of both levels: setup, hold | | | +33.7, +6.1 ps | +34.7, +6.1 ps |
+| Power at the workload | 50.15 mW | 50.17 mW | 408.6 mW | 408.8 mW |
+| IR drop, sign-off, VDD and VSS | 0.690, 0.675 % | 0.690, 0.675 % | 0.694, 0.809 % | 0.695, 0.809 % |
+| IR drop, own check (vectorless) | 0.852, 0.833 % | 0.852, 0.833 % | 0.897, 1.092 % | 0.900, 1.095 % |
 
-The slice's groups hold no flops. With two flops a group, the slice's
-router held 214 to 235 violations against the flops' M2 obstruction in
-every placement of the groups and every reroute tried, the whole slice
-included (run eco-1), so this is listed open in `tb/pending`. The top's
-groups hold theirs, and 24 of its 36 groups, with no register within 20 um,
-have their flops' clock pins tied. The top's 2.4 % of nets routed again is
-over the 2 % aimed at. The ECO gave the router 360 nets (302 for the new
-select, the ties and the spares, then 48 and 10 in the hold repair's two
-rounds), and the other nets whose wiring changed are neighbours that the
-router moved to make room.
+The slice's spare flops first shorted with routed M2 wiring that the ECO
+had not touched, and the router held 214 to 235 violations however much of
+the slice it routed again (run eco-1). Each spare flop is now moved after
+the legaliser to the nearest site within 8 um where its M2 obstruction
+meets no other net's wiring, and both levels route with no violation (run
+eco-2). Read with the slice's new views, the top's start is thinner
+in hold (9.3 against 10.1 ps in the flow's timing), so the top's hold
+repair now aims at release 1.1's sign-off figure. Its 47 hold buffers brought the nets routed again at the
+top to 3.2 %, over the 2 % aimed at: the router was given 539 nets (303 for
+the new select, the ties and the spares, then 153 and 83 in the hold
+repair's two rounds), and the others whose wiring changed are neighbours
+that it moved to make room. The frozen check counts 632 added cells at the
+top, 8 fewer than the 640 names that the final DEF adds to the start's,
+among which are the 8 TIEHI cells of the revision pairs, with no pin
+connected. The difference was not traced further.
 
 ## Release 1.1
 
@@ -179,36 +183,36 @@ the self-checking testbench, mutants and coverage at both levels; the
 constraint sets of both levels in both modes, rebudgeted once from flat
 timing; both levels from synthesis to GDS by `make`, with scan, clock trees
 to a 90 ps clock-path limit, power grids, routing and an ECO stage at each
-level; release 1.2's ECO on those layouts at both levels, with its spare
-cells; the hand-off package with its manifest, spare maps and constraints
-that load alone (`make handoff`); flat timing across both levels with each
-slice instance's port slack; release 1.1's sign-off at the release bars at
-both levels; and the project's own checks on release 1.2, all passing.
+level; release 1.2's ECO on those layouts at both levels, with spare groups
+of 12 cells, flops included, at both levels; the hand-off package with its
+manifest, spare maps and constraints that load alone (`make handoff`); flat
+timing across both levels with each slice instance's port slack;
+the sign-off of releases 1.0, 1.1 and 1.2 at the release bars at both
+levels; and the project's own checks on release 1.2, all passing.
 
 Open:
 
-- Release 1.2's sign-off at the release bars: run release-5 failed only on
-  the build of one planted fault (`slvt_everywhere`) and, through it, on the
-  top's levels check; the fault is mended in `784fdcb`, whose release run had
-  not ended when this was written.
-- The slice's spare groups hold no flops, listed in `tb/pending` (run eco-1).
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
 
 Weaknesses:
 
-- The slice's spare groups hold no flops, against two a group asked for
-  (`tb/pending`, run eco-1). The top rerouted 2.4 % of its nets, over the
-  2 % aimed at (run release-5).
+- The top rerouted 3.2 % of its nets, over the 2 % aimed at, most of them
+  for the hold repair's 47 buffers and their neighbours (run release-8).
 - 24 of the top's 36 spare groups, mostly in the north strip where no
-  clock tree runs, have their flops' clock pins tied; a change that uses
-  one of those flops must route it a clock (run release-5).
-- The detailed router stopped on the slice's `s1_data[82]` and
-  `s1_data[88]` scan inputs (DRT-1231) in the ECO runs with spare flops in
-  the slice; the stage routes such a cell's nets again and reruns it.
+  clock tree runs, and one of the slice's 25 have their flops' clock pins
+  tied; a change that uses one of those flops must route it a clock (run
+  release-8).
+- A spare flop can stand up to 8 um from the rest of its group, where the
+  routed M2 wiring left room for it (run eco-2).
+- The slice's hand-off constraints count their port budgets from a spare
+  flop's clock pin (`spare_24_dff_0`), the register nearest the mean
+  arrival; it stays on its leaf whether or not a change uses the flop.
 - Hold margins are thin: +6.1 ps in the slice and +6.1 ps in
   flat timing, on the slice's paths into its output registers, and
-  +10.1 ps at the top, with the 10 ps uncertainty in (run release-5).
+  +10.1 ps at the top, with the 10 ps uncertainty in (run release-8). The
+  top's ECO aimed its hold repair at 10.5 ps and ended its two rounds at
+  10.1 ps (run eco-2).
 - The ingest paths still hold 1,030 repair cells of 73.41 um2 and the
   port buffers' 29.86 um2 of excess, 31 % of release 1.0's repair
   (release-4), because the ports' 0 ps hold budget counts from a reference
@@ -220,21 +224,21 @@ Weaknesses:
   budget, because flat timing read one of them 14.8 ps thinner than the top
   did through the slice's view (top-route-7).
 - The project's own IR-drop check rests on vectorless power, not the
-  workload (56.1 mW a slice and 458.3 mW at the top; 0.852 % and 1.094 % at worst, release-5); sign-off's IR check takes the workload's
-  power.
+  workload (56.2 mW a slice and 458.7 mW at the top; 0.852 % and 1.095 %
+  at worst, release-8); sign-off's IR check takes the workload's power.
 - The DRC deck samples windows: 36 of 72 in the slice, 138 of 686 at the
-  top (run release-5).
+  top (run release-8).
 - The banks have a typical view only, so their arcs and power are
   estimates at every corner, and their arcs derated by 10 %.
 - The `shift` hand-off files hold the scan enable at the scan flops, so an
   OpenSTA session times the clock gates' enable pins as well: 6 endpoints
   more than sign-off in the slice and 16 more at the top (release-4).
 - The lock check applies only where the locked files stand beside the
-  checkout, as in release-5; a clean checkout alone, as in CI, reads it as
+  checkout, as in release-8; a clean checkout alone, as in CI, reads it as
   not applicable.
 - `make check-spares` judges the spares' count, share, reach, ties,
   dont_touch and clocking, not whether a given fix can be built from the
-  spares within reach.
+  spares within reach, nor that every group holds its flops.
 
 ## Using it
 
