@@ -4,9 +4,10 @@
 # the mean clock arrival, which the sign-off command's helper finds in the
 # session that reads them. An integrator has no such helper, so this stage
 # reads the constraints on the final layout at SS, TT and FF, takes the
-# register that the helper chose, and writes the mode's constraints as one
-# file that names it: the base file inlined, the helper's source line
-# dropped, and each at_mean_arrival replaced by -clock and -reference_pin.
+# register nearest the mean by the helper's measure, spare cells passed over,
+# and writes the mode's constraints as one file that names it: the base file
+# inlined, the helper's source line dropped, and each at_mean_arrival
+# replaced by -clock and -reference_pin.
 # In shift the hold of scan_en at its port becomes a hold at the pins where
 # its fanout ends, the clock gates' SE left free. Every other line, its
 # comments and exceptions' reasons among them, is copied as it stands.
@@ -126,30 +127,84 @@ if {$mode eq "shift"} {
   }
 }
 
-# the register that each clock's budgets count from
-set references {}
+# the register that the helper chose for each clock
+set helper_choices {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock label
-  if {[dict exists $references $clock]} {
-    fail "$clock has more than one reference register: [dict get $references $clock] and $label"
+  if {[dict exists $helper_choices $clock]} {
+    fail "$clock has more than one reference register: [dict get $helper_choices $clock] and $label"
   }
-  dict set references $clock $label
+  dict set helper_choices $clock $label
 }
-if {![dict size $references]} {
+if {![dict size $helper_choices]} {
   fail "$sdc chose no reference register"
 }
 
-# each reference register's clock arrival against the mean of its clock's
-# registers, at each corner, in ps
-proc arrival_lines {clock label} {
+proc is_spare {pin} {
+  string match spare_* [get_full_name [$pin instance]]
+}
+
+# the clock's registers by the helper's measure, the largest distance from
+# the mean over the corners, nearest first: {distance label pin}
+proc ranked_registers {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
-  set pin $::clock_arrival::chosen($clock,$label)
-  set own [dict get $pins $pin]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set distance 0
+    dict for {corner time} [dict get $rising $name] {
+      set distance [expr {max($distance, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $distance [get_full_name $pin] $pin]
+  }
+  lsort -real -index 0 [lsort -index 1 $ranked]
+}
+
+# the functional register nearest the mean for each clock
+# A spare flop is no register of the design, and a change in metal can give
+# it another clock or none, so the budgets never count from a spare cell.
+set references {}
+set reference_pins {}
+dict for {clock helper_choice} $helper_choices {
+  set ranked [ranked_registers $clock]
+  if {[lindex $ranked 0 1] ne $helper_choice} {
+    fail "$clock: the helper chose $helper_choice, the same measure here gives [lindex $ranked 0 1]"
+  }
+  foreach entry $ranked {
+    lassign $entry distance label pin
+    if {![is_spare $pin]} break
+  }
+  if {[is_spare $pin]} {
+    fail "$clock reaches no register that is not a spare cell"
+  }
+  dict set references $clock $label
+  dict set reference_pins $clock $label $pin
+  dict set reference_pins $clock $helper_choice [lindex $ranked 0 2]
+}
+
+# each reference register's clock arrival against the mean of its clock's
+# registers, at each corner, in ps, and the helper's spare flop against it
+proc arrival_lines {clock label helper_choice} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own [dict get $pins [dict get $::reference_pins $clock $label]]
   set lines {}
   foreach corner [string tolower $::corners] {
     lappend lines [format "#   %s: %.1f ps, mean of %d registers %.1f ps" [string toupper $corner] \
       [sta::time_sta_ui [dict get $own $corner]] [dict size $pins] \
       [sta::time_sta_ui [dict get $means $corner]]]
+  }
+  if {$helper_choice eq $label} {
+    return $lines
+  }
+  set helper [dict get $pins [dict get $::reference_pins $clock $helper_choice]]
+  lappend lines "# The helper's own choice, $helper_choice, is a spare cell and is" \
+    "# passed over. Its arrival against the register named here:"
+  foreach corner [string tolower $::corners] {
+    set difference [sta::time_sta_ui [expr {[dict get $helper $corner] - [dict get $own $corner]}]]
+    lappend lines [format "#   %s: %.1f ps, %.1f ps %s" [string toupper $corner] \
+      [sta::time_sta_ui [dict get $helper $corner]] [expr {abs($difference)}] \
+      [expr {$difference < 0 ? "earlier" : "later"}]]
   }
   return $lines
 }
@@ -199,11 +254,12 @@ proc resolve {path references} {
 set lines [list \
   "# $design, mode $mode: constraints for chip integration" \
   "# Written by flow/handoff_sdc.tcl from $sdc on the final layout." \
-  "# Every port budget counts from the register that sign-off's constraints" \
-  "# take, the one nearest the mean clock arrival at SS, TT and FF, here named" \
-  "# by -reference_pin. Its clock arrival against the mean:"]
+  "# Every port budget counts from the register nearest the mean clock arrival" \
+  "# at SS, TT and FF that is not a spare cell, here named by -reference_pin." \
+  "# The budget values are those of the constraints, so they count from that" \
+  "# register's arrival, which differs from the mean as below:"]
 dict for {clock label} $references {
-  lappend lines "# $clock, $label" {*}[arrival_lines $clock $label]
+  lappend lines "# $clock, $label" {*}[arrival_lines $clock $label [dict get $helper_choices $clock]]
 }
 lappend lines "# Loads in OpenSTA with the netlist and Liberty of the package and the kit." ""
 
@@ -233,7 +289,7 @@ lappend lines {*}[resolve $sdc $references]
 if {$mode eq "shift" && $scan_enable_holds != 1} {
   fail "$sdc holds scan_en at its port $scan_enable_holds times, once expected"
 }
-if {[string match "*at_mean_arrival*" [join [lrange $lines 5 end] \n]]} {
+if {[string match "*at_mean_arrival*" [join [lrange $lines 6 end] \n]]} {
   fail "$sdc: an at_mean_arrival is left"
 }
 set channel [open $out w]

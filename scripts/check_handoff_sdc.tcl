@@ -5,8 +5,8 @@
 # matches nothing gives one), on a port without its budget, on a register
 # clock pin without a rising and a falling clock arrival, and on an
 # unconstrained endpoint. Every data port needs a -min and a -max delay,
-# rise and fall, against a named reference pin. Clock ports and ports held
-# by case analysis take none.
+# rise and fall, against a named reference pin that is not on a spare cell.
+# Clock ports and ports held by case analysis take none.
 #   sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
 #   with HANDOFF (the package), LEVEL, MODE and SDC (a path in the package)
 set check_name handoff-constraints
@@ -51,6 +51,21 @@ set lines [split [read $channel] \n]
 close $channel
 file delete $written_path
 
+# the package's spare cells
+set spare_map $package/$level/${level}_spares.tsv
+if {[catch {open $spare_map} channel]} {
+  fail "$label: no spare map to read: $channel"
+}
+set spares {}
+foreach row [split [read $channel] \n] {
+  if {$row eq "" || [string match "#*" $row] || [string match "instance\t*" $row]} continue
+  dict set spares [lindex [split $row \t] 0] 1
+}
+close $channel
+if {![dict size $spares]} {
+  fail "$label: $spare_map lists no spare cell"
+}
+
 set exempt {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -58,6 +73,7 @@ foreach clock [all_clocks] {
   }
 }
 set budgets {}
+set references {}
 foreach line $lines {
   if {[regexp {^set_case_analysis\s+\S+\s+\[get_ports \{([^\}]*)\}\]$} $line -> names]} {
     foreach name $names {
@@ -70,6 +86,10 @@ foreach line $lines {
     if {![string match "*-reference_pin *" $options]} {
       fail "$label: an $direction delay of $value names no reference pin: $line"
     }
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $options -> reference]} {
+      fail "$label: unparsed reference pin as OpenSTA writes it: $line"
+    }
+    dict incr references $reference
     set sides [lmap side {min max} { expr {[string match "*-$side *" $options] ? $side : [continue]} }]
     set edges [lmap edge {rise fall} { expr {[string match "*-$edge *" $options] ? $edge : [continue]} }]
     foreach side [expr {[llength $sides] ? $sides : {min max}}] {
@@ -79,6 +99,15 @@ foreach line $lines {
         }
       }
     }
+  }
+}
+
+# A spare flop is no register of the design, and a change in metal can give
+# it another clock, so no budget may count from one.
+dict for {reference count} $references {
+  set instance [regsub {/[^/]*$} $reference {}]
+  if {[dict exists $spares $instance] || [string match spare_* $instance]} {
+    fail "$label: $count port delays count from $reference, a pin of the spare cell $instance"
   }
 }
 
@@ -190,4 +219,4 @@ if {[llength $problems]} {
   fail "$label: [lindex $problems end]"
 }
 
-puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against a reference pin, [expr {$ports - $budgeted}] clock or held ports, $timed endpoints timed, $tied register clock pins tied"
+puts "$check_name: PASS $label: $ports ports, $budgeted budgeted against [join [dict keys $references] {, }], [expr {$ports - $budgeted}] clock or held ports, $timed endpoints timed, $tied register clock pins tied"
