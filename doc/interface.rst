@@ -113,13 +113,13 @@ Address   Name                 Access  Reset        Fields
                                                     [15:8] ``DEPTH`` (``D-1``), [16] ``PERIODIC``
 0x02      ``BOUNDARY``         RW      0            shadow: [31:0] boundary value
 0x03      ``STATUS``           RO      0            [0] ``STREAM_ACTIVE``, [1] ``FLUSH_BUSY``,
-                                                    [2] ``PIPE_BUSY``
+                                                    [2] ``PIPE_BUSY``, [3] ``ERROR_ANY``
 0x04      ``ERROR``            RW1C    0            [0] ``DROP_DISABLED``, [1] ``DROP_FLUSH``,
                                                     [2] ``FLUSH_PARTIAL``; sticky, a write of 1
                                                     clears a bit
 0x05      ``ACTIVE_SHAPE``     RO      0            the active copy of ``SHAPE``
 0x06      ``ACTIVE_BOUNDARY``  RO      0            the active copy of ``BOUNDARY``
-0x07      ``ID``               RO      0x3D57_1200  [31:16] block code, [15:12] major release,
+0x07      ``ID``               RO      0x3D57_1201  [31:16] block code, [15:12] major release,
                                                     [11:8] minor release, [7:0] metal revision
 ========  ===================  ======  ===========  ===========================================
 
@@ -128,6 +128,13 @@ stream until the stream ends. ``PIPE_BUSY`` is 1 while an accepted row or
 flush row has not yet left the output register. A write to ``ERROR`` in the
 same cycle as a new error leaves that error set.
 
+``ERROR_ANY`` is 1 while any bit of ``ERROR`` is set and 0 otherwise. It is
+the OR of the ``ERROR`` bits, read with the other ``STATUS`` bits in the same
+access, so the write that clears the last set bit clears it too, unless a new
+error arrives in the same cycle. Writes to ``STATUS`` change nothing.
+``ERROR_ANY`` is new in release 1.2.1, and earlier releases read 0 in
+``STATUS`` bit 3.
+
 Identification
 --------------
 
@@ -135,15 +142,18 @@ Identification
 Its value is fixed in the layout, so it is the same after reset and at any
 time after.
 
-========  ==============  ===========  ============================================
-Bits      Field           Release 1.2  Content
-========  ==============  ===========  ============================================
-[31:16]   block code      0x3D57       the same in every release of Erodium-SMU
+========  ==============  =============  ============================================
+Bits      Field           Release 1.2.1  Content
+========  ==============  =============  ============================================
+[31:16]   block code      0x3D57         the same in every release of Erodium-SMU
 [15:12]   major release   1
 [11:8]    minor release   2
-[7:0]     metal revision  0x00         0 for a new base, set anew by each revision in
-                                       the metal layers alone
-========  ==============  ===========  ============================================
+[7:0]     metal revision  0x01           0 for a new base, set anew by each revision in
+                                         the metal layers alone
+========  ==============  =============  ============================================
+
+Release 1.2.1 is metal revision 1 of release 1.2, so its ``ID`` reads
+0x3D57_1201 where release 1.2 reads 0x3D57_1200.
 
 A write to ``ID`` is acknowledged and changes nothing, in ``ID`` or in any
 other register. Releases 1.0 and 1.1 have no ``ID``, and their address 0x07

@@ -1,6 +1,6 @@
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/id_register_*.patch))
 
 .PHONY: eco-source eco-synth
 
