@@ -126,14 +126,18 @@ top-synth:
 	DESIGN=erodium_smu yosys -q -l build/erodium_smu/synth.log -c flow/synth.tcl > /dev/null
 	@grep -E "cells$$|Chip area|sequential|DFF|ICG" build/erodium_smu/synth_stat.txt
 
-# The own checks and the hand-off read release 1.2, the ECO stages' layouts
-# in build/eco. LAYOUTS=build takes the own checks back to release 1.1's
-# layouts and slice views, as in make ir-drop LEVEL=erodium_smu LAYOUTS=build.
-LAYOUTS ?= build/eco
-SLICE_VIEWS ?= $(LAYOUTS)/smu_slice/views
+# The own checks and the hand-off read release 1.2.1: its top in build/metal
+# and its slice, release 1.2's, in build/eco. LAYOUTS=build/eco takes them
+# back to release 1.2, and LAYOUTS=build to release 1.1's layouts and slice
+# views, as in make ir-drop LEVEL=erodium_smu LAYOUTS=build.
+LAYOUTS ?= build/metal
+layouts_erodium_smu = $(LAYOUTS)
+layouts_smu_slice = $(if $(filter build/metal,$(LAYOUTS)),build/eco,$(LAYOUTS))
+SLICE_VIEWS ?= $(layouts_smu_slice)/smu_slice/views
 
 include flow/erodium_smu/top.mk
 include flow/eco.mk
+include flow/metal.mk
 include tests/tests.mk
 include tests/flat.mk
 include tests/clock.mk

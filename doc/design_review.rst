@@ -5,7 +5,9 @@ The architecture plan was reviewed against the requirements before the RTL
 was written, by working concrete cases through it. A second set of cases
 (S1 to S4) was worked through later, again before the RTL. Every finding up
 to S4 held for the plan. S5 and S6 were found after release 1.1 and are met
-by release 1.2, the one change to the RTL after its freeze. The fix stands
+by release 1.2, the first change to the RTL after its freeze. S7 is met by
+release 1.2.1, in the top's metal layers alone, which is not signed off, and
+H6 was found in the hand-off of release 1.2. The fix stands
 in the specification, and the last column names the bench run or layout run
 that covers it. A run named as
 "open" has run and still fails.
@@ -141,3 +143,28 @@ that covers it. A run named as
        as an ECO to release 1.1's layouts.
      - ``make check-spares`` at both levels and the frozen check of each
        level against release 1.1's layout, in run release-8
+   * - S7
+     - Software that polls ``STATUS`` cannot tell that a row was dropped
+       without reading ``ERROR`` as well.
+     - minor
+     - ``STATUS[3]`` (``ERROR_ANY``), the OR of the ``ERROR`` bits, in
+       release 1.2.1 (``ID`` 0x3D57_1201, metal revision 1). Made from
+       eight of the top's spare cells and one revision tie in the metal
+       layers alone, with every cell of release 1.2 in its place.
+     - bench runs ``drops``, ``registers``, ``random``, ``core_reset`` and
+       ``reg_reset``, the top's frozen, equiv, rtl and gatesim checks,
+       ``make check-masks`` and ``make check-identification``, in run
+       metal-23; open: the top's routing and DRC checks, on 8 corners of
+       the new wiring (``tb/pending``)
+   * - H6
+     - The slice's hand-off constraints count their port budgets from a
+       spare flop's clock pin (``spare_24_dff_0``). A spare is no register
+       of the design, and a change in metal may give it another clock.
+     - minor
+     - The hand-off stage takes the functional register nearest the mean
+       clock arrival, spare cells passed over (``s2_data[88]`` in both
+       modes of the slice), and ``make check-handoff-sdc`` fails on a
+       reference pin of a spare cell. It failed on release 1.2's package.
+     - ``make check-handoff-sdc``, failing on release 1.2's package and
+       passing on release 1.2.1's in run metal-23; the top's planted fault
+       ``handoff_reference_spare`` runs with the release bars

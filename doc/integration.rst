@@ -205,8 +205,10 @@ The spare maps and the identification file are written by their checks on
 the final layouts (``make check-spares`` and ``make
 check-identification``), which must pass for the hand-off to be written. A
 spare map lists one spare cell a line, with its instance, cell, place (the
-cell's origin in um), orientation and the input pins on its group's tie
-net. ``identification.tsv`` gives each field of ``ID`` and the register's
+cell's origin in um), orientation, use, the input pins on its group's tie
+net and, as ``pin=net``, the net on every other connected pin. A spare is
+``used`` when its output is connected and ``free`` otherwise. A group's
+``TIELOx1`` is listed as ``tie`` while its net stays within the group. ``identification.tsv`` gives each field of ``ID`` and the register's
 value, with the revision read from the ties in the top's final layout and
 the other fields from the RTL package.
 
@@ -234,15 +236,16 @@ Each is written by ``flow/handoff_sdc.tcl`` from the project's file of the
 same name, on the final layout with SS, TT and FF loaded. The level's shared
 file (port groups, drive, load and derates) is inlined, the source line of
 the sign-off command's helper is dropped, and each ``at_mean_arrival`` is
-replaced by ``-clock`` and the ``-reference_pin`` of the register that the
-helper chose there, the one nearest the mean clock arrival at all three
-corners. Every other line, the reasons of the exceptions among them, stands
-as in the project's file. The file's head names each reference register and
-its arrival against the mean at each corner. In release 1.2 all lie within
-0.4 ps of it (run release-8), and in release 1.1
-within 1.1 ps. In the slice the register chosen is a spare flop,
-``spare_24_dff_0``, whose clock pin stays on its leaf whether or not a
-change uses it.
+replaced by ``-clock`` and the ``-reference_pin`` of the register nearest
+the mean clock arrival at all three corners, by the helper's own measure.
+Spare cells are passed over, because a change in metal can give a spare
+flop another clock or none. The budget values stand as in the project's
+file, so each counts from the named register. Every other line, the reasons
+of the exceptions among them, stands as in the project's file. The file's
+head names each reference register and its arrival against the mean at each
+corner, and where the helper chose a spare flop, that flop's arrival against
+the named register. In release 1.2 all lie within 0.4 ps of the mean (run
+release-8), and in release 1.1 within 1.1 ps.
 
 At the top, load the package's netlist ``erodium_smu/erodium_smu.v`` with
 the slice's Liberty view at the corner; for the slice alone, its netlist
@@ -252,8 +255,9 @@ in a plain OpenSTA session with just these and the kit's Liberty at SS
 (``scripts/check_handoff_sdc.tcl``), and fails on a line that does not read,
 on any message while reading, such as an object that matches nothing, on a
 data port without a ``-min`` and a ``-max`` delay, rise and fall, against a
-reference pin, on a register clock pin that no clock edge reaches, and on
-an unconstrained endpoint. Clock ports and ``scan_en`` in ``func``, which
+reference pin, on a reference pin of a spare cell (one that the package's
+spare map lists or that is named ``spare_*``), on a register clock pin that
+no clock edge reaches, and on an unconstrained endpoint. Clock ports and ``scan_en`` in ``func``, which
 holds it by case analysis, take no delay.
 
 In ``shift`` the files hold ``scan_en`` at 1 where its fanout ends, on the
@@ -305,10 +309,22 @@ A spare is used as follows:
 #. Take the inputs that the fix uses off the tie net and connect them, and
    the output, to the fix's nets. Inputs left on the tie net stay tied.
 #. Route the changed nets again with every cell in its place, and keep the
-   rest of the wiring.
+   rest of the wiring. Routed incrementally, with every other wire left to
+   the router, the top's changed nets kept violations against untouched
+   wires in its crowded register strip (runs metal-1 to metal-5). Held as
+   special wiring for the router, every other net keeps its wiring exactly
+   and the changed nets route with no violation that the router sees
+   (``flow/erodium_smu/metal.tcl``). The router keeps no corner-to-corner
+   spacing against special wiring, though, so check the change's area with
+   the router's rule check in a fresh session, as the stage does.
 
 No cell is added, moved or resized. A spare flop is already clocked from
 the leaf of a nearby register, with its ``D`` tied and its output open.
+After the change, ``make check-spares`` requires each used spare to keep
+dont_touch, to have a driver on every input and a load on its output, and
+fails on a spare with an input off the tie and its output open. ``make
+check-masks`` compares the new top GDS with release 1.2's layer by layer
+and fails when any layer below M1 differs.
 
 The revision field of ``ID`` is set the same way. Each bit ``i`` is driven
 by one of the two abutted ties of ``u_reg_host.g_revision[i].u_tie``, and
@@ -322,13 +338,45 @@ the router chose for that net, M1 to M3 with V1 and V2 in practice. Each
 change in metal sets a new revision, and ``ID_REVISION`` in the RTL package
 is set with it. ``make check-identification`` compares the two.
 
+Release 1.2.1 is the worked case (*Erodium-SMU specification*, section
+Release 1.2.1 in metal). It adds ``STATUS[3]`` and sets metal revision 1,
+and it changes only the top:
+
+- The connections are the 27 lines of ``eco/error_summary_connections.txt``.
+  Eight spares are used, six in group 1 beside ``core_read_data[3]`` and two
+  in group 3 near the command address flops: three ``NOR2xp33``, two
+  ``NAND2xp5``, two ``INVx1`` and an ``AOI22xp5``. Their inputs leave the
+  tie nets ``spare_1_tie`` and ``spare_3_tie``. The pin ``A2`` of ``_6355_``
+  moves to the ``AOI22``'s output, and the ``NAND2`` ``eco__6201_`` that
+  reads revision bit 0 moves to ``H`` of that bit's ``TIEHI``.
+- 19 nets are routed again: the 16 that the list names, the two tie nets,
+  and the net of the ``TIELO`` that bit 0 left, which keeps its place with
+  no load. Every other net's wiring is the start's.
+- 13 layers change: M1 to M7 and V1 to V6. M8, M9 and every layer below M1
+  are unchanged, and the masks needed are those 13. On M1 the router drew
+  only 13 small shapes (0.0023 um2 in all), the M1 enclosures of the new V1
+  vias on the cells' pins (``make check-masks``, ``erodium_smu/masks.tsv``
+  in the hand-off).
+- The new bit's worst path runs from ``ERROR[2]`` through ``spare_1_inv_0``,
+  ``spare_1_nor2_0``, ``spare_1_nor2_1`` and ``spare_1_aoi22_0`` into the
+  read select and ``core_read_data[3]``, with 564.2 ps of setup slack at SS
+  and 90.0 ps of hold slack at FF in the flow (run metal-22), and
+  ``core_read_data`` crosses to ``reg_clk`` as before. The top's worst setup
+  and hold are unchanged.
+- 8 corners of the new wires stand within the 20 nm corner-to-corner
+  spacing of untouched wires on M2 to M4, at the vias of the pins' access,
+  so sign-off's routing and DRC checks fail and release 1.2.1 is not signed
+  off (run metal-23, ``tb/pending``).
+
 Sign-off coverage
 -----------------
 
 Release 1.2 was signed off by run release-8, ``make signoff`` with the
 release bars from a clean checkout of ``d6fdcdf`` with the locked limits
 beside it, at both levels and with the project's own checks on the ECO's
-layouts. Release 1.1 was signed off by run release-4. The checks left out or estimated the
+layouts. Release 1.2.1 is not signed off: ``make signoff`` gives SIGNOFF
+OPEN at the top on the 8 corners above (run metal-23), and the hand-off
+package of ``make handoff`` is release 1.2.1's as built. Release 1.1 was signed off by run release-4. The checks left out or estimated the
 following.
 
 ===================  =========================================================================

@@ -264,8 +264,9 @@ unchanged.
 Identification
 --------------
 
-``ID`` (address 0x07) reads 0x3D57_1200 in release 1.2, which is block code
-0x3D57, release 1.2 and metal revision 0. The block code and the release are
+``ID`` (address 0x07) reads 0x3D57_1201 in release 1.2.1, which is block
+code 0x3D57, release 1.2 and metal revision 1. Release 1.2 reads
+0x3D57_1200. The block code and the release are
 ``ID_BLOCK``, ``ID_MAJOR`` and ``ID_MINOR`` in ``smu_pkg``, constants of the
 synthesised logic. Each bit ``i`` of the revision comes from a tie cell of
 its own in the wrapper ``smu_tie_pair``, instance
@@ -285,7 +286,9 @@ wiring uses are the router's choice for that net, in practice M1 to M3 with
 V1 and V2, and the hand-off netlist names the net (*Erodium-SMU
 integration*, section Changes in metal alone). ``ID_REVISION`` in
 ``smu_pkg`` is set to the new revision with the change, so that the RTL, the
-bench and the layout agree. ``make check-identification`` reads the revision
+bench and the layout agree. Release 1.2.1 sets bit 0 in this way: the
+``NAND2`` that reads it takes ``H`` of ``g_revision[0].u_tie.g_low.u_other``
+on a new net, and ``g_low.u_drive`` keeps its place with no load. ``make check-identification`` reads the revision
 from the top's final layout and compares it with ``ID_REVISION``.
 
 Resets
@@ -663,7 +666,9 @@ leaves about 120 um away put two leaves over the slew limit and a hold
 path at -1.9 ps (run eco-1).
 
 A spare is used by a change in metal alone, which the integration notes give
-(*Erodium-SMU integration*, section Changes in metal alone).
+(*Erodium-SMU integration*, section Changes in metal alone). Release 1.2.1
+uses eight of the top's spares, in groups 1 and 3 (section Release 1.2.1 in
+metal), and none of the slice's.
 
 RTL freeze
 ----------
@@ -690,6 +695,17 @@ Its RTL and bench changes are the patches ``eco/id_register_rtl.patch`` and
 1.1's, so ``make`` still builds release 1.1 unchanged. The slice's RTL does
 not change.
 
+Release 1.2.1 changes the RTL again. Software that polls ``STATUS`` had to
+read ``ERROR`` as well to learn that a row was dropped, so ``STATUS[3]``
+(``ERROR_ANY``) gives the OR of the ``ERROR`` bits (design review, S7). The
+change is small enough to be made from release 1.2's spare cells, in the
+top's metal layers alone, and it is the first use of the spares and of the
+revision ties. Its patches ``eco/error_summary_rtl.patch`` and
+``eco/error_summary_bench.patch`` are applied after release 1.2's, by
+``make metal-source``, to a copy in ``build/metal/source``, so ``make``
+still builds releases 1.1 and 1.2 unchanged. The newest release's RTL is
+read from that copy.
+
 ========  ========================================  ============================================
 Release   Commit and run                            Change
 ========  ========================================  ============================================
@@ -701,6 +717,8 @@ Release   Commit and run                            Change
 1.2       ``d6fdcdf``, eco-1, eco-2 and release-8   ``ID`` register with revision ties, spare
                                                     groups at both levels, as an ECO on release
                                                     1.1's routed layouts
+1.2.1     metal-1 to metal-23, not signed off       ``STATUS[3]`` (``ERROR_ANY``) and metal
+                                                    revision 1, in the top's metal layers alone
 ========  ========================================  ============================================
 
 Release 1.2 ECO
@@ -774,3 +792,80 @@ of every start cell at both levels, and the slice's logic. The sign-off
 configuration of each level holds these as its frozen check against release
 1.1's final layout, with the cells removed at the top as the only
 exceptions (verification manual, section Release 1.2 ECO).
+
+Release 1.2.1 in metal
+----------------------
+
+Release 1.2.1 starts from release 1.2's routed top, which ``make`` rebuilds,
+and keeps release 1.2's slice and its views. Every cell of the start stays
+where it is, with its master. Only connections change, from the list
+``eco/error_summary_connections.txt`` (one pin and the net that it joins a
+line), and only the nets that the list names are routed again. The stages
+are in ``flow/metal.mk`` and write into ``build/metal``.
+
+=====================  ===================================================================
+Stage                  Content
+=====================  ===================================================================
+``metal-source``       release 1.2's copy of the sources with release 1.2.1's patches
+``metal-synth``        the patched top synthesised by the unchanged script, for ``equiv``
+``metal-top-route``    the list applied to release 1.2's routed top, its nets routed again
+``metal-top-final``    the final database, netlist, parasitics and GDS, the fill kept
+``metal-top-views``    the top's abstract and Liberty at SS, TT and FF
+=====================  ===================================================================
+
+Bit 3 of the read value is the inverse of the output of ``_6355_``, an
+``AO21``. Its input ``A2`` (net ``_3144_``) is low where ``ACTIVE_BOUNDARY``
+or ``SHAPE`` gives the bit a one, and its input ``B`` holds the bit clear
+outside a read. The change pulls ``A2`` low as well on a read of ``STATUS``
+while an ``ERROR`` bit is set, so no read select and no enable changes. The
+``ERROR`` and address flops give only ``QN``, so their nets carry the
+inverted bits.
+
+===================  ==============================================  ====================================
+Spare                Function                                        Inputs
+===================  ==============================================  ====================================
+``spare_3_nor2_0``   ``address[1:0] == 3``                           ``QN`` of ``address[0]`` and ``[1]``
+``spare_3_nand2_0``  not ``STATUS``                                  the above, ``address[7:2] == 0``
+``spare_1_nand2_0``  ``ERROR[0] | ERROR[1]``                         ``QN`` of ``ERROR[0]`` and ``[1]``
+``spare_1_inv_0``    ``ERROR[2]``                                    ``QN`` of ``ERROR[2]``
+``spare_1_nor2_0``   no ``ERROR`` bit set                            the two above
+``spare_1_nor2_1``   ``STATUS`` read with an ``ERROR`` bit set       not ``STATUS``, the above
+``spare_1_inv_1``    ``_3144_`` inverted                             ``_3144_``
+``spare_1_aoi22_0``  new ``_6355_/A2``, the NOR of the two above     each on both pins of a pair
+===================  ==============================================  ====================================
+
+Group 1 stands 5 um from ``core_read_data[3]`` and holds the error summary
+and the new select. Group 3, the other group within 40 um, holds the
+address decode, because a group has two ``NOR2`` cells and the change needs
+three. The pin ``A2`` moves to the ``AOI22``, and the revision's bit 0 moves
+as in section Identification. No cell is added, removed, moved or resized,
+and no cell is left without a load.
+
+The nets that the list names (16) and those that listed pins leave (the two
+groups' tie nets and the unloaded ``TIELO``'s net) are routed again in the
+routed top. Every other net's wiring is copied as special wiring, and the
+net is made special for the router, which keeps special wiring as it
+stands. The nets' own wiring is detached while the router runs and attached
+again after, so it is the start's exactly. Routed incrementally in the
+whole layout, the router free to move every other wire, the listed nets
+kept 27 to 49 violations against untouched wires in the crowded register
+strip, however many of those were routed again too (runs metal-1 to
+metal-5). Held as special wiring, the listed nets route with no violation
+in 80 seconds (run metal-6). The stage fails on any violation, on any cell
+added, removed, moved or resized, and on a held net that the router wired.
+
+The router keeps no corner-to-corner spacing (20 nm on M2 to M4) against
+special wiring, so 8 corners of the new wires stand closer than that to
+untouched wires, at the vias of the pins' access. The stage checks the
+change's area with the router's rule check in a session of its own and
+reports them, and sign-off's routing and DRC checks fail on them. Blockages,
+wider held wires and routing the other nets again gave no clean layout
+(runs metal-9 to metal-21), so release 1.2.1 is not signed off, and the
+corners stand in ``tb/pending``.
+
+The top's sign-off configuration keeps, against release 1.2's routed top,
+its ports, pins and their order, outline, placement, base layers (the same
+cells in the same places, fill too) and clock tree, and holds M8 and M9,
+which carry power alone, unchanged (verification manual, section Release
+1.2.1 in metal). ``make check-masks`` compares the two top GDS files layer
+by layer and fails on a change below M1.

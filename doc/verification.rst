@@ -6,12 +6,15 @@ ports and checks it against a reference model of the interface manual that
 runs inside the bench. It was written from the specification and the
 interface manual alone. Release 1.2's bench is release 1.1's with the patch
 ``eco/id_register_bench.patch``, applied with the RTL patch to the copy in
-``build/eco/source``. Every cycle it compares ``out_valid`` and all 7,168
-bits of ``out_data`` with the model, checks that ``out_data`` holds while
-``out_valid`` is low, and checks the register handshake. No ``reg_ack`` may
+``build/eco/source``. Release 1.2.1's bench adds
+``eco/error_summary_bench.patch`` in a copy of its own, ``build/metal/source``.
+Every cycle it compares ``out_valid`` and all 7,168 bits of ``out_data`` with
+the model, checks that ``out_data`` holds while ``out_valid`` is low, and
+checks the register handshake. No ``reg_ack`` may
 rise without a request, nor during a core reset for a request raised after
 ``rst_n`` fell, and ``reg_rdata`` may change only when a read completes. A
-wrong ``ID`` is reported field by field. ``scan_out`` is
+wrong ``ID`` is reported field by field, against metal revision 1 in release
+1.2.1. ``scan_out`` is
 not checked, because the stitched netlist drives it from the chains. The bank model stops a run with a failed assertion on a
 read and a write of one address at one edge. The slice is tested where it
 stands, in all eight places.
@@ -22,7 +25,10 @@ parity lie in eight different banks, and runs the banked datapath against the
 stencil definition for heights 1 to 9, 255 and 256. In release 1.2 it also
 holds the register map with ``ID`` and a register-read function, and checks
 that ``ID`` reads 0x3D57_1200 field by field after reset, during a stream
-and after a partial flush, and that 0x08 to 0xFF read 0.
+and after a partial flush, and that 0x08 to 0xFF read 0. In release 1.2.1
+``ID`` reads 0x3D57_1201, and the model also checks ``ERROR_ANY`` against
+``ERROR`` for each of the seven values with an error set, as the bits are
+cleared one at a time in either order, all at once and by reset.
 
 Runs
 ----
@@ -68,6 +74,22 @@ together in release 1.1. Every run that reads all registers reads 0x00 to
 times the minimum, so that a ``reg_ack`` raised too early would fall inside
 it.
 
+In release 1.2.1 the runs that raise each of the three errors (``drops``,
+``registers`` and ``random``) and the runs of a single reset (``core_reset``
+and ``reg_reset``) read ``STATUS`` after every other register access. The
+register model expects ``ERROR_ANY`` to be the OR of its error bits. It
+accepts either value only while no error bit is known to be set and one is in
+doubt, as for an error that arrives while a clearing write is in flight.
+``reg_reset`` holds ``DROP_DISABLED`` across its resets with a transfer and
+clears it before the three without one. It ends with a register reset after a
+read of nonzero data and 8 idle ``reg_clk`` cycles, in which ``reg_rdata``
+must stay 0. ``registers`` raises the three errors twice more, writes
+``STATUS`` with all ones and with 0 while they are set, and clears them from
+bit 0 up, then all at once with a single write. Every ``STATUS`` read is
+compared in all 32 bits. Each of these five runs prints its counts of
+``STATUS`` reads, clearing writes and resets in ``NOTE ERROR_ANY`` lines.
+With these reads the twelve runs take 2 to 3.5 s of Verilator time together.
+
 Results
 -------
 
@@ -84,6 +106,9 @@ coverage, branches      100 % (98 of 98)    100 % (18 of 18)
 mutants, all modules    28 of 30            29 of 30
 mutants, control logic  17 of 20            19 of 20
 ======================  ==================  ======================
+
+Release 1.2.1's function checks (lock, design, bench, coverage and mutants)
+give the same results at both levels, with the same survivors.
 
 Mutants
 -------
@@ -171,7 +196,9 @@ Make target               Check
                           kit's Liberty at SS, and prints the endpoints that it times; fails
                           on a line that does not read, on any message while reading, on a
                           data port without ``-min`` and ``-max`` delays, rise and fall,
-                          against a reference pin, on a register clock pin without a rising
+                          against a reference pin, on a reference pin of a spare cell (in
+                          the package's spare map or named ``spare_*``), on a missing
+                          spare map, on a register clock pin without a rising
                           and a falling clock arrival, on an unconstrained endpoint, and
                           unless the manifest lists one file for each level and mode
                           (``scripts/check_handoff_sdc.tcl``)
@@ -192,11 +219,22 @@ Make target               Check
 ``check-spares``          the spare groups, cells and area of each level's final layout (or
                           of the level that ``LEVEL`` names), their share of the
                           standard-cell area and the largest distance from a logic cell to
-                          the nearest group, written with the spare map. It fails when there
-                          is no spare, the share is outside 1.5 to 3 %, the distance exceeds
-                          the level's radius, a spare is not dont_touch, a spare input is
-                          off its group's tie net or a spare flop's clock is off the ``clk``
-                          tree (``scripts/check_spares.tcl``)
+                          the nearest group, written with the spare map, and the count of
+                          used spares by cell. A spare is used when its output is connected,
+                          and a ``TIELO`` when its net reaches beyond its group. It fails
+                          when there is no spare, the share is outside 1.5 to 3 %, the
+                          distance exceeds the level's radius, a spare is not dont_touch, an
+                          input of a free spare is unconnected or off its group's tie net,
+                          a free spare flop's clock is off the ``clk`` tree, an input of a
+                          used spare has no driver or the output of a used spare has no
+                          load (``scripts/check_spares.tcl``)
+``check-masks``           every GDS layer and datatype of two top layouts, release 1.2's
+                          and release 1.2.1's by default, compared by the XOR of the top
+                          cell's flattened shapes and named by the platform's layer
+                          properties, written to ``masks.tsv``. It fails when a layer that
+                          is not a metal or via from M1 and V1 up differs, when a file does
+                          not read or has other than one top cell, and when a layer has no
+                          name (``scripts/compare_masks.py``)
 ``check-identification``  the metal revision of ``ID`` read from the top's final layout, each
                           bit from the tie of its pair that drives a net with loads, written
                           with the register's fields and value. It fails when a bit lacks
@@ -254,7 +292,15 @@ now lifts dont_touch first, and in run release-8 all 11 planted faults,
 messages.
 ``check-spares``, which release 1.2 adds, was seen to fail on release 1.1's
 layouts, which hold no spares (``no spare cells``), and on a spare NAND2
-input taken off its tie (``1 inputs untied``). ``check-identification`` was
+input taken off its tie (``1 inputs untied``). With used spares, it was
+seen to fail on release 1.2's top with one spare NAND2 input moved to a
+logic net and its output open (``1 inputs of free cells off the tie, half
+used``), and with another NAND2 used with one input unconnected and its
+output on a net without a load. ``check-masks`` was seen to fail on release
+1.1's top against release 1.2's, on which 11 layers below M1 differ, and on
+release 1.2's top against a copy with one shape on layer 200/0, which has
+no name. It passes on release 1.2's top against itself and against a copy
+with one M3 shape added. ``check-identification`` was
 seen to fail on release 1.1's top, which holds no revision ties, and on a
 scratch top whose bit 5 ties stood one site apart or whose bit 0 was driven
 by its TIEHI.
@@ -344,10 +390,11 @@ gatesim   every bench run of release 1.2 on ``files.synth`` and on the
 ========  ================================================================
 
 The ECO stage writes the top's removed cells as the frozen check's
-exceptions. The top's sign-off configuration
-reads them from ``signoff/erodium_smu.removed.toml``, and ``make signoff``
-compares that file with the one that the ECO stage wrote, so that the
-exceptions are those of the layout signed off. Both levels' spare checks and
+exceptions. Release 1.2's sign-off configuration of the top read them from
+``signoff/erodium_smu.removed.toml``, and ``make signoff`` compared that
+file with the one that the ECO stage wrote, so that the exceptions were
+those of the layout signed off. Release 1.2.1's configuration starts from
+release 1.2's layout and needs neither, so the file is no longer kept. Both levels' spare checks and
 the top's identification check run beside sign-off (Own checks, above).
 
 =================  =======================  =====================
@@ -362,3 +409,67 @@ nets routed again  88 of 10,122             835 of 25,821
 
 The figures are the frozen check's, from run release-8. Runs eco-1 and
 eco-2 hold the ECO's development.
+
+Release 1.2.1 in metal
+----------------------
+
+Release 1.2.1 changes the top in metal alone (*Erodium-SMU specification*,
+section Release 1.2.1 in metal). The slice keeps release 1.2's layout, views
+and sign-off configuration. At the top:
+
+========  ================================================================
+Check     On release 1.2.1
+========  ================================================================
+frozen    the final layout against release 1.2's (``build/eco/erodium_smu/
+          final.odb``), keeping ports, pins, pin order, outline,
+          placement, base layers (the same cells in the same places, fill
+          too) and clock tree, with no exception, and holding the wiring
+          of M8 and M9 unchanged. The ``layers`` key names layers whose
+          wires, vias and fill must not change: a short run of the frozen
+          check alone with M2 named failed on the change's new vias.
+equiv     the patched netlist against ``files.synth``, the resynthesised
+          netlist of release 1.2.1's RTL
+rtl       the final netlist against release 1.2.1's RTL in
+          ``build/metal/source``
+gatesim   every bench run of release 1.2.1 on ``files.synth`` and on the
+          final netlist
+========  ================================================================
+
+Beside sign-off, ``make check-masks`` compares release 1.2's and release
+1.2.1's top GDS layer by layer and fails on a change below M1, ``make
+check-spares`` holds the used spares to their own rules and the free ones
+to the old, and ``make check-identification`` reads revision 1 from the tie
+pairs.
+
+=================  ================================================
+Figure             ``erodium_smu``
+=================  ================================================
+cells added        1 (see below)
+cells removed      0
+cells resized      0
+cells moved        0
+nets routed again  19 of 25,828 signal nets: the 16 that the list names, the
+                   tie nets of groups 1 and 3, and the net of the
+                   revision ``TIELO`` that bit 0 left
+layers changed     M1 to M7 and V1 to V6 (13)
+=================  ================================================
+
+The figures are the frozen check's and ``make check-masks``'s, from run
+metal-23, ``make signoff`` on the working tree. That run gave SIGNOFF OPEN
+at the top: every check passed but routing and DRC, which find 8
+corner-to-corner spacings of 20 nm between the change's new wires and
+untouched wires (M2.S.6 and M3.S.6 in the deck's sampled windows). The
+router keeps no such spacing against the special wiring that holds the
+untouched nets while the change is routed (specification, section Release
+1.2.1 in metal). They stand in ``tb/pending``. The planted faults run only
+with the release bars and were not run on release 1.2.1.
+
+The one added cell is ``u_reg_host.g_revision[0].u_tie.g_low.u_other``,
+the revision pair's ``TIEHI``. It stands in release 1.2's layout, at the
+same place, and the placement and base layer items find no change, but in
+release 1.2 none of its pins was connected, and the frozen check does not
+count such a cell (it counted 632 added cells at release 1.2's top where
+the DEF adds 640, the 8 unconnected ``TIEHI`` cells among them). The metal
+stage's own check, which compares every cell's name, master, place and
+orientation with the start, finds no cell added, removed, moved or
+resized.

@@ -68,7 +68,11 @@ dict with figures {
   if {$worst > $radius} {
     lappend failures [format "%s lies %.1f um from the nearest group, over %d um" $worst_cell $worst $radius]
   }
-  foreach {key text} {loose "without dont_touch" untied "inputs untied" unclocked "flops off the clock tree"} {
+  foreach {key text} {
+    loose "without dont_touch" untied "inputs untied" unclocked "flops off the clock tree"
+    half_used "inputs of free cells off the tie, half used" undriven "inputs of used cells undriven"
+    unloaded "outputs of used cells without a load"
+  } {
     set names [set $key]
     if {[llength $names]} {
       lappend failures "[llength $names] $text ([lindex $names 0][expr {[llength $names] > 1 ? ", ..." : ""}])"

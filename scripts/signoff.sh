@@ -19,21 +19,22 @@ step $name signed_off signoff/smu_slice.toml $flags -j 8 --out build/signoff/smu
 name=top_signoff
 step $name signed_off signoff/erodium_smu.toml $flags -j 8 --out build/signoff/erodium_smu
 
-# the project's own checks on release 1.2's final layouts in build/eco
+# the project's own checks on release 1.2's slice and release 1.2.1's top
 step handoff_constraints make check-handoff-sdc
 step slice_scan_shift make scan-shift DB=build/eco/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice
-step top_scan_shift make scan-shift DB=build/eco/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
+step top_scan_shift make scan-shift DB=build/metal/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
 step four_state make four-state
 step slice_ir_drop make ir-drop
 step top_ir_drop make ir-drop LEVEL=erodium_smu
 step flat_timing make flat-results
 step slice_targets make targets LEVEL=smu_slice DB=build/eco/smu_slice/final.odb
-step top_targets make targets LEVEL=erodium_smu DB=build/eco/erodium_smu/final.odb
+step top_targets make targets LEVEL=erodium_smu DB=build/metal/erodium_smu/final.odb
 step slice_clock_tree make clock-tree LEVEL=smu_slice
 step top_clock_tree make clock-tree LEVEL=erodium_smu
 step slice_spares make check-spares LEVEL=smu_slice
 step top_spares make check-spares LEVEL=erodium_smu
 step identification make check-identification
+step masks make check-masks
 
 # The ECO keeps release 1.1's floorplan, pins and power grid, so the bump
 # list and the placed top's floorplan are still release 1.1's.

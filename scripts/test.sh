@@ -12,16 +12,16 @@ signoff_step() {
   step "$name" signoff run "$@" -j 6 --out "build/signoff/ci_$name"
 }
 
-# release 1.2: the RTL, bench and model with the patches in eco/ applied
-step eco_source make eco-source
-step model python3 build/eco/source/model/smu_model.py
+# release 1.2.1: the RTL, bench and model with the patches in eco/ applied
+step metal_source make metal-source
+step model python3 build/metal/source/model/smu_model.py
 signoff_step top_function signoff/erodium_smu.toml --only lock,design,bench,coverage,mutants
 signoff_step slice_function signoff/smu_slice.toml --only lock,design,bench,coverage,mutants
 step slice_place make ci-place
 step top_synth make top-synth
-step eco_synth make eco-synth
+step metal_synth make metal-synth
 signoff_step slice_early signoff/smu_slice.toml --early build/smu_slice/place.odb
-signoff_step top_early signoff/erodium_smu.toml --early build/eco/erodium_smu/synth.v
+signoff_step top_early signoff/erodium_smu.toml --early build/metal/erodium_smu/synth.v
 step floorplan make check-floorplan
 step scan_shift make scan-shift
 step four_state make four-state

@@ -1,4 +1,4 @@
-include = ["signoff/erodium_smu.limits.toml", "signoff/erodium_smu.removed.toml"]
+include = ["signoff/erodium_smu.limits.toml"]
 design = "designs/erodium_smu.json"
 
 [[macro]]
@@ -12,7 +12,8 @@ modes = ["func"]
 input_ns = [0.0, 0.515]
 output_ns = [0.0, 0.330]
 
-# the hardened slice; its views are written from the release 1.2 slice
+# the hardened slice; its views are written from the release 1.2 slice,
+# which release 1.2.1 keeps
 [[macro]]
 name = "smu_slice"
 lef = "build/eco/smu_slice/views/smu_slice.lef"
@@ -27,24 +28,20 @@ sdc = ["constraints/erodium_smu_func.sdc"]
 name = "shift"
 sdc = ["constraints/erodium_smu_shift.sdc"]
 
-# release 1.2: the patched RTL synthesised again, and the ECO's layout
+# release 1.2.1: the patched RTL synthesised again, and the layout changed
+# in metal alone
 [files]
-synth = "build/eco/erodium_smu/synth.v"
-odb = "build/eco/erodium_smu/final.odb"
-gds = "build/eco/erodium_smu/final.gds"
+synth = "build/metal/erodium_smu/synth.v"
+odb = "build/metal/erodium_smu/final.odb"
+gds = "build/metal/erodium_smu/final.gds"
 
-# Release 1.2 is an ECO on release 1.1's routed top. The identification
-# register's read select is patched in from the resynthesised netlist and
-# the old select's cells are removed, as the included file lists them.
+# Release 1.2.1 is a change in metal alone on release 1.2's routed top, made
+# from its spare cells and revision ties. Its wiring stays on the signal
+# layers, M1 to M7, and M8 and M9 carry power alone.
 [frozen]
-start = "build/erodium_smu/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the old read select's cells are removed by the ECO, which writes their list"
-
-# the list of removed cells, written by the ECO stage
-[[rebuilt]]
-committed = "signoff/erodium_smu.removed.toml"
-built = "build/eco/erodium_smu/removed.toml"
+start = "build/eco/erodium_smu/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9"]
 
 # bumps every 30 um on each rail, each fed along the 12 um of strap under its
 # pad, as the top's power grid stage writes them (make top-pdn,
@@ -105,23 +102,23 @@ needs = ["build/erodium_smu/synth.v", "build/erodium_smu/floorplan.odb", "build/
 release = true
 
 # reg_ack without its reset, unknown after both resets
-# The design files are release 1.2's copy of the RTL, so the copy is made
+# The design files are release 1.2.1's copy of the RTL, so the copy is made
 # again from the patched rtl/.
 [[fault]]
 name = "reg_ack_reset"
 patch = "tests/faults/reg_ack_reset.patch"
-build = "make eco-source"
+build = "make metal-source"
 command = "make four-state"
 says = "FAIL unknown reg_ack"
 release = true
 
-# the first net of the east_out[0] wrap at a hundred times its resistance in release 1.2's top SPEF
+# the first net of the east_out[0] wrap at a hundred times its resistance in release 1.2.1's top SPEF
 [[fault]]
 name = "wrap_net_resistance"
 build = "python3 tests/faults/wrap_net_resistance.py"
 command = "make flat-timing"
 says = "negative slack"
-needs = ["build/eco/smu_slice/final.v", "build/eco/smu_slice/final.spef", "build/eco/erodium_smu/final.v", "build/eco/erodium_smu/final.spef"]
+needs = ["build/eco/smu_slice/final.v", "build/eco/smu_slice/final.spef", "build/metal/erodium_smu/final.v", "build/metal/erodium_smu/final.spef"]
 release = true
 
 # the first VDD feed point moved 3 um in the list that the grid stage wrote
@@ -134,11 +131,21 @@ needs = ["build/erodium_smu/power_sources.toml"]
 release = true
 
 # the core clock's reference register renamed in the top's functional
-# constraints of release 1.2's package, so that it matches nothing in the netlist
+# constraints of release 1.2.1's package, so that it matches nothing in the netlist
 [[fault]]
 name = "handoff_reference_renamed"
 build = "python3 tests/faults/handoff_reference_renamed.py"
 command = "make check-handoff-sdc"
 says = "handoff-constraints: FAIL: constraints/erodium_smu_func.sdc"
-needs = ["build/eco/handoff/MANIFEST.tsv", "build/eco/handoff/constraints/smu_slice_func.sdc", "build/eco/handoff/constraints/smu_slice_shift.sdc", "build/eco/handoff/constraints/erodium_smu_func.sdc", "build/eco/handoff/constraints/erodium_smu_shift.sdc", "build/eco/handoff/smu_slice/smu_slice.v", "build/eco/handoff/smu_slice/smu_slice_ss.lib", "build/eco/handoff/erodium_smu/erodium_smu.v"]
+needs = ["build/metal/handoff/MANIFEST.tsv", "build/metal/handoff/constraints/smu_slice_func.sdc", "build/metal/handoff/constraints/smu_slice_shift.sdc", "build/metal/handoff/constraints/erodium_smu_func.sdc", "build/metal/handoff/constraints/erodium_smu_shift.sdc", "build/metal/handoff/smu_slice/smu_slice.v", "build/metal/handoff/smu_slice/smu_slice_ss.lib", "build/metal/handoff/erodium_smu/erodium_smu.v", "build/metal/handoff/smu_slice/smu_slice_spares.tsv", "build/metal/handoff/erodium_smu/erodium_smu_spares.tsv"]
+release = true
+
+# the slice's functional constraints of release 1.2.1's package counting
+# their budgets from a clocked spare flop of the slice's spare map
+[[fault]]
+name = "handoff_reference_spare"
+build = "python3 tests/faults/handoff_reference_spare.py"
+command = "make check-handoff-sdc"
+says = "a pin of the spare cell"
+needs = ["build/metal/handoff/MANIFEST.tsv", "build/metal/handoff/constraints/smu_slice_func.sdc", "build/metal/handoff/constraints/smu_slice_shift.sdc", "build/metal/handoff/constraints/erodium_smu_func.sdc", "build/metal/handoff/constraints/erodium_smu_shift.sdc", "build/metal/handoff/smu_slice/smu_slice.v", "build/metal/handoff/smu_slice/smu_slice_ss.lib", "build/metal/handoff/erodium_smu/erodium_smu.v", "build/metal/handoff/smu_slice/smu_slice_spares.tsv", "build/metal/handoff/erodium_smu/erodium_smu_spares.tsv"]
 release = true

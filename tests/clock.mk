@@ -1,8 +1,8 @@
 LEVEL ?= smu_slice
 CLOCK_TREE_OUT ?= build/clock_tree/$(LEVEL)
 # release 1.1: make clock-tree LAYOUTS=build, which also takes its slice views
-CLOCK_TREE_DB ?= $(LAYOUTS)/$(LEVEL)/final.odb
-CLOCK_TREE_SPEF ?= $(LAYOUTS)/$(LEVEL)/final.spef
+CLOCK_TREE_DB ?= $(layouts_$(LEVEL))/$(LEVEL)/final.odb
+CLOCK_TREE_SPEF ?= $(layouts_$(LEVEL))/$(LEVEL)/final.spef
 # constraints in place of the level's, for trying a limit; MODE in the path
 # stands for func or shift
 CLOCK_TREE_SDC ?=

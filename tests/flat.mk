@@ -3,10 +3,10 @@
 FLAT_OUT ?= build/flat
 # ASAP7 has one extraction corner, so one SPEF serves SS and FF; CORNER in a
 # parasitics path stands for SS or FF where there are two
-SLICE_NETLIST ?= $(LAYOUTS)/smu_slice/final.v
-SLICE_SPEF ?= $(LAYOUTS)/smu_slice/final.spef
-TOP_NETLIST ?= $(LAYOUTS)/erodium_smu/final.v
-TOP_SPEF ?= $(LAYOUTS)/erodium_smu/final.spef
+SLICE_NETLIST ?= $(layouts_smu_slice)/smu_slice/final.v
+SLICE_SPEF ?= $(layouts_smu_slice)/smu_slice/final.spef
+TOP_NETLIST ?= $(layouts_erodium_smu)/erodium_smu/final.v
+TOP_SPEF ?= $(layouts_erodium_smu)/erodium_smu/final.spef
 # development only: times without parasitics, which is no result
 NO_SPEF ?= 0
 FLAT_TIMEOUT ?= 3600
@@ -15,7 +15,7 @@ LEVEL ?= smu_slice
 TARGETS_OUT ?= build/targets
 # DB has another default in the gate-level checks, so here it counts only
 # when given on the command line or in the environment
-targets_db_default := $(wildcard $(LAYOUTS)/$(LEVEL)/final.odb)
+targets_db_default := $(wildcard $(layouts_$(LEVEL))/$(LEVEL)/final.odb)
 targets_db := $(if $(filter command line environment,$(origin DB)),$(DB),$(targets_db_default))
 
 .PHONY: flat-timing flat-results targets

@@ -1,8 +1,8 @@
 LEVEL ?= smu_slice
 IR_DROP_OUT ?= build/ir_drop/$(LEVEL)
 # release 1.1: make ir-drop LAYOUTS=build, which also takes its slice views
-IR_DROP_DB ?= $(LAYOUTS)/$(LEVEL)/final.odb
-IR_DROP_SPEF ?= $(LAYOUTS)/$(LEVEL)/final.spef
+IR_DROP_DB ?= $(layouts_$(LEVEL))/$(LEVEL)/final.odb
+IR_DROP_SPEF ?= $(layouts_$(LEVEL))/$(LEVEL)/final.spef
 # the top's slices at the power that the slice's own run wrote, fed from the
 # bumps of the top's sign-off configuration
 IR_DROP_SLICE_POWER ?= build/ir_drop/smu_slice/power.txt

@@ -3,7 +3,7 @@
 
 DB ?= build/smu_slice/place.odb
 # the slice under a top's chains; release 1.1: SLICE_DB=build/smu_slice/final.v
-SLICE_DB ?= $(LAYOUTS)/smu_slice/final.v
+SLICE_DB ?= $(layouts_smu_slice)/smu_slice/final.v
 SCAN_SHIFT_OUT ?= build/scan_shift
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/erodium_smu.json"))["files"]))')
@@ -55,7 +55,7 @@ check-spares:
 	@for level in $(spares_levels); do \
 	  log=$(SPARES_OUT)/$$level.log; status=0; \
 	  rm -f $(SPARES_OUT)/$${level}_spares.tsv; \
-	  SPARES_DB=$(LAYOUTS)/$$level/final.odb SPARES_LEVEL=$$level SPARES_OUT=$(SPARES_OUT) \
+	  SPARES_DB=$$([ $$level = smu_slice ] && echo $(layouts_smu_slice) || echo $(layouts_erodium_smu))/$$level/final.odb SPARES_LEVEL=$$level SPARES_OUT=$(SPARES_OUT) \
 	  SPARES_SLICE_LEF=$(SLICE_VIEWS)/smu_slice.lef \
 	    timeout $(SPARES_TIMEOUT) openroad -no_init -exit -threads 2 scripts/check_spares.tcl > $$log 2>&1 \
 	    || status=$$?; \
@@ -74,8 +74,8 @@ check-spares:
 
 # the identification register's value, its revision from the tie pairs of
 # the top's final layout and its other fields from the package
-IDENTIFICATION_DB ?= $(LAYOUTS)/erodium_smu/final.odb
-IDENTIFICATION_PACKAGE ?= $(ECO_SOURCE)/rtl/smu_pkg.sv
+IDENTIFICATION_DB ?= $(layouts_erodium_smu)/erodium_smu/final.odb
+IDENTIFICATION_PACKAGE ?= $(METAL_SOURCE)/rtl/smu_pkg.sv
 IDENTIFICATION_OUT ?= build/identification
 
 .PHONY: check-identification
@@ -94,4 +94,30 @@ check-identification:
 	    echo "$$verdict"; exit 1; \
 	  else \
 	    tail -5 $$log; echo "identification: FAIL: no verdict, see $$log"; exit 1; \
+	  fi
+
+# every GDS layer of two top layouts compared, for a change in metal alone
+MASKS_BEFORE ?= build/eco/erodium_smu/final.gds
+MASKS_AFTER ?= build/metal/erodium_smu/final.gds
+MASKS_OUT ?= build/masks
+MASKS_TIMEOUT ?= 1800
+
+.PHONY: check-masks
+check-masks:
+	@mkdir -p $(MASKS_OUT)
+	@log=$(MASKS_OUT)/masks.log; status=0; \
+	  rm -f $(MASKS_OUT)/masks.tsv; \
+	  timeout $(MASKS_TIMEOUT) $(PYTHON_EXE) scripts/compare_masks.py $(MASKS_BEFORE) $(MASKS_AFTER) \
+	    --tech $(platform_dir)/KLayout/asap7.lyt --out $(MASKS_OUT) --threads 4 > $$log 2>&1 \
+	    || status=$$?; \
+	  grep "^masks: " $$log | grep -v "^masks: \(PASS\|FAIL\): " || true; \
+	  verdict=$$(tail -1 $$log); \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "masks: PASS: "* ]] && [ -s $(MASKS_OUT)/masks.tsv ]; then \
+	    echo "$$verdict"; \
+	  elif [ $$status -eq 124 ]; then \
+	    echo "masks: FAIL: timed out after $(MASKS_TIMEOUT) s"; exit 1; \
+	  elif [[ "$$verdict" == "masks: FAIL: "* ]]; then \
+	    echo "$$verdict"; exit 1; \
+	  else \
+	    tail -5 $$log; echo "masks: FAIL: no verdict or no table, see $$log"; exit 1; \
 	  fi

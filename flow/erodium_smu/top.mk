@@ -105,15 +105,22 @@ top-handoff-sdc:
 
 # release 1.2's constraints for chip integration, on the ECO's layouts
 # BUILD is set late here because eco.mk, which names the folders, comes after.
-.PHONY: eco-handoff-sdc eco-top-handoff-sdc
-eco-handoff-sdc: private BUILD = $(ECO_SLICE)
-eco-handoff-sdc: eco-layouts
-	$(call stage,handoff_sdc,$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(platform) $(handoff_sdc_flow) $(all_sdc),$(ECO_SLICE)/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_SLICE),smu_slice,$(ECO_SLICE)/views); })
+.PHONY: eco-handoff-sdc eco-slice-handoff-sdc eco-top-handoff-sdc metal-top-handoff-sdc
+eco-handoff-sdc: eco-slice-handoff-sdc
 	@$(MAKE) --no-print-directory eco-top-handoff-sdc
+
+eco-slice-handoff-sdc: private BUILD = $(ECO_SLICE)
+eco-slice-handoff-sdc: eco-slice
+	$(call stage,handoff_sdc,$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(platform) $(handoff_sdc_flow) $(all_sdc),$(ECO_SLICE)/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_SLICE),smu_slice,$(ECO_SLICE)/views); })
 
 eco-top-handoff-sdc: private BUILD = $(ECO_TOP)
 eco-top-handoff-sdc:
 	$(call stage,handoff_sdc,$(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(eco_slice_views) $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(ECO_TOP)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_TOP),erodium_smu,$(ECO_SLICE)/views); })
+
+# release 1.2.1's top, with release 1.2's slice
+metal-top-handoff-sdc: private BUILD = $(METAL_TOP)
+metal-top-handoff-sdc: metal-top
+	$(call stage,handoff_sdc,$(METAL_TOP)/final.odb $(METAL_TOP)/final.spef $(eco_slice_views) $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(METAL_TOP)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(METAL_TOP),erodium_smu,$(ECO_SLICE)/views); })
 
 # each listed constraint file of the hand-off read in a plain OpenSTA
 # session with the package and the kit's Liberty
@@ -132,10 +139,11 @@ check-handoff-sdc:
 
 # what chip integration takes, for each level: GDS, abstract, Liberty at
 # SS, TT and FF, netlist, SPEF, the constraints of both modes and the spare
-# cell map, with the identification register's value and the flat timing of
-# both levels and a manifest of every file; all of release 1.2, from the ECO
-# stages' layouts in build/eco
-HANDOFF := build/eco/handoff
+# cell map, with the identification register's value, the masks that
+# release 1.2.1 changed, the flat timing of both levels and a manifest of
+# every file; release 1.2's slice from build/eco and release 1.2.1's top
+# from build/metal
+HANDOFF := build/metal/handoff
 # Every stage is brought up to date with the checkout before the copy, so
 # the checkout's commit is the one that each file was built from.
 handoff_commit := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-dirty)
@@ -148,7 +156,7 @@ handoff_copy = cp $(1) $(HANDOFF)/$(2) \
 # The release 1.1 slice views come first, because the ECO stages of the top
 # read them without naming them as a prerequisite. The spare maps and the
 # identification are written by their checks, which must pass.
-handoff: slice-views eco-layouts eco-handoff-sdc flat-results check-spares check-identification
+handoff: slice-views eco-layouts eco-slice-handoff-sdc metal-top-handoff-sdc flat-results check-spares check-identification check-masks
 	@test -n "$(handoff_commit)" || { echo "handoff: FAIL: no commit to name"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/smu_slice $(HANDOFF)/erodium_smu $(HANDOFF)/constraints $(HANDOFF)/flat
@@ -163,18 +171,21 @@ handoff: slice-views eco-layouts eco-handoff-sdc flat-results check-spares check
 	@$(call handoff_copy,$(ECO_SLICE)/final.spef,smu_slice/smu_slice.spef,parasitics for every corner,smu_slice,-,-)
 	@$(call handoff_copy,$(SPARES_OUT)/smu_slice_spares.tsv,smu_slice/smu_slice_spares.tsv,spare cell map,smu_slice,-,-)
 
-	@$(call handoff_copy,$(ECO_TOP)/final.gds,erodium_smu/erodium_smu.gds,layout with the slice layouts,erodium_smu,-,-)
-	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu.lef,erodium_smu/erodium_smu.lef,abstract,erodium_smu,-,-)
-	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu_ss.lib,erodium_smu/erodium_smu_ss.lib,timing view,erodium_smu,SS,func)
-	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu_tt.lib,erodium_smu/erodium_smu_tt.lib,timing view,erodium_smu,TT,func)
-	@$(call handoff_copy,$(ECO_TOP)/views/erodium_smu_ff.lib,erodium_smu/erodium_smu_ff.lib,timing view,erodium_smu,FF,func)
-	@$(call handoff_copy,$(ECO_TOP)/final.v,erodium_smu/erodium_smu.v,netlist,erodium_smu,-,-)
-	@$(call handoff_copy,$(ECO_TOP)/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
+	@$(call handoff_copy,$(METAL_TOP)/final.gds,erodium_smu/erodium_smu.gds,layout with the slice layouts,erodium_smu,-,-)
+	@$(call handoff_copy,$(METAL_TOP)/views/erodium_smu.lef,erodium_smu/erodium_smu.lef,abstract,erodium_smu,-,-)
+	@$(call handoff_copy,$(METAL_TOP)/views/erodium_smu_ss.lib,erodium_smu/erodium_smu_ss.lib,timing view,erodium_smu,SS,func)
+	@$(call handoff_copy,$(METAL_TOP)/views/erodium_smu_tt.lib,erodium_smu/erodium_smu_tt.lib,timing view,erodium_smu,TT,func)
+	@$(call handoff_copy,$(METAL_TOP)/views/erodium_smu_ff.lib,erodium_smu/erodium_smu_ff.lib,timing view,erodium_smu,FF,func)
+	@$(call handoff_copy,$(METAL_TOP)/final.v,erodium_smu/erodium_smu.v,netlist,erodium_smu,-,-)
+	@$(call handoff_copy,$(METAL_TOP)/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
 	@$(call handoff_copy,$(SPARES_OUT)/erodium_smu_spares.tsv,erodium_smu/erodium_smu_spares.tsv,spare cell map,erodium_smu,-,-)
 	@$(call handoff_copy,$(IDENTIFICATION_OUT)/identification.tsv,erodium_smu/identification.tsv,identification register 0x07,erodium_smu,-,-)
 
-	@$(foreach level,smu_slice erodium_smu,$(foreach mode,func shift, \
-	  $(call handoff_copy,$(ECO_BUILD)/$(level)/handoff/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,constraints with the reference pin of each budget,$(level),-,$(mode));))
+	@$(call handoff_copy,$(MASKS_OUT)/masks.tsv,erodium_smu/masks.tsv,layers changed from release 1.2,erodium_smu,-,-)
+
+	@$(foreach mode,func shift, \
+	  $(call handoff_copy,$(ECO_SLICE)/handoff/smu_slice_$(mode).sdc,constraints/smu_slice_$(mode).sdc,constraints with the reference pin of each budget,smu_slice,-,$(mode)); \
+	  $(call handoff_copy,$(METAL_TOP)/handoff/erodium_smu_$(mode).sdc,constraints/erodium_smu_$(mode).sdc,constraints with the reference pin of each budget,erodium_smu,-,$(mode));)
 
 	@$(foreach mode,func shift,$(foreach corner,SS FF, \
 	  $(call handoff_copy,$(FLAT_OUT)/$(mode)_$(corner).paths.rpt,flat/$(mode)_$(corner).paths.rpt,flat timing worst paths,both,$(corner),$(mode)); \
@@ -197,7 +208,7 @@ handoff: slice-views eco-layouts eco-handoff-sdc flat-results check-spares check
 ingest-hold:
 	@mkdir -p build/ingest_hold
 	@for corner in FF SS; do \
-	  LAYOUT=$(LAYOUTS)/erodium_smu/final.odb SPEF=$(LAYOUTS)/erodium_smu/final.spef SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner \
+	  LAYOUT=$(layouts_erodium_smu)/erodium_smu/final.odb SPEF=$(layouts_erodium_smu)/erodium_smu/final.spef SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner \
 	    openroad -no_init -exit -threads 4 scripts/ingest_hold.tcl > build/ingest_hold/$$corner.log 2>&1 \
 	    || { tail -5 build/ingest_hold/$$corner.log; exit 1; }; \
 	  grep "^ingest-hold" build/ingest_hold/$$corner.log; \

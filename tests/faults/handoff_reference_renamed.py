@@ -4,7 +4,7 @@
 import re
 from pathlib import Path
 
-path = Path("build/eco/handoff/constraints/erodium_smu_func.sdc")
+path = Path("build/metal/handoff/constraints/erodium_smu_func.sdc")
 text = path.read_text()
 pattern = r"(set core_outside \[list -clock clk -reference_pin \[get_pins \{)([^}/]+)(/CLK\}\]\])"
 text, count = re.subn(pattern, r"\1\2_renamed\3", text)

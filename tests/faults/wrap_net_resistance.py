@@ -2,7 +2,7 @@ import re
 from pathlib import Path
 
 SCALE = 100
-path = Path("build/eco/erodium_smu/final.spef")
+path = Path("build/metal/erodium_smu/final.spef")
 text = path.read_text()
 
 # the wrap from u_slice7's east_out[0] towards u_slice0's west_in[0]
