@@ -447,3 +447,256 @@ standard cells (banks and slices aside).
      - 0
      - 1,345.8 slice, 2,246.3 top
      - ``release-8.rst``
+   * - metal-1
+     - ``6f04e1b``, uncommitted
+     - top
+     - release 1.2.1's first mapping (flop ``D`` moved, read enable tapped) applied to release 1.2's routed top; incremental routing of 20 nets left 49 violations
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 49
+     - not reached
+     - ``metal-1.rst``
+   * - metal-2
+     - ``6f04e1b``, uncommitted
+     - top
+     - mapping at ``_6355_/A2``, no enable; incremental routing of 19 nets left 30 violations
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 30
+     - not reached
+     - ``metal-1.rst``
+   * - metal-3
+     - ``6f04e1b``, uncommitted
+     - top
+     - nets that gain pins keep their wires; 27 violations
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 27
+     - not reached
+     - ``metal-1.rst``
+   * - metal-4
+     - ``6f04e1b``, uncommitted
+     - top
+     - fill taken out while routing; 27 violations
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 27
+     - not reached
+     - ``metal-1.rst``
+   * - metal-5
+     - ``6f04e1b``, uncommitted
+     - top
+     - untouched nets named in the violations routed again, three rounds; 27 violations each
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 27
+     - not reached
+     - ``metal-1.rst``
+   * - metal-6
+     - ``6f04e1b``, uncommitted
+     - top
+     - every other net held as special wiring, its own wiring detached and attached again; 19 nets routed with 0 violations, every other net's wiring the start's; frozen, equiv, rtl and gatesim pass
+     - +20.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 2,246.3
+     - ``metal-1.rst``
+   * - metal-7
+     - ``6f04e1b``, uncommitted
+     - top
+     - ``make signoff`` (record) on metal-6's layout: top SIGNOFF FAIL on routing (8 corner-to-corner spacings) and DRC (M2.S.6, M3.S.6); slice SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.1
+     - 0
+     - 8 routing, 7 DRC (sampled)
+     - 2,246.3
+     - ``metal-1.rst``
+   * - metal-8
+     - ``6f04e1b``, uncommitted
+     - top
+     - router's own check in the routing session: no marker
+     - +20.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 seen
+     - 2,246.3
+     - ``metal-1.rst``
+   * - metal-9
+     - ``6f04e1b``, uncommitted
+     - top
+     - routing blockages at the markers, four rounds: the same 8
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 8
+     - not reached
+     - ``metal-1.rst``
+   * - metal-10
+     - ``6f04e1b``, uncommitted
+     - top
+     - the markers' other nets routed again, a clock leaf among them: 0 markers, hold lost
+     - not reached
+     - not reached
+     - +6.6 (flow)
+     - not reached
+     - 0
+     - not reached
+     - ``metal-1.rst``
+   * - metal-11
+     - ``6f04e1b``, uncommitted
+     - top
+     - as metal-10 with clock nets held: 1 marker against a clock leaf, DRT-0218 in a third routing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1
+     - not reached
+     - ``metal-1.rst``
+   * - metal-12
+     - ``6f04e1b``, uncommitted
+     - top
+     - ``spare_3_nor2_1`` for the address decode: markers of ``_0650_`` alone
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 8
+     - not reached
+     - ``metal-1.rst``
+   * - metal-13
+     - ``6f04e1b``, uncommitted
+     - top
+     - blockage at the marker against the clock leaf: unchanged
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1
+     - not reached
+     - ``metal-1.rst``
+   * - metal-14
+     - ``6f04e1b``, uncommitted
+     - top
+     - ``net1445`` for address bit 1: 0 markers, hold at FF +9.9 ps (later found open, metal-18)
+     - not reached
+     - not reached
+     - +9.9 (flow)
+     - not reached
+     - 0
+     - not reached
+     - ``metal-1.rst``
+   * - metal-15
+     - ``6f04e1b``, uncommitted
+     - top
+     - and a spare buffer on the scan path: 1 marker against a clock leaf
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1
+     - not reached
+     - ``metal-1.rst``
+   * - metal-16
+     - ``6f04e1b``, uncommitted
+     - top
+     - that clock leaf routed again: hold at FF +7.7 ps
+     - not reached
+     - not reached
+     - +7.7 (flow)
+     - not reached
+     - 0
+     - not reached
+     - ``metal-1.rst``
+   * - metal-17
+     - ``6f04e1b``, uncommitted
+     - top
+     - that clock leaf held 20 nm wider: the same marker
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1
+     - not reached
+     - ``metal-1.rst``
+   * - metal-18
+     - ``6f04e1b``, uncommitted
+     - top
+     - metal-14 to the end: sign-off's routing check finds 8 nets open
+     - not reached
+     - not reached
+     - +9.9 (flow)
+     - not reached
+     - 8 open
+     - not reached
+     - ``metal-1.rst``
+   * - metal-19
+     - ``6f04e1b``, uncommitted
+     - top
+     - those nets routed anew in the same session: DRT-0218
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``metal-1.rst``
+   * - metal-20
+     - ``6f04e1b``, uncommitted
+     - top
+     - and the global router's guides cleared: DRT-0218
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``metal-1.rst``
+   * - metal-21
+     - ``6f04e1b``, uncommitted
+     - top
+     - a second session with those nets: 3 new markers
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 3
+     - not reached
+     - ``metal-1.rst``
+   * - metal-22
+     - ``6f04e1b``, uncommitted
+     - top
+     - the stage as committed: listed nets routed once with every other net held, markers reported (8 on the nets routed again)
+     - +20.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 router, 8 markers
+     - 2,246.3
+     - ``metal-1.rst``
+   * - metal-23
+     - ``6f04e1b``, uncommitted
+     - both
+     - ``make signoff`` (record) on metal-22: slice SIGNOFF PASS; top SIGNOFF OPEN (routing and DRC, 8 corners, in ``tb/pending``); 17 of 17 own checks pass
+     - +12.6 slice, +38.5 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - top: 8 routing, 7 DRC (sampled), in ``tb/pending``
+     - 1,345.8 slice, 2,246.3 top
+     - ``metal-1.rst``

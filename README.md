@@ -12,34 +12,40 @@ registers, the row and plane sequencer and a register port on its own clock.
 <img src="doc/images/erodium_smu_final.png" alt="routed erodium_smu" width="560">
 
 The routed top of release 1.2 (487.8 x 130.7 um, run release-8 at commit
-`d6fdcdf`): eight slices abreast, the top's own logic and clock trunk in
-the south strip, the output buffers and wrap repeaters in the north strip.
-The routed slice (58.2 x 116.4 um) is in `doc/images/smu_slice_final.png`,
-and each level's cells with its spare groups ringed in red are in
-`doc/images/smu_slice_spares.png` and `doc/images/erodium_smu_spares.png`.
-The pictures are written by `make eco-layouts` and `make eco-pictures` and
-scaled down with ImageMagick.
+`d6fdcdf`): eight slices abreast, the top's own logic and clock trunk in the
+south strip, the output buffers and wrap repeaters in the north strip. The
+routed slice (58.2 x 116.4 um) is in `doc/images/smu_slice_final.png`. Each
+level's cells with its spare groups ringed in red are in
+`doc/images/smu_slice_spares.png` and `doc/images/erodium_smu_spares.png`,
+where the eight spares that release 1.2.1 uses are marked in blue, and
+release 1.2.1's change close up, its wiring drawn by layer over the cells,
+is in `doc/images/erodium_smu_metal_change.png` (run metal-23). The pictures
+are written by `make eco-pictures` and `make metal-pictures` and scaled down
+with ImageMagick.
 
-**Status: release 1.2 signed off.** Release 1.2 is an ECO on release 1.1's
-routed layouts: an identification register with its revision in metal, and
-spare cells at both levels. Its release run, `make signoff` with the
-release bars (`SIGNOFF_FLAGS=--release`) from a clean checkout at commit
-`d6fdcdf` beside the locked limits (run release-8, 102 minutes on 8
-threads), rebuilt release 1.1 at both levels equal to release-4 by their
-DEF digests, then the ECO, equal to the recorded run's, and gave SIGNOFF
-PASS at both levels with every planted fault caught, and 18 of 18 of the
-project's own checks passing. Release 1.1 (commit `c63d2c9`, run
-release-4) and release 1.0 (commit `12ce881`, run release-3) were signed
-off before it. `tb/pending` lists one open item, the ingest hold repair's
-quarter (Release 1.1, below).
+**Status: release 1.2 signed off; release 1.2.1 built, not signed off.**
+Release 1.2 (commit `d6fdcdf`, run release-8) is the signed-off release,
+after 1.1 (commit `c63d2c9`, run release-4) and 1.0 (commit `12ce881`, run
+release-3). Release 1.2.1 adds `STATUS[3]` (`ERROR_ANY`) and metal revision
+1 (`ID` 0x3D57_1201) to release 1.2's routed top in the metal layers alone,
+from eight of its spare cells and one revision tie, with every cell of
+release 1.2 in its place. Its RTL, bench, coverage, mutants, equivalence,
+frozen layout, timing, power and IR checks pass, and so do the project's 17
+own checks, but sign-off's routing and DRC checks find 8 corner-to-corner
+spacing markers between the change's wires and untouched wires, so
+`make signoff` gives SIGNOFF OPEN at the top (run metal-23). They stand in
+`tb/pending` with the ingest hold repair's quarter (Release 1.1, below). The
+RTL of the newest release is read from `build/metal/source`, which
+`make metal-source` makes by applying the patches in `eco/` to a copy of
+`rtl/`, `tb/` and `model/`.
 
 ## Targets and results
 
 Figures of release 1.2 from run release-8 (`make signoff` with the release
 bars from a clean checkout at commit `d6fdcdf` beside the locked limits,
 which rebuilt both levels from their RTL and then release 1.2's ECO) unless
-the run column says otherwise. The commits after `d6fdcdf` change documents
-alone.
+the run column says otherwise. Release 1.2.1's figures are in its own
+section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,6 +76,58 @@ alone.
 | ECO, frozen check | ports, pins, pin order, outline and placement of release 1.1 kept, the slice's logic too | kept at both levels; cells moved 0 and resized 0 at both | `signoff`, release-8 |
 | Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 16.4 um and 2.36 %, top 22.6 um and 2.03 % | `make check-spares`, release-8 |
 | Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1200, revision 0 read from the tie pairs | `make check-identification`, release-8 |
+
+## Release 1.2.1
+
+Release 1.2.1 is built and not signed off (runs metal-1 to metal-23, record
+`runs/metal-1.rst`). It is release 1.2 with one read-only bit more,
+`STATUS[3]` (`ERROR_ANY`, 1 while any bit of `ERROR` is set), and metal
+revision 1, made the way a block takes a fix after its masks: in the top's
+metal layers alone, from the spare cells and the revision ties that release
+1.2 placed (specification, section Release 1.2.1 in metal). `make` still
+builds releases 1.1 and 1.2 unchanged, and the change starts from release 1.2's routed top as `make` rebuilds it. The
+connections are the committed list `eco/error_summary_connections.txt`,
+applied by the stage `metal-top-route` (`flow/erodium_smu/metal.tcl`). The
+RTL and bench changes are the patches `eco/error_summary_rtl.patch` and
+`eco/error_summary_bench.patch`, applied after release 1.2's.
+
+| Figure | Release 1.2 (`d6fdcdf`, release-8) | Release 1.2.1 (run metal-23) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, both levels | slice SIGNOFF PASS (release 1.2's slice); top SIGNOFF OPEN: 28 checks pass, routing and DRC open on 8 corner-to-corner spacings (`tb/pending`); own checks 17 of 17 |
+| `ID` | 0x3D57_1200 | 0x3D57_1201, revision 1 read from the tie pairs |
+| Top against release 1.2's routed top (frozen check): cells added, removed, resized, moved | | 1 (see below), 0, 0, 0 |
+| Nets routed again (frozen check) | | 19 of 25,828 signal nets: the 16 that the list names, the tie nets of groups 1 and 3, and the net of the revision `TIELO` that bit 0 left; every other net's wiring is release 1.2's |
+| Spares used at the top | none of 432 | 8 in groups 1 and 3: 3 `NOR2xp33`, 2 `NAND2xp5`, 2 `INVx1`, 1 `AOI22xp5`; 424 free |
+| Revision ties used | | bit 0's `TIEHI` |
+| Layers changed (`make check-masks`) | | 13: M1 to M7 and V1 to V6; nothing below M1, nor M8 and M9 |
+| New bit's worst path, `ERROR[2]` to `core_read_data[3]` | | setup +564.2 ps at SS, hold +90.0 ps at FF, through `spare_1_inv_0`, `spare_1_nor2_0`, `spare_1_nor2_1` and `spare_1_aoi22_0` (flow timing, extracted) |
+| Setup at SS: slice, top, flat | +12.6, +38.5, +34.7 ps | +12.6, +38.5, +34.7 ps |
+| Hold at FF: slice, top, flat | +6.1, +10.1 (10.104), +6.1 ps | +6.1, +10.1 (10.104), +6.1 ps |
+| Top cell area | 2,246.3 um2 | 2,246.3 um2 |
+| Top power at the workload | 408.8 mW | 408.8 mW |
+| Top IR drop, sign-off and own check, VDD and VSS | 0.695, 0.809 %; 0.900, 1.095 % | 0.695, 0.809 %; 0.900, 1.095 % |
+
+The frozen check counts one added cell, the revision pair's `TIEHI`
+(`u_reg_host.g_revision[0].u_tie.g_low.u_other`). It stands in release
+1.2's layout at the same place, and the placement and base-layer items find
+no change, but there none of its pins was connected, and the check does not
+count such a cell (at release 1.2 it counted 632 added cells where the DEF
+adds 640, these 8 `TIEHI` cells among them). The metal stage's own
+comparison of every cell's name, master, place and orientation finds no cell
+added, removed, moved or resized.
+
+Routed in the whole layout with every other wire left to the router, the
+change's nets kept 27 to 49 violations against untouched wires in the
+register strip (runs metal-1 to metal-5). Every other net's wiring is now
+held as special wiring while the listed nets are routed, and attached again
+unchanged after (run metal-6). The router keeps no corner-to-corner spacing
+against special wiring, and 8 corners of the new wires stand within 20 nm
+of untouched wires, at the vias of the pins' access, which sign-off's
+routing and DRC checks find (runs metal-7 and metal-23). The attempts to
+clear them (runs metal-9 to metal-21) left corners against clock wires,
+moved a clock leaf and lost up to 3.5 ps of hold, or left nets open, so the
+stage reports the corners and they stand in `tb/pending`. The planted faults
+run only with the release bars and were not run on release 1.2.1.
 
 ## Release 1.2
 
@@ -155,13 +213,15 @@ was aimed at and is not reached, so it stands in `tb/pending`: a port needs
 about 46 ps beyond a BUFx2 port buffer, and the kit's delay cells give at
 best 34 ps for 0.102 um2.
 
-`make handoff` builds release 1.2's package in `build/eco/handoff`, listed
-with each file's level, corner, mode, commit and SHA-256 in `MANIFEST.tsv`:
+`make handoff` builds the package of release 1.2.1, not signed off, in
+`build/metal/handoff`: release 1.2's slice and release 1.2.1's top, listed
+with each file's level, corner, mode, commit and SHA-256 in `MANIFEST.tsv`.
+Release 1.2's own package is that of commit `d6fdcdf`.
 
 | Level | Files |
 |---|---|
-| `smu_slice` | GDS (banks as empty cells), abstract LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on `clk`), netlist, SPEF, spare-cell map (instance, cell, place, orientation, tied pins) |
-| `erodium_smu` | GDS with the slices merged, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, spare-cell map, and the `ID` register's value with its fields, the revision read from the layout's tie pairs |
+| `smu_slice` | GDS (banks as empty cells), abstract LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on `clk`), netlist, SPEF, spare-cell map (instance, cell, place, orientation, use, tied pins, and the net on each pin of a used spare) |
+| `erodium_smu` | GDS with the slices merged, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, spare-cell map with the 8 used spares, the `ID` register's value with its fields (0x3D57_1201), the revision read from the layout's tie pairs, and the layers that differ from release 1.2's top (`masks.tsv`, the masks that release 1.2.1 needs) |
 | constraints | one file for each level and mode (`constraints/LEVEL_MODE.sdc`), each with the register that its port budgets count from named by `-reference_pin`, so that it loads in OpenSTA without the sign-off command; the `shift` files hold the scan enable at the scan flops' SE pins, so that every register is clocked; the slice's budget table before and after the rebudget is in the specification, section Rebudget |
 | flat timing | worst paths and the two wraps in `func` and `shift` at SS and FF, and each slice port group's flat slack in `u_slice0` to `u_slice7` |
 
@@ -188,12 +248,25 @@ of 12 cells, flops included, at both levels; the hand-off package with its
 manifest, spare maps and constraints that load alone (`make handoff`); flat
 timing across both levels with each slice instance's port slack;
 the sign-off of releases 1.0, 1.1 and 1.2 at the release bars at both
-levels; and the project's own checks on release 1.2, all passing.
+levels; release 1.2.1's RTL and bench patches with their coverage and
+mutants, its change in metal as a committed list of connections applied by
+a scripted stage, with its frozen, equiv, rtl and gatesim checks passing and
+its layers compared with release 1.2's (`make check-masks`); the hand-off
+constraints' reference registers, now functional registers at both levels,
+with `make check-handoff-sdc` failing on a spare cell's pin; and the
+project's 17 own checks on release 1.2.1, all passing (run metal-23).
 
 Open:
 
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
+- Release 1.2.1 is not signed off: 8 corners of its new wires stand within
+  the 20 nm corner-to-corner spacing of untouched wires on M2 to M4, which
+  the top's routing and DRC checks find (run metal-23), listed in
+  `tb/pending`. The router keeps no corner spacing against the special
+  wiring that holds the untouched nets while the change is routed.
+- Release 1.2.1's planted faults, among them `handoff_reference_spare`,
+  run only with the release bars and were not run.
 
 Weaknesses:
 
@@ -205,9 +278,14 @@ Weaknesses:
   release-8).
 - A spare flop can stand up to 8 um from the rest of its group, where the
   routed M2 wiring left room for it (run eco-2).
-- The slice's hand-off constraints count their port budgets from a spare
-  flop's clock pin (`spare_24_dff_0`), the register nearest the mean
-  arrival; it stays on its leaf whether or not a change uses the flop.
+- The slice's hand-off constraints now count their port budgets from
+  `s2_data[88]`, the functional register nearest the mean arrival, 0.25 to
+  0.51 ps off the mean, while sign-off's own helper still takes the spare
+  flop `spare_24_dff_0`, 0.2 to 0.3 ps from it.
+- The top's frozen check counts one added cell in release 1.2.1, the
+  revision pair's `TIEHI`, which release 1.2's layout holds in the same
+  place with no pin connected; the metal stage's own comparison finds no
+  cell added, removed, moved or resized.
 - Hold margins are thin: +6.1 ps in the slice and +6.1 ps in
   flat timing, on the slice's paths into its output registers, and
   +10.1 ps at the top, with the 10 ps uncertainty in (run release-8). The
@@ -252,10 +330,12 @@ platform in `$FLOW_HOME`, and `signoff`, the project's sign-off command.
 | `make final slice-views` | the slice from synthesis to GDS and its views for the top |
 | `make top-final` | the top from synthesis to GDS through its ECO stage, with the slice's views (release 1.1) |
 | `make eco-layouts` | release 1.2: the patched sources, the top synthesised again, and both levels' ECO on release 1.1's layouts, with their views, in `build/eco` |
-| `make handoff` | release 1.2's hand-off package in `build/eco/handoff`, with `MANIFEST.tsv`, its constraints read back by `make check-handoff-sdc` |
+| `make metal-top` | release 1.2.1: the sources with its patches, the top synthesised again, and the change in metal on release 1.2's routed top, with its views, in `build/metal` |
+| `make handoff` | the hand-off package in `build/metal/handoff` (release 1.2's slice, release 1.2.1's top), with `MANIFEST.tsv`, its constraints read back by `make check-handoff-sdc` |
 | `make signoff` | everything from a clean checkout, then `signoff` on both levels and the project's own checks; `SIGNOFF_FLAGS=--release` runs the release bars |
-| `make scan-shift`, `make four-state`, `make flat-timing`, `make clock-tree`, `make targets`, `make ir-drop`, `make check-spares`, `make check-identification`, `make check-bumps`, `make check-handoff-sdc` | the project's own checks on release 1.2 (`DB=` or `LEVEL=` choose the level, `LAYOUTS=build` takes them to release 1.1) |
-| `make eco-pictures` | each level's cells with its spare groups ringed |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make clock-tree`, `make targets`, `make ir-drop`, `make check-spares`, `make check-identification`, `make check-bumps`, `make check-handoff-sdc` | the project's own checks on release 1.2.1, whose slice is release 1.2's (`DB=` or `LEVEL=` choose the level, `LAYOUTS=build/eco` takes them to release 1.2 and `LAYOUTS=build` to release 1.1) |
+| `make check-masks` | release 1.2's top GDS against release 1.2.1's, layer by layer, in `build/masks/masks.tsv`; fails when a layer below M1 differs |
+| `make eco-pictures`, `make metal-pictures` | each level's cells with its spare groups ringed (release 1.2), and release 1.2.1's top with its used spares marked and its change close up |
 | `make ingest-hold` | the hold figures of the top's ingest paths, strip by strip, on its final layout at FF and SS |
 | `make top-synth` | the top's own logic with the slices as black boxes |
 | `signoff run signoff/smu_slice.toml` | sign-off of the slice (and `signoff/erodium_smu.toml` for the top) |
