@@ -22,6 +22,7 @@ set hold_floor [eco_worst ff min]
 
 set block [ord::get_db_block]
 set start [eco_cell_states]
+set obstructions [llength [$block getObstructions]]
 
 # the connections of the committed list
 # Spares and their tie nets keep their dont_touch, lifted only for the
@@ -159,17 +160,54 @@ proc release_wiring {held} {
 }
 
 # The router does not hold its wires to the corner-to-corner spacing of
-# M2 to M4 (20 nm) against special wiring: it leaves 8 such corners between
-# the change's wires and held wires (run metal-7), which sign-off's routing
-# and DRC checks find. The change's area is checked after routing, in a
-# session of its own, because a check in the routing session reads the
-# router's own view and finds none (run metal-8), and the markers on the
-# nets routed again are reported. Routing blockages at the markers, held
-# wires 20 nm wider and the markers' other nets routed again gave no clean
-# layout: markers were left against clock wires, or new ones against the
-# nets routed again, a clock leaf routed again took 2.4 to 3.5 ps of hold at
-# FF, and nets left to the router with their wiring came out open (runs
-# metal-9 to metal-21).
+# M2 to M4 (20 nm) against special wiring: with the held wiring alone it
+# left 8 such corners between the change's wires and held wires (run
+# metal-7), which sign-off's routing and DRC checks find. Routing blockages
+# at the markers, held wires 20 nm wider and the markers' other nets routed
+# again gave no clean layout (runs metal-9 to metal-21). It does hold them
+# against routing obstructions, so each held signal shape in the change's
+# area is also copied as an obstruction of its own size on its layer while
+# the router runs (run metal-24), and the copies are removed after.
+proc shadow_wiring {held area} {
+  set block [ord::get_db_block]
+  lassign $area ax0 ay0 ax1 ay1
+  set rects {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach {net copy wire} $held {
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          lappend rects [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL"} continue
+          lappend rects $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+        }
+      }
+    }
+  }
+  set shadows {}
+  foreach {layer x0 y0 x1 y1} $rects {
+    if {$x1 < $ax0 || $x0 > $ax1 || $y1 < $ay0 || $y0 > $ay1} continue
+    lappend shadows [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  return $shadows
+}
+
+# the change's area: the cells on the nets routed again, and 5 um round them
 set area {}
 foreach name $touched {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -196,6 +234,8 @@ foreach name $touched {
 }
 set held [hold_wiring $block]
 puts "metal: [expr {[llength $held] / 3}] nets held, [llength $touched] routed again: $touched"
+set shadows [shadow_wiring $held $area]
+puts "metal: [llength $shadows] held shapes in the change's area copied as obstructions"
 
 # The router's stored pin access from release 1.2 is cleared, since the
 # router stops on it when it writes its own (DRT-0300), and is computed anew.
@@ -219,24 +259,21 @@ if {$violations} {
   error "metal: $violations routing violations, see $violations_file"
 }
 release_wiring $held
+foreach shadow $shadows {
+  odb::dbObstruction_destroy $shadow
+}
+if {[llength [$block getObstructions]] != $obstructions} {
+  error "metal: obstructions left in the layout"
+}
 
 save_stage metal_check
-exec env METAL_CHECK_DB=$build_dir/metal_check.odb METAL_CHECK_BOX=$area \
-  METAL_CHECK_OUT=$markers_file DESIGN=erodium_smu \
-  openroad -no_init -exit -threads $threads flow/erodium_smu/metal_check.tcl > $build_dir/metal_check.log 2>@1
-file delete $build_dir/metal_check.odb
-set channel [open $markers_file]
-set report [read $channel]
-close $channel
-set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
-set found 0
-foreach {match sources xl yl xh yh layer} $markers {
-  set names [lmap {word name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-  if {![llength [lmap name $names {expr {$name in $touched ? $name : [continue]}}]]} continue
-  incr found
-  puts "metal: marker [string map {\n { } \t {}} $match]"
+if {[catch {exec env METAL_CHECK_DB=$build_dir/metal_check.odb METAL_CHECK_BOX=$area \
+  METAL_CHECK_OUT=$markers_file METAL_CHECK_NETS=$touched DESIGN=erodium_smu \
+  openroad -no_init -exit -threads $threads flow/erodium_smu/metal_check.tcl > $build_dir/metal_check.log 2>@1}]} {
+  error "metal: the rule check of the change's area failed, see $build_dir/metal_check.log"
 }
-puts "metal: [expr {[llength $markers] / 7}] markers in the change's area, $found on nets routed again"
+file delete $build_dir/metal_check.odb
+puts [exec grep {^metal_check:} $build_dir/metal_check.log]
 
 check_placement -verbose
 check_cells $start
