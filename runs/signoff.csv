@@ -13,11 +13,11 @@ erodium_smu,latency_spread_cycles,0
 erodium_smu,max_delays_ns,0.941176
 erodium_smu,period_ns,0.941176
 erodium_smu,power_mw,408.829
-erodium_smu,setup_slack_ns,0.038466
+erodium_smu,setup_slack_ns,0.038518
 erodium_smu,stencils_per_lane_cycle,1
 erodium_smu,synth_cells,6212
 erodium_smu,timed_endpoints,29082
-erodium_smu,wire_length_um,147095
+erodium_smu,wire_length_um,147096
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7
