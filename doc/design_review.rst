@@ -6,7 +6,7 @@ was written, by working concrete cases through it. A second set of cases
 (S1 to S4) was worked through later, again before the RTL. Every finding up
 to S4 held for the plan. S5 and S6 were found after release 1.1 and are met
 by release 1.2, the first change to the RTL after its freeze. S7 is met by
-release 1.2.1, in the top's metal layers alone, which is not signed off, and
+release 1.2.1, in the top's metal layers alone, and
 H6 was found in the hand-off of release 1.2. The fix stands
 in the specification, and the last column names the bench run or layout run
 that covers it. A run named as
@@ -153,9 +153,9 @@ that covers it. A run named as
        layers alone, with every cell of release 1.2 in its place.
      - bench runs ``drops``, ``registers``, ``random``, ``core_reset`` and
        ``reg_reset``, the top's frozen, equiv, rtl and gatesim checks,
-       ``make check-masks`` and ``make check-identification``, in run
-       metal-23; open: the top's routing and DRC checks, on 8 corners of
-       the new wiring (``tb/pending``)
+       ``make check-masks`` and ``make check-identification``, with the
+       top's routing and DRC checks, in run release-9 (``make signoff``
+       with the release bars, SIGNOFF PASS at both levels)
    * - H6
      - The slice's hand-off constraints count their port budgets from a
        spare flop's clock pin (``spare_24_dff_0``). A spare is no register
@@ -166,5 +166,5 @@ that covers it. A run named as
        modes of the slice), and ``make check-handoff-sdc`` fails on a
        reference pin of a spare cell. It failed on release 1.2's package.
      - ``make check-handoff-sdc``, failing on release 1.2's package and
-       passing on release 1.2.1's in run metal-23; the top's planted fault
-       ``handoff_reference_spare`` runs with the release bars
+       passing on release 1.2.1's, and the top's planted fault
+       ``handoff_reference_spare`` caught, in run release-9

@@ -5,7 +5,10 @@ Erodium-SMU is delivered as one hard block, ``erodium_smu``, for each of the
 chip's four compute clusters, with eight instances of the hardened slice
 ``smu_slice`` inside. Ports and registers are given in *Erodium-SMU
 interface*. A figure that comes from a layout or sign-off run is marked with
-the run's name, and is replaced when that run is repeated. Release 1.2 is
+the run's name, and is replaced when that run is repeated. Release 1.2.1
+is commit ``dfc5dc6``, signed off by run release-9. It adds ``STATUS[3]``
+(``ERROR_ANY``) and metal revision 1 to release 1.2's top in the metal
+layers alone (section Changes in metal alone, below). Release 1.2 was
 commit ``d6fdcdf``, signed off by run release-8. It adds the
 identification register ``ID`` and spare cells at both levels, made as an
 ECO on release 1.1's routed layouts that keeps their ports, pins, outlines
@@ -315,8 +318,11 @@ A spare is used as follows:
    special wiring for the router, every other net keeps its wiring exactly
    and the changed nets route with no violation that the router sees
    (``flow/erodium_smu/metal.tcl``). The router keeps no corner-to-corner
-   spacing against special wiring, though, so check the change's area with
-   the router's rule check in a fresh session, as the stage does.
+   spacing against special wiring, though, and left 8 such corners (run
+   metal-23), so also copy each held signal shape near the change as a
+   routing obstruction of its own size while it routes, remove the copies
+   after, and check the change's area with the router's rule check in a
+   fresh session, as the stage does (run metal-25).
 
 No cell is added, moved or resized. A spare flop is already clocked from
 the leaf of a nearby register, with its ``D`` tied and its output open.
@@ -354,19 +360,21 @@ and it changes only the top:
   no load. Every other net's wiring is the start's.
 - 13 layers change: M1 to M7 and V1 to V6. M8, M9 and every layer below M1
   are unchanged, and the masks needed are those 13. On M1 the router drew
-  only 13 small shapes (0.0023 um2 in all), the M1 enclosures of the new V1
+  only 14 small shapes (0.0022 um2 in all), the M1 enclosures of the new V1
   vias on the cells' pins (``make check-masks``, ``erodium_smu/masks.tsv``
   in the hand-off).
-- The new bit's worst path runs from ``ERROR[2]`` through ``spare_1_inv_0``,
+- The new bit's worst paths run through ``spare_1_nand2_0``,
   ``spare_1_nor2_0``, ``spare_1_nor2_1`` and ``spare_1_aoi22_0`` into the
-  read select and ``core_read_data[3]``, with 564.2 ps of setup slack at SS
-  and 90.0 ps of hold slack at FF in the flow (run metal-22), and
-  ``core_read_data`` crosses to ``reg_clk`` as before. The top's worst setup
+  read select and ``core_read_data[3]``: from ``ERROR[1]`` with 565.1 ps of
+  setup slack at SS, and from ``ERROR[0]`` with 88.7 ps of hold slack at FF,
+  in the flow (runs metal-25 and metal-27, ``reports/error_summary_path.rpt``
+  of the metal stage). ``core_read_data`` crosses to ``reg_clk`` as before. The top's worst setup
   and hold are unchanged.
-- 8 corners of the new wires stand within the 20 nm corner-to-corner
-  spacing of untouched wires on M2 to M4, at the vias of the pins' access,
-  so sign-off's routing and DRC checks fail and release 1.2.1 is not signed
-  off (run metal-23, ``tb/pending``).
+- The router's rule check finds no marker on a net routed again. In the
+  box round the change (x = 220 to 275 um, y = 0 to 12 um) it finds the
+  same 25 markers, all between untouched nets, in release 1.2's routed top
+  and in release 1.2.1's, and sign-off's routing and DRC checks pass (runs
+  metal-25 and metal-27).
 
 Sign-off coverage
 -----------------
@@ -374,9 +382,10 @@ Sign-off coverage
 Release 1.2 was signed off by run release-8, ``make signoff`` with the
 release bars from a clean checkout of ``d6fdcdf`` with the locked limits
 beside it, at both levels and with the project's own checks on the ECO's
-layouts. Release 1.2.1 is not signed off: ``make signoff`` gives SIGNOFF
-OPEN at the top on the 8 corners above (run metal-23), and the hand-off
-package of ``make handoff`` is release 1.2.1's as built. Release 1.1 was signed off by run release-4. The checks left out or estimated the
+layouts. Release 1.2.1 was signed off in the same way by run release-9,
+from a clean checkout of ``dfc5dc6``, and the hand-off package of ``make
+handoff`` is release 1.2.1's. Release 1.1 was signed off by run
+release-4. The checks left out or estimated the
 following.
 
 ===================  =========================================================================

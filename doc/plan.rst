@@ -717,8 +717,8 @@ Release   Commit and run                            Change
 1.2       ``d6fdcdf``, eco-1, eco-2 and release-8   ``ID`` register with revision ties, spare
                                                     groups at both levels, as an ECO on release
                                                     1.1's routed layouts
-1.2.1     metal-1 to metal-23, not signed off       ``STATUS[3]`` (``ERROR_ANY``) and metal
-                                                    revision 1, in the top's metal layers alone
+1.2.1     ``dfc5dc6``, metal-1 to metal-27 and      ``STATUS[3]`` (``ERROR_ANY``) and metal
+          release-9                                 revision 1, in the top's metal layers alone
 ========  ========================================  ============================================
 
 Release 1.2 ECO
@@ -855,13 +855,22 @@ in 80 seconds (run metal-6). The stage fails on any violation, on any cell
 added, removed, moved or resized, and on a held net that the router wired.
 
 The router keeps no corner-to-corner spacing (20 nm on M2 to M4) against
-special wiring, so 8 corners of the new wires stand closer than that to
-untouched wires, at the vias of the pins' access. The stage checks the
-change's area with the router's rule check in a session of its own and
-reports them, and sign-off's routing and DRC checks fail on them. Blockages,
-wider held wires and routing the other nets again gave no clean layout
-(runs metal-9 to metal-21), so release 1.2.1 is not signed off, and the
-corners stand in ``tb/pending``.
+special wiring: with the held wiring alone, 8 corners of the new wires stood
+closer than that to untouched wires, at the vias of the pins' access, and
+sign-off's routing and DRC checks failed on them (runs metal-7 and
+metal-23). Blockages at the markers, wider held wires and routing the other
+nets again gave no clean layout (runs metal-9 to metal-21). The router does
+keep that spacing against routing obstructions, so while the listed nets are
+routed each held signal shape in the change's area (the cells on the nets
+routed again and 5 um round them) is also copied as an obstruction of its
+own size on its layer, and the copies are removed after (runs metal-24 and
+metal-25). The stage then checks the change's area with the router's rule
+check in a session of its own, because a check in the routing session reads
+the router's view of the held nets, and fails on a marker of a net routed
+again. The markers that remain are release 1.2's own: the same check of the
+box from x = 220 to 275 um and y = 0 to 12 um finds the same 25 markers,
+every one between untouched nets, in release 1.2's routed top and in
+release 1.2.1's (run metal-25).
 
 The top's sign-off configuration keeps, against release 1.2's routed top,
 its ports, pins and their order, outline, placement, base layers (the same

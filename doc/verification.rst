@@ -108,7 +108,8 @@ mutants, control logic  17 of 20            19 of 20
 ======================  ==================  ======================
 
 Release 1.2.1's function checks (lock, design, bench, coverage and mutants)
-give the same results at both levels, with the same survivors.
+give the same results at both levels, with the same survivors (run
+release-9).
 
 Mutants
 -------
@@ -281,6 +282,9 @@ Check                    Fault                          Damaged input           
                                                         wrote it, the first VDD point moved 3 um along x
 ``check-handoff-sdc``    ``handoff_reference_renamed``  the top's ``func`` constraints for integration,     14 / 21
                                                         the core clock's reference register renamed
+``check-handoff-sdc``    ``handoff_reference_spare``    the slice's hand-off constraints with their port    not timed
+                                                        budgets counted from a clocked spare flop of the
+                                                        slice's spare map
 =======================  =============================  ==================================================  ========
 
 In run release-4, as in release-3, every planted fault made its check fail
@@ -289,7 +293,8 @@ with its message. In run release-5, 10 of the 11 did. The build of
 swap to SLVT (ODB-0368), so the faults check could not judge it. The build
 now lifts dont_touch first, and in run release-8 all 11 planted faults,
 ``slvt_everywhere`` among them, made their checks fail with their
-messages.
+messages. In run release-9, on release 1.2.1, all 12 did, the new
+``handoff_reference_spare`` among them.
 ``check-spares``, which release 1.2 adds, was seen to fail on release 1.1's
 layouts, which hold no spares (``no spare cells``), and on a spare NAND2
 input taken off its tie (``1 inputs untied``). With used spares, it was
@@ -455,14 +460,19 @@ layers changed     M1 to M7 and V1 to V6 (13)
 =================  ================================================
 
 The figures are the frozen check's and ``make check-masks``'s, from run
-metal-23, ``make signoff`` on the working tree. That run gave SIGNOFF OPEN
-at the top: every check passed but routing and DRC, which find 8
-corner-to-corner spacings of 20 nm between the change's new wires and
-untouched wires (M2.S.6 and M3.S.6 in the deck's sampled windows). The
-router keeps no such spacing against the special wiring that holds the
-untouched nets while the change is routed (specification, section Release
-1.2.1 in metal). They stand in ``tb/pending``. The planted faults run only
-with the release bars and were not run on release 1.2.1.
+release-9, ``make signoff`` with the release bars from a clean checkout of
+``dfc5dc6``, which gave SIGNOFF PASS at both levels with every own check
+passing and every planted fault caught (run metal-27, on the working tree,
+gave the same figures). Up to run metal-23 the top's
+routing and DRC checks failed on 8 corner-to-corner spacings of 20 nm
+between the change's new wires and untouched wires (M2.S.6 and M3.S.6 in
+the deck's sampled windows), because the router keeps no such spacing
+against the special wiring that holds the untouched nets. The stage now
+also copies the held shapes near the change as routing obstructions, which
+the router does space from (specification, section Release 1.2.1 in
+metal). The area's own rule check, ``flow/erodium_smu/metal_check.tcl``,
+fails on a marker of a net routed again, and was seen to fail on run
+metal-23's layout with its 8 corners.
 
 The one added cell is ``u_reg_host.g_revision[0].u_tie.g_low.u_other``,
 the revision pair's ``TIEHI``. It stands in release 1.2's layout, at the
@@ -472,4 +482,6 @@ count such a cell (it counted 632 added cells at release 1.2's top where
 the DEF adds 640, the 8 unconnected ``TIEHI`` cells among them). The metal
 stage's own check, which compares every cell's name, master, place and
 orientation with the start, finds no cell added, removed, moved or
-resized.
+resized. A trial configuration with this cell under the frozen check's
+``except`` failed with the entry matching no change, and the count stayed
+at 1, so the configuration lists no exception.

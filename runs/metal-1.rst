@@ -1,4 +1,4 @@
-Runs metal-1 to metal-23: release 1.2.1 in metal alone
+Runs metal-1 to metal-27: release 1.2.1 in metal alone
 ======================================================
 
 Release 1.2.1 adds ``STATUS[3]`` and metal revision 1 to release 1.2's
@@ -133,30 +133,78 @@ at its sinks. The nets of metal-14 that were left to the router with their
 wiring in place came out open, since the global router's new guides no
 longer matched that wiring, and the flow's timing did not show it.
 
-Run metal-22 is the stage as it stands: the listed nets routed once with
-every other net held, ``_0651_`` for address bit 1, and the markers
-reported (32 in the change's area, 8 on the nets routed again). Its hold at
-FF equals the start's, +10.1 ps. Run metal-23 is ``make signoff`` on it,
-whose figures follow. The 8 corners stand in ``tb/pending`` under the top's
-routing and DRC checks.
+Run metal-22 was the stage with the listed nets routed once with every
+other net held, ``_0651_`` for address bit 1, and the markers reported (32
+in the change's area, 8 on the nets routed again). Its hold at FF equalled
+the start's, +10.1 ps. Run metal-23 was ``make signoff`` on it: the top
+gave SIGNOFF OPEN, with the 8 corners under its routing and DRC checks in
+``tb/pending``.
+
+Held shapes as obstructions
+---------------------------
+
+The router does keep corner-to-corner spacing against routing
+obstructions. While the listed nets are routed, the stage now also copies
+every held signal shape (wires and via boxes, supplies aside) in the
+change's area, the cells on the nets routed again and 5 um round them, as
+an obstruction of its own size on its layer. The copies are destroyed once
+the held wiring is attached again, and the stage fails if the number of
+obstructions then differs from the start's. The area's rule check
+(``flow/erodium_smu/metal_check.tcl``) now lists every marker and fails on
+a marker whose sources include a net routed again, or on one that it cannot
+read. On run metal-23's layout it failed with the 8 corners.
+
+==========  ===============================================  ================================
+Run         Change                                           Result
+==========  ===============================================  ================================
+metal-24    held shapes in the area copied as obstructions,  0 router violations, 0 markers
+            in a scratch copy of the stage                   on the nets routed again
+metal-25    the stage as committed (``make metal-top``)      0 router violations, 0 markers
+                                                             on the nets routed again, hold
+                                                             at FF the start's, 164 s
+metal-26    ``make signoff`` (record)                        both levels SIGNOFF PASS; cut
+                                                             off in the own checks when the
+                                                             machine was shut down
+metal-27    ``make signoff`` (record) from an empty build    SIGNOFF PASS at both levels,
+            folder on a new machine                          17 of 17 own checks, record
+                                                             unchanged
+==========  ===============================================  ================================
+
+The stage's lines in run metal-27, equal to metal-25's::
+
+   metal: 25810 nets held, 19 routed again: _0409_ _0617_ _0618_ ...
+   metal: 89452 held shapes in the change's area copied as obstructions
+   metal: 0 routing violations
+   metal_check: 24 markers in the box, 0 on the given nets
+   metal: hold at FF 10.10 ps, the start's 10.10 ps
+
+The 24 markers that remain in the box lie between untouched nets. The same
+check of the box from x = 220 to 275 um and y = 0 to 12 um, run alone on
+release 1.2's routed top and on release 1.2.1's, finds the same 25 markers
+in both (15 end-of-line keep-outs, 4 end-of-line spacings, 4 metal
+spacings, 2 corner spacings), and sign-off's routing and DRC checks pass
+on both.
 
 Result
 ------
 
-==============================  =============================================
-Figure                          Run metal-22 and metal-23
-==============================  =============================================
-Router violations               0
-Markers on nets routed again    8 corner-to-corner spacings (own check, and
-                                sign-off's routing check)
-Nets routed again               19 (frozen check)
-Layers changed                  M1 to M7 and V1 to V6 (``make check-masks``)
-New bit, setup at SS (flow)     +564.2 ps
-New bit, hold at FF (flow)      +90.0 ps
-Top hold at FF (flow)           +10.1 ps, the start's
-Frozen check                    9 of 9 items pass
-equiv, rtl, gatesim             pass
-==============================  =============================================
+==============================  ============================  ============================
+Figure                          Runs metal-22 and metal-23    Runs metal-25 and metal-27
+==============================  ============================  ============================
+Router violations               0                             0
+Markers on nets routed again    8 corner-to-corner spacings   0
+                                (own check, and sign-off's
+                                routing check)
+Top sign-off                    SIGNOFF OPEN (routing, DRC)   SIGNOFF PASS
+Nets routed again               19 (frozen check)             19
+Layers changed                  M1 to M7 and V1 to V6         M1 to M7 and V1 to V6
+                                (``make check-masks``)
+New bit, setup at SS (flow)     +564.2 ps                     +565.1 ps
+New bit, hold at FF (flow)      +90.0 ps                      +88.7 ps
+Top hold at FF (flow)           +10.1 ps, the start's         +10.1 ps, the start's
+Frozen check                    9 of 9 items pass             9 of 9 items pass
+equiv, rtl, gatesim             pass                          pass
+==============================  ============================  ============================
 
 The frozen check counts one added cell, the revision pair's ``TIEHI``,
 which release 1.2's layout holds in the same place with no pin connected

@@ -700,3 +700,58 @@ standard cells (banks and slices aside).
      - top: 8 routing, 7 DRC (sampled), in ``tb/pending``
      - 1,345.8 slice, 2,246.3 top
      - ``metal-1.rst``
+   * - metal-24
+     - ``eebe6de``, uncommitted
+     - top
+     - the metal stage in a scratch copy, with the held shapes in the change's area (89,152) copied as routing obstructions while the listed nets route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router, 0 markers on the nets routed again
+     - 2,246.3
+     - ``metal-1.rst``
+   * - metal-25
+     - ``eebe6de``, uncommitted (the stage of ``48336c5``)
+     - top
+     - ``make metal-top``: 89,452 held shapes copied as obstructions, the area's rule check passing
+     - +20.2 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 router, 0 markers on the nets routed again
+     - 2,246.3
+     - ``metal-1.rst``
+   * - metal-26
+     - ``48336c5``
+     - both
+     - ``make signoff`` (record): slice and top SIGNOFF PASS, record written; cut off in the own checks by the machine's shutdown
+     - +12.6 slice, +38.5 top
+     - 0
+     - +6.1 slice, +10.1 top
+     - 0
+     - 0
+     - 1,345.8 slice, 2,246.3 top
+     - ``metal-1.rst``
+   * - metal-27
+     - ``dfc5dc6``, documents uncommitted
+     - both
+     - ``make signoff`` (record) from an empty build folder on a new machine: SIGNOFF PASS at both levels, 17 of 17 own checks pass, record unchanged
+     - +12.6 slice, +38.5 top, +33.1 flat
+     - 0
+     - +6.1 slice, +10.1 top, +6.1 flat
+     - 0
+     - 0
+     - 1,345.8 slice, 2,246.3 top
+     - ``metal-1.rst``
+   * - release-9
+     - ``dfc5dc6``
+     - both
+     - ``make signoff`` with the release bars from a clean clone beside the locked files, empty build folder and HOME: SIGNOFF PASS at both levels, 12 of 12 planted faults caught, 17 of 17 own checks pass; release 1.2.1
+     - +12.6 slice, +38.5 top, +33.1 flat
+     - 0
+     - +6.1 slice, +10.1 top, +6.1 flat
+     - 0
+     - 0
+     - 1,345.8 slice, 2,246.3 top
+     - ``release-9.rst``

@@ -11,123 +11,140 @@ registers, the row and plane sequencer and a register port on its own clock.
 
 <img src="doc/images/erodium_smu_final.png" alt="routed erodium_smu" width="560">
 
-The routed top of release 1.2 (487.8 x 130.7 um, run release-8 at commit
-`d6fdcdf`): eight slices abreast, the top's own logic and clock trunk in the
-south strip, the output buffers and wrap repeaters in the north strip. The
+The routed top of release 1.2.1 (487.8 x 130.7 um, run metal-27, whose
+final DEF equals run release-9's): eight slices abreast, the top's own logic
+and clock trunk in the south strip, the output buffers and wrap repeaters in
+the north strip. The
 routed slice (58.2 x 116.4 um) is in `doc/images/smu_slice_final.png`. Each
 level's cells with its spare groups ringed in red are in
 `doc/images/smu_slice_spares.png` and `doc/images/erodium_smu_spares.png`,
 where the eight spares that release 1.2.1 uses are marked in blue, and
 release 1.2.1's change close up, its wiring drawn by layer over the cells,
-is in `doc/images/erodium_smu_metal_change.png` (run metal-23). The pictures
-are written by `make eco-pictures` and `make metal-pictures` and scaled down
-with ImageMagick.
+is in `doc/images/erodium_smu_metal_change.png` (run metal-27). The pictures
+are written by the final stages, `make eco-pictures` and `make
+metal-pictures`, and scaled down with ImageMagick.
 
-**Status: release 1.2 signed off; release 1.2.1 built, not signed off.**
-Release 1.2 (commit `d6fdcdf`, run release-8) is the signed-off release,
-after 1.1 (commit `c63d2c9`, run release-4) and 1.0 (commit `12ce881`, run
-release-3). Release 1.2.1 adds `STATUS[3]` (`ERROR_ANY`) and metal revision
-1 (`ID` 0x3D57_1201) to release 1.2's routed top in the metal layers alone,
-from eight of its spare cells and one revision tie, with every cell of
-release 1.2 in its place. Its RTL, bench, coverage, mutants, equivalence,
-frozen layout, timing, power and IR checks pass, and so do the project's 17
-own checks, but sign-off's routing and DRC checks find 8 corner-to-corner
-spacing markers between the change's wires and untouched wires, so
-`make signoff` gives SIGNOFF OPEN at the top (run metal-23). They stand in
-`tb/pending` with the ingest hold repair's quarter (Release 1.1, below). The
-RTL of the newest release is read from `build/metal/source`, which
+**Status: release 1.2.1 signed off.** Release 1.2.1 is commit `dfc5dc6`,
+signed off by run release-9 (`make signoff` with the release bars from a
+clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), after
+1.2 (commit `d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run
+release-4) and 1.0 (commit `12ce881`, run release-3). It adds `STATUS[3]`
+(`ERROR_ANY`) and metal revision 1 (`ID` 0x3D57_1201) to release 1.2's
+routed top in the metal layers alone, from eight of its spare cells and one
+revision tie, with every cell of release 1.2 in its place. `tb/pending`
+lists one open item, the ingest hold repair's quarter (Release 1.1, below).
+The RTL of the newest release is read from `build/metal/source`, which
 `make metal-source` makes by applying the patches in `eco/` to a copy of
 `rtl/`, `tb/` and `model/`.
 
 ## Targets and results
 
-Figures of release 1.2 from run release-8 (`make signoff` with the release
-bars from a clean checkout at commit `d6fdcdf` beside the locked limits,
-which rebuilt both levels from their RTL and then release 1.2's ECO) unless
-the run column says otherwise. Release 1.2.1's figures are in its own
-section below.
+Figures of release 1.2.1 from run release-9 (`make signoff` with the
+release bars from a clean checkout at commit `dfc5dc6` beside the locked
+limits, which rebuilt both levels from their RTL, then release 1.2's ECO
+and release 1.2.1's change in metal) unless the run column says otherwise.
+Release 1.2.1's slice is release 1.2's. Its comparison with release 1.2 is
+in its own section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 31 checks pass, the lock, frozen, equiv, rtl and gatesim checks among them, 18 of 18 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, release-8 |
-| Top sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 33 checks pass, the lock, rebuilt, frozen, equiv, rtl, gatesim and levels checks among them, 21 of 21 recorded figures compared, 5 of 5 planted faults caught | `signoff --release`, release-8 |
-| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.6 ps at SS, hold +6.1 ps at FF, extracted | `signoff`, release-8 |
-| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +38.5 ps at SS, hold +10.1 ps at FF, extracted | `signoff`, release-8 |
-| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +34.7 ps at SS, hold +6.1 ps at FF in both modes; the wraps +133.0 and +122.6 ps; every slice port group positive in all eight instances | `make flat-timing`, release-8 |
+| Slice sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 31 checks pass, the lock, frozen, equiv, rtl and gatesim checks among them, 18 of 18 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, release-9 |
+| Top sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 32 checks pass, the lock, frozen, equiv, rtl, gatesim, routing, DRC and levels checks among them, 21 of 21 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, release-9 |
+| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.6 ps at SS, hold +6.1 ps at FF, extracted | `signoff`, release-9 |
+| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +38.5 ps at SS, hold +10.1 ps at FF, extracted | `signoff`, release-9 |
+| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +33.1 ps at SS, hold +6.1 ps at FF in both modes; the wraps +133.0 and +122.6 ps; every slice port group positive in all eight instances | `make flat-timing`, release-9 |
 | Rebudget | once, from flat timing | made once from flat-1; budgets before and after, and each instance's flat slack, in the specification | commit `301645e`, flat-7 |
-| Throughput | 32 stencils per cycle | 32.0 | bench `workload`, release-8 |
-| Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | release-8 |
+| Throughput | 32 stencils per cycle | 32.0 | bench `workload`, release-9 |
+| Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | release-9 |
 | Slice size | planned 24,000 cells | 6,033 cells and 8 banks at synthesis; plan corrected | `make synth`, commit `6829eda` |
-| Top's own size | planned 12,000 cells | 6,221 cells at synthesis of release 1.2 (6,179 in release 1.1); plan corrected | release-8 |
-| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, release-8 |
-| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.2 % routed with the spares | `make targets`, release-8 |
-| Channels between slices | at most 10 um | 2.1 um | `make targets`, release-8 |
-| SLVT share | at most 25 % of cells | slice 7.1 %, top 1.6 %, routed | `make targets`, release-8 |
-| Power at the workload | banks estimated at 2 mW each | slice 50.17 mW (banks 46.85 mW, their typical view's 5.9 mW each); top 408.8 mW, 7.46 mW of it in the top's own cells | `signoff`, release-8 |
-| Static IR drop | 1.0 % slice, 2.0 % top | sign-off at the workload's power: slice 0.690 % VDD, 0.675 % VSS; top 0.695 % VDD, 0.809 % VSS. Own check, vectorless: slice 0.852 % and 0.833 %, top 0.900 % and 1.095 % | `signoff`, `make ir-drop`, release-8 |
-| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 48.4 ps, at SS | `make clock-tree`, release-8 |
-| Clock slew at TT | at most 60 ps at register pins | slice 29.7 ps; top 26.9 ps | `signoff`, release-8 |
-| Port skew at SS | at most 47.1 ps | slice 22.3 ps; top 7.7 ps | `signoff`, release-8 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, release-8 |
-| Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, release-8 |
-| Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift`, release-8 |
-| Four-state after reset | no control output unknown | pass | `make four-state`, release-8 |
-| Hand-off constraints | load without the sign-off install and time every register | all four load in plain OpenSTA with every register clocked and no endpoint unconstrained (spare flops with their clock tied: 2 in the slice, 48 at the top): 5,235 and 5,241 slice endpoints timed in `func` and `shift`, 14,541 and 14,557 at the top | `make check-handoff-sdc`, release-8 |
+| Top's own size | planned 12,000 cells | 6,212 cells at synthesis of release 1.2.1 (6,221 in release 1.2, 6,179 in release 1.1); plan corrected | release-9 |
+| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, release-9 |
+| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.2 % routed with the spares | `make targets`, release-9 (routed), release-8 (floorplan) |
+| Channels between slices | at most 10 um | 2.1 um | `make targets`, release-9 |
+| SLVT share | at most 25 % of cells | slice 7.1 %, top 1.6 %, routed | `make targets`, release-9 |
+| Power at the workload | banks estimated at 2 mW each | slice 50.17 mW (banks 46.85 mW, their typical view's 5.9 mW each); top 408.8 mW, 7.46 mW of it in the top's own cells | `signoff`, release-9 |
+| Static IR drop | 1.0 % slice, 2.0 % top | sign-off at the workload's power: slice 0.690 % VDD, 0.675 % VSS; top 0.695 % VDD, 0.809 % VSS. Own check, vectorless: slice 0.852 % and 0.833 %, top 0.900 % and 1.095 % | `signoff`, `make ir-drop`, release-9 |
+| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 48.4 ps, at SS | `make clock-tree`, release-9 |
+| Clock slew at TT | at most 60 ps at register pins | slice 29.7 ps; top 26.9 ps | `signoff`, release-9 |
+| Port skew at SS | at most 47.1 ps | slice 22.3 ps; top 7.7 ps | `signoff`, release-9 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, release-9 |
+| Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, release-9 |
+| Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift`, release-9 |
+| Four-state after reset | no control output unknown | pass | `make four-state`, release-9 |
+| Hand-off constraints | load without the sign-off install and time every register | all four load in plain OpenSTA with every register clocked and no endpoint unconstrained (spare flops with their clock tied: 2 in the slice, 48 at the top): 5,235 and 5,241 slice endpoints timed in `func` and `shift`, 14,541 and 14,557 at the top | `make check-handoff-sdc`, release-9 |
 | ECO, frozen check | ports, pins, pin order, outline and placement of release 1.1 kept, the slice's logic too | kept at both levels; cells moved 0 and resized 0 at both | `signoff`, release-8 |
+| Change in metal, frozen check | ports, pins, pin order, outline, placement, base layers and clock tree of release 1.2's top kept | kept; cells removed, resized and moved 0; cells added 1, the revision `TIEHI` that release 1.2 already holds (Release 1.2.1, below); 19 nets routed again | `signoff`, release-9 |
 | Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 16.4 um and 2.36 %, top 22.6 um and 2.03 % | `make check-spares`, release-8 |
-| Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1200, revision 0 read from the tie pairs | `make check-identification`, release-8 |
+| Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1201, revision 1 read from the tie pairs | `make check-identification`, release-9 |
 
 ## Release 1.2.1
 
-Release 1.2.1 is built and not signed off (runs metal-1 to metal-23, record
+Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (records
+`runs/release-9.rst` and, for its development in runs metal-1 to metal-27,
 `runs/metal-1.rst`). It is release 1.2 with one read-only bit more,
 `STATUS[3]` (`ERROR_ANY`, 1 while any bit of `ERROR` is set), and metal
 revision 1, made the way a block takes a fix after its masks: in the top's
 metal layers alone, from the spare cells and the revision ties that release
 1.2 placed (specification, section Release 1.2.1 in metal). `make` still
-builds releases 1.1 and 1.2 unchanged, and the change starts from release 1.2's routed top as `make` rebuilds it. The
-connections are the committed list `eco/error_summary_connections.txt`,
-applied by the stage `metal-top-route` (`flow/erodium_smu/metal.tcl`). The
-RTL and bench changes are the patches `eco/error_summary_rtl.patch` and
+builds releases 1.1 and 1.2 unchanged, and the change starts from release
+1.2's routed top as `make` rebuilds it, whose final DEF equals run
+release-8's by SHA-256. The connections are the committed list
+`eco/error_summary_connections.txt`, applied by the stage
+`metal-top-route` (`flow/erodium_smu/metal.tcl`). The RTL and bench
+changes are the patches `eco/error_summary_rtl.patch` and
 `eco/error_summary_bench.patch`, applied after release 1.2's.
 
-| Figure | Release 1.2 (`d6fdcdf`, release-8) | Release 1.2.1 (run metal-23) |
+| Figure | Release 1.2 (`d6fdcdf`, release-8) | Release 1.2.1 (`dfc5dc6`, release-9) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS at the release bars, both levels | slice SIGNOFF PASS (release 1.2's slice); top SIGNOFF OPEN: 28 checks pass, routing and DRC open on 8 corner-to-corner spacings (`tb/pending`); own checks 17 of 17 |
+| Sign-off at the release bars | SIGNOFF PASS, both levels; top 33 checks, 5 of 5 planted faults caught | SIGNOFF PASS, both levels; top 32 checks (no `rebuilt` list), 6 of 6 planted faults caught, `handoff_reference_spare` among them; own checks 17 of 17 |
 | `ID` | 0x3D57_1200 | 0x3D57_1201, revision 1 read from the tie pairs |
 | Top against release 1.2's routed top (frozen check): cells added, removed, resized, moved | | 1 (see below), 0, 0, 0 |
 | Nets routed again (frozen check) | | 19 of 25,828 signal nets: the 16 that the list names, the tie nets of groups 1 and 3, and the net of the revision `TIELO` that bit 0 left; every other net's wiring is release 1.2's |
 | Spares used at the top | none of 432 | 8 in groups 1 and 3: 3 `NOR2xp33`, 2 `NAND2xp5`, 2 `INVx1`, 1 `AOI22xp5`; 424 free |
 | Revision ties used | | bit 0's `TIEHI` |
 | Layers changed (`make check-masks`) | | 13: M1 to M7 and V1 to V6; nothing below M1, nor M8 and M9 |
-| New bit's worst path, `ERROR[2]` to `core_read_data[3]` | | setup +564.2 ps at SS, hold +90.0 ps at FF, through `spare_1_inv_0`, `spare_1_nor2_0`, `spare_1_nor2_1` and `spare_1_aoi22_0` (flow timing, extracted) |
-| Setup at SS: slice, top, flat | +12.6, +38.5, +34.7 ps | +12.6, +38.5, +34.7 ps |
+| New bit's worst path to `core_read_data[3]` | | setup +565.1 ps at SS from `ERROR[1]`, hold +88.7 ps at FF from `ERROR[0]`, both through `spare_1_nand2_0`, `spare_1_nor2_0`, `spare_1_nor2_1` and `spare_1_aoi22_0` (flow timing, extracted) |
+| Setup at SS: slice, top, flat | +12.6, +38.5, +34.7 ps | +12.6, +38.5, +33.1 ps |
+| Register port crossing into `clk` (max delay 941.2 ps), flat at SS | +388.3 ps | +358.1 ps |
 | Hold at FF: slice, top, flat | +6.1, +10.1 (10.104), +6.1 ps | +6.1, +10.1 (10.104), +6.1 ps |
 | Top cell area | 2,246.3 um2 | 2,246.3 um2 |
 | Top power at the workload | 408.8 mW | 408.8 mW |
 | Top IR drop, sign-off and own check, VDD and VSS | 0.695, 0.809 %; 0.900, 1.095 % | 0.695, 0.809 %; 0.900, 1.095 % |
+
+Flat setup at SS is 1.6 ps thinner on the same path, from `ingest_valid`
+to an ingest clock gate, because the register that sets the ingest ports'
+reference, the one whose clock arrives nearest the mean, is another in
+release 1.2.1 (`u_slice2/out_data[361]`, 1.7 ps later than
+`g_strip[6].u_ingest.in_data[95]`). The register port's crossing lost
+30.2 ps on address bit 1, whose register now also drives a spare `NOR2`
+of the new select. Both release 1.2 figures in these two rows come from
+`make flat-results LAYOUTS=build/eco` on release 1.2's rebuilt layouts at
+commit `dfc5dc6`.
 
 The frozen check counts one added cell, the revision pair's `TIEHI`
 (`u_reg_host.g_revision[0].u_tie.g_low.u_other`). It stands in release
 1.2's layout at the same place, and the placement and base-layer items find
 no change, but there none of its pins was connected, and the check does not
 count such a cell (at release 1.2 it counted 632 added cells where the DEF
-adds 640, these 8 `TIEHI` cells among them). The metal stage's own
-comparison of every cell's name, master, place and orientation finds no cell
-added, removed, moved or resized.
+adds 640, these 8 `TIEHI` cells among them). An `except` entry naming it is
+refused as matching no change, and the figure stays 1, so no entry is
+kept. The metal stage's own comparison of every cell's name, master, place
+and orientation finds no cell added, removed, moved or resized.
 
 Routed in the whole layout with every other wire left to the router, the
 change's nets kept 27 to 49 violations against untouched wires in the
 register strip (runs metal-1 to metal-5). Every other net's wiring is now
 held as special wiring while the listed nets are routed, and attached again
 unchanged after (run metal-6). The router keeps no corner-to-corner spacing
-against special wiring, and 8 corners of the new wires stand within 20 nm
+against special wiring, and 8 corners of the new wires stood within 20 nm
 of untouched wires, at the vias of the pins' access, which sign-off's
-routing and DRC checks find (runs metal-7 and metal-23). The attempts to
-clear them (runs metal-9 to metal-21) left corners against clock wires,
-moved a clock leaf and lost up to 3.5 ps of hold, or left nets open, so the
-stage reports the corners and they stand in `tb/pending`. The planted faults
-run only with the release bars and were not run on release 1.2.1.
+routing and DRC checks found (runs metal-7 and metal-23). Blockages, wider
+held wires and routing other nets again did not clear them (runs metal-9 to
+metal-21). The router does space its wires from routing obstructions, so
+the held shapes within 5 um of the change's cells are also copied as
+obstructions while it routes, and removed after: the corners are gone, with
+0 router violations and no rule marker on a net routed again (runs metal-24,
+metal-25 and metal-27).
 
 ## Release 1.2
 
@@ -213,7 +230,7 @@ was aimed at and is not reached, so it stands in `tb/pending`: a port needs
 about 46 ps beyond a BUFx2 port buffer, and the kit's delay cells give at
 best 34 ps for 0.102 um2.
 
-`make handoff` builds the package of release 1.2.1, not signed off, in
+`make handoff` builds the package of release 1.2.1 in
 `build/metal/handoff`: release 1.2's slice and release 1.2.1's top, listed
 with each file's level, corner, mode, commit and SHA-256 in `MANIFEST.tsv`.
 Release 1.2's own package is that of commit `d6fdcdf`.
@@ -247,26 +264,19 @@ level; release 1.2's ECO on those layouts at both levels, with spare groups
 of 12 cells, flops included, at both levels; the hand-off package with its
 manifest, spare maps and constraints that load alone (`make handoff`); flat
 timing across both levels with each slice instance's port slack;
-the sign-off of releases 1.0, 1.1 and 1.2 at the release bars at both
-levels; release 1.2.1's RTL and bench patches with their coverage and
+the sign-off of releases 1.0, 1.1, 1.2 and 1.2.1 at the release bars at
+both levels; release 1.2.1's RTL and bench patches with their coverage and
 mutants, its change in metal as a committed list of connections applied by
 a scripted stage, with its frozen, equiv, rtl and gatesim checks passing and
 its layers compared with release 1.2's (`make check-masks`); the hand-off
 constraints' reference registers, now functional registers at both levels,
 with `make check-handoff-sdc` failing on a spare cell's pin; and the
-project's 17 own checks on release 1.2.1, all passing (run metal-23).
+project's 17 own checks on release 1.2.1, all passing (run release-9).
 
 Open:
 
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
-- Release 1.2.1 is not signed off: 8 corners of its new wires stand within
-  the 20 nm corner-to-corner spacing of untouched wires on M2 to M4, which
-  the top's routing and DRC checks find (run metal-23), listed in
-  `tb/pending`. The router keeps no corner spacing against the special
-  wiring that holds the untouched nets while the change is routed.
-- Release 1.2.1's planted faults, among them `handoff_reference_spare`,
-  run only with the release bars and were not run.
 
 Weaknesses:
 
@@ -284,8 +294,14 @@ Weaknesses:
   flop `spare_24_dff_0`, 0.2 to 0.3 ps from it.
 - The top's frozen check counts one added cell in release 1.2.1, the
   revision pair's `TIEHI`, which release 1.2's layout holds in the same
-  place with no pin connected; the metal stage's own comparison finds no
-  cell added, removed, moved or resized.
+  place with no pin connected, so its `cells_added` is 1 where 0 was aimed
+  at; an `except` entry for it is refused as matching no change. The metal
+  stage's own comparison finds no cell added, removed, moved or resized.
+- The metal stage holds new wires to corner spacing only within the
+  change's area (its cells' box and 5 um round it), where the held shapes
+  are copied as routing obstructions, and its own rule check reads only that
+  area. A wire that the router takes beyond it would be found by sign-off's
+  routing check alone (run release-9 found none).
 - Hold margins are thin: +6.1 ps in the slice and +6.1 ps in
   flat timing, on the slice's paths into its output registers, and
   +10.1 ps at the top, with the 10 ps uncertainty in (run release-8). The
@@ -312,7 +328,7 @@ Weaknesses:
   OpenSTA session times the clock gates' enable pins as well: 6 endpoints
   more than sign-off in the slice and 16 more at the top (release-4).
 - The lock check applies only where the locked files stand beside the
-  checkout, as in release-8; a clean checkout alone, as in CI, reads it as
+  checkout, as in release-9; a clean checkout alone, as in CI, reads it as
   not applicable.
 - `make check-spares` judges the spares' count, share, reach, ties,
   dont_touch and clocking, not whether a given fix can be built from the
