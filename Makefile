@@ -142,6 +142,7 @@ include tests/tests.mk
 include tests/flat.mk
 include tests/clock.mk
 include tests/ir_drop.mk
+include grade_1200/grade.mk
 
 # the test command that continuous integration runs
 .PHONY: test

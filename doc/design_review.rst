@@ -7,10 +7,11 @@ was written, by working concrete cases through it. A second set of cases
 to S4 held for the plan. S5 and S6 were found after release 1.1 and are met
 by release 1.2, the first change to the RTL after its freeze. S7 is met by
 release 1.2.1, in the top's metal layers alone, and
-H6 was found in the hand-off of release 1.2. The fix stands
-in the specification, and the last column names the bench run or layout run
-that covers it. A run named as
-"open" has run and still fails.
+H6 was found in the hand-off of release 1.2. G1 to G6 were found in the
+review of the plan of speed grade 1200 and are met by the grade, release
+1.3. The fix stands in the specification, and the last column names the
+bench run or layout run that covers it, or for G1 to G6 the kind of run or
+check. A run named as "open" has run and still fails.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,54 @@ that covers it. A run named as
      - ``make check-handoff-sdc``, failing on release 1.2's package and
        passing on release 1.2.1's, and the top's planted fault
        ``handoff_reference_spare`` caught, in run release-9
+   * - G1
+     - At 0.833 ns, ``ingest_valid`` reaches the enables of the far strips'
+       I1 clock gates about 75 ps late. At 0.941 ns the path to strip 0's
+       gate (``g_strip[0].u_ingest.u_capture_gate``) had +33.1 ps (run
+       release-9).
+     - serious
+     - The I1 data register loads on every cycle without a clock gate, and
+       I2 still loads only for an accepted row. ``ingest_valid`` reaches
+       only the sequencer's I1 valid register.
+     - the grade's trial path report at placement, and flat timing at
+       0.833 ns in all eight instances
+   * - G2
+     - Set in release 1.2.1's flow files, the grade's settings would change
+       release 1.1's netlist. Release 1.2.1's connection list names cells
+       that synthesis made, so release 1.2.1 would no longer build.
+     - serious
+     - The grade's settings stand in files of its own, which take the place
+       of release 1.2.1's only in the grade's copy of the checkout.
+     - ``make check-release-inputs`` in continuous integration, and the
+       release run's five final DEF digests equal to run release-9's
+   * - G3
+     - A new base that reads 0x3D57_1201 cannot be told from release 1.2.1.
+     - serious
+     - ``ID`` reads 0x3D57_1300. The bench's identification constants are
+       changed by the grade's bench patch alone.
+     - the bench with the grade's ``ID``, ``make check-identification`` on
+       the layout's tie pairs, and ``make check-grade-bench``
+   * - G4
+     - A ceiling on die area passes an outline of another shape, moved
+       pins or a latency of 8.
+     - serious
+     - A ``[frozen]`` table at each level keeps release 1.2.1's ports,
+       pins, pin order and outline, and the latency is locked at 7.
+     - sign-off's frozen check and latency goals at both levels of the
+       grade
+   * - G5
+     - The banks' power rises with the clock, and the slice's own IR-drop
+       check had 0.15 % of margin at 1.0625 GHz.
+     - serious
+     - The 3 % is shared as 1.2 % in the slice and 1.8 % at the top. The
+       slice's M5 straps may change, while its M6 supply pins and the top's
+       grid and bumps stay.
+     - sign-off's IR-drop check and ``make ir-drop`` at the grade's power,
+       at both levels
+   * - G6
+     - Release 1.2's top has 48 of its 72 spare flops with their clock pins
+       tied.
+     - minor
+     - In the grade, whose layout is new, spare flops are placed within
+       reach of a clock leaf.
+     - ``make check-spares`` on the grade

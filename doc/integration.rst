@@ -16,7 +16,9 @@ and placement (*Erodium-SMU specification*, section Release 1.2 ECO).
 Release 1.1 was commit ``c63d2c9``, signed off by run release-4, whose slice
 is the layout of run slice-route-4 byte for byte. Release 1.0 was commit
 ``12ce881`` (run release-3). The two differ in the top's hold repair on the
-ingest paths and in the ``shift`` constraint files.
+ingest paths and in the ``shift`` constraint files. Speed grade 1200,
+released as release 1.3, runs release 1.2.1's function at 1.2 GHz on new
+masks (section Speed grade 1200, below).
 
 Block
 -----
@@ -420,3 +422,37 @@ Spares               ``make check-spares`` judges the spares' count, share, reac
                      dont_touch and clocking, not whether a given fix can be built from
                      the spares within reach.
 ===================  =========================================================================
+
+Speed grade 1200
+----------------
+
+Speed grade 1200 is release 1.2.1's function closed at 1.2 GHz (``clk``
+period 0.833333 ns) at SS, 0.63 V and 100 C, laid out anew at both levels
+and released as release 1.3 (*Erodium-SMU specification*, section Speed
+grade 1200). It drops into release 1.2.1's place with nothing changed for
+the compute array, the tile loader, the cluster's floorplan or software.
+Release 1.2.1 stays available, and is still built and signed off.
+
+=============================  ===============================================
+Item                           Speed grade 1200 against release 1.2.1
+=============================  ===============================================
+top outline                    the same, 487.8 x 130.7 um
+top pins                       the same places and order (section Block)
+bumps                          the same list
+slice outline and places       the same, 58.2 x 116.4 um, abreast in ``R0``
+latency                        the same, 7 cycles from an ingest row to its
+                               output
+register map                   the same
+port budgets                   the same (section Port budgets), with a reset
+                               timed to its synchronizer's first stage within
+                               833.333 ps
+``clk``                        1.2 GHz at most, 100 MHz in ``shift``
+timing views, power, IR drop   the grade's own, in its hand-off package
+``ID``                         0x3D57_1300
+=============================  ===============================================
+
+The grade's timing views, its power and its IR-drop figures come with its
+hand-off package, in the folder ``build/grade_1200/handoff``, and replace
+the figures of this manual for the grade. Software tells the grade from
+release 1.2.1 (0x3D57_1201) by the minor release field of ``ID``
+(*Erodium-SMU interface*, section Identification).

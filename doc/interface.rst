@@ -142,18 +142,24 @@ Identification
 Its value is fixed in the layout, so it is the same after reset and at any
 time after.
 
-========  ==============  =============  ============================================
-Bits      Field           Release 1.2.1  Content
-========  ==============  =============  ============================================
-[31:16]   block code      0x3D57         the same in every release of Erodium-SMU
-[15:12]   major release   1
-[11:8]    minor release   2
-[7:0]     metal revision  0x01           0 for a new base, set anew by each revision in
-                                         the metal layers alone
-========  ==============  =============  ============================================
+========  ==============  =============  ===========  ============================================
+Bits      Field           Release 1.2.1  Release 1.3  Content
+========  ==============  =============  ===========  ============================================
+[31:16]   block code      0x3D57         0x3D57       the same in every release of Erodium-SMU
+[15:12]   major release   1              1
+[11:8]    minor release   2              3
+[7:0]     metal revision  0x01           0x00         0 for a new base, set anew by each revision in
+                                                      the metal layers alone
+========  ==============  =============  ===========  ============================================
 
 Release 1.2.1 is metal revision 1 of release 1.2, so its ``ID`` reads
 0x3D57_1201 where release 1.2 reads 0x3D57_1200.
+
+Release 1.3 is speed grade 1200, release 1.2.1's function at 1.2 GHz on a
+new base, with the same ports, registers and latency. Its ``ID`` reads
+0x3D57_1300, and a later revision of it in metal would read 0x3D57_1301.
+Software tells the grade from release 1.2.1 by the minor release field,
+3 against 2.
 
 A write to ``ID`` is acknowledged and changes nothing, in ``ID`` or in any
 other register. Releases 1.0 and 1.1 have no ``ID``, and their address 0x07

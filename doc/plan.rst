@@ -878,3 +878,192 @@ cells in the same places, fill too) and clock tree, and holds M8 and M9,
 which carry power alone, unchanged (verification manual, section Release
 1.2.1 in metal). ``make check-masks`` compares the two top GDS files layer
 by layer and fails on a change below M1.
+
+Speed grade 1200
+----------------
+
+Speed grade 1200 is release 1.2.1's function closed at 1.2 GHz (``clk``
+period 0.833 ns) at the slow corner (SS, 0.63 V, 100 C). Both levels are
+implemented again from the RTL, on new masks, and the grade is released as
+release 1.3. Release 1.2.1 stays as it is and is still built and signed
+off.
+
+The grade takes release 1.2.1's place with nothing changed for the compute
+array, the tile loader, the cluster's floorplan or software. What the two
+share and what the grade has apart is listed below.
+
+==========================  ================================  ================================
+Item                        Release 1.2.1                     Speed grade 1200
+==========================  ================================  ================================
+function, register map      *Erodium-SMU interface*           the same
+latency                     7 cycles from an ingest row to    the same
+                            its output
+top outline                 487.8 x 130.7 um                  the same
+top pins                    places and order as in            the same
+                            *Erodium-SMU integration*,
+                            section Block
+bump list                   64 bumps a rail on the M9 straps  the same
+slice                       58.2 x 116.4 um, eight places     the same outline at the same
+                            in the top                        places
+``clk`` at SS               1.0625 GHz (0.941176 ns)          1.2 GHz (0.833333 ns)
+RTL                         release 1.2.1's patched copy      the same with the grade's
+                                                              patches (section RTL changes,
+                                                              below)
+layout                      release 1.2's slice, the top      new at both levels, new masks
+                            changed in metal
+timing, power, IR drop      run release-9                     the grade's sign-off
+``ID``                      0x3D57_1201                       0x3D57_1300
+==========================  ================================  ================================
+
+The grade's ``ID`` follows the rule for a new base in section
+Identification: block code 0x3D57, release 1.3 and metal revision 0. A
+later change in the grade's metal layers would read 0x3D57_1301.
+
+Limits
+~~~~~~
+
+The grade is signed off against locked limits of its own at both levels.
+
+==================================  ==================================================
+Limit                               Speed grade 1200
+==================================  ==================================================
+``clk`` period (``func``)           0.833333 ns (1.2 GHz)
+``ingest_*`` input delay            515 ps, as in release 1.2.1
+``out_*`` output delay              330 ps, as in release 1.2.1
+register port                       4.5 ns on its 10 ns ``reg_clk``
+``shift``                           scan shift at 100 MHz
+clock uncertainty                   30 ps setup, 10 ps hold
+routing                             slice M1 to M6, top M1 to M7 with M8 and M9 for
+                                    power
+throughput                          32 stencils a cycle
+latency                             7 cycles, minimum and maximum
+slice die area                      at most 6,775 um2
+top die area                        at most 63,741 um2
+static IR drop                      1.2 % in the slice, 1.8 % at the top
+==================================  ==================================================
+
+The IR-drop limit of 3 % a rail is shared anew because the banks' power
+rises with the clock and the slice's worst drop lies at a bank. The
+project's vectorless check of the slice (``make ir-drop``) read 0.852 % at
+1.0625 GHz, and about 0.96 % is expected at 1.2 GHz, close to release
+1.2.1's 1.0 %. The slice's M5 straps may change to meet the 1.2 %, while
+its M6 supply pins stay, and so do the top's grid and bumps.
+
+Die area alone would pass an outline of another shape, moved pins or a
+latency of 8 (design review, G4). The grade's sign-off configurations
+therefore also hold the ports, pins, pin order and outline of release
+1.2.1's layouts in their frozen check (section Build, below), and the
+latency goal is locked at 7 cycles both ways.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+The figures below follow from the limits by the rules that gave release
+1.2.1's.
+
+=====================================  ================  ==================================================
+Figure                                 Speed grade 1200  Rule
+=====================================  ================  ==================================================
+clock-path slew, every corner          90 ps             60 ps at TT times 1.45 at SS (section Clock
+                                                         distribution), which does not depend on the period
+register-port crossings, max delay     833.333 ps        one ``clk`` period
+reset pin to its synchronizer's        833.333 ps        one ``clk`` period
+first stage, max delay
+slice ``in_*``, ``cfg_*``, ``rst_n``   333 ps            40 % of the period outside
+slice ``out_valid``, ``out_data``      375 ps            45 % of the period outside
+slice exchange ports                   625 ps            75 % of the period outside
+slice minimum delays                   release 1.2.1's   set by flat hold analysis, which does not scale
+                                                         with the period (section Rebudget)
+=====================================  ================  ==================================================
+
+The slice's maximum delays above are its first budgets, with the shares and
+reasons of section Budgets. The slice is rebudgeted once from the grade's
+flat timing, by the rule of section Rebudget, as release 1.2.1's was.
+
+Sign-off holds the scan enable by case analysis in each mode. The flow
+times and buffers it instead, so that repair reaches its tree, and takes it
+200 ps after the clock at the slice's ``scan_en`` port and 100 ps at the
+top's. Its tree to the scan flops does not fit behind the slot inputs'
+333 ps, and no functional path uses it.
+
+Build
+~~~~~
+
+The grade's files are kept in the folder ``grade_1200``: its RTL and bench
+patches, its flow configurations and the constraints that differ from
+release 1.2.1's. ``make grade-source`` makes a copy of the checkout in
+``build/grade_1200/source``. The copy holds release 1.2.1's patched RTL,
+bench and model with the grade's patches applied, and links to release
+1.2.1's flow and constraints, with the grade's files in place of those that
+they replace. The same flow then builds the grade into
+``build/grade_1200``. Each of the grade's flow configurations reads release
+1.2.1's and changes only the synthesis period (833 ps) and what else the
+grade needs. Because the layout is new, spare flops are placed within reach
+of a clock leaf (design review, G6).
+
+The sign-off configurations ``signoff/smu_slice_1200.toml`` and
+``signoff/erodium_smu_1200.toml`` include the locked limits
+``signoff/smu_slice_1200.limits.toml`` and
+``signoff/erodium_smu_1200.limits.toml``. The ``[frozen]`` table of each
+starts from release 1.2.1's final layout of its level and keeps the ports,
+pins, pin order and outline. The slice's start is
+``build/eco/smu_slice/final.odb``, which release 1.2.1 keeps from release
+1.2, and the top's is ``build/metal/erodium_smu/final.odb``. Sign-off's
+``rtl`` check compares the final netlist with the grade's RTL, and
+``equiv`` compares it with the grade's synthesis.
+
+The grade's bench patch changes only the identification constants of the
+bench package (``tb/smu_tb_pkg.sv``) and of the reference model, so the
+grade is verified by the locked testbench unchanged. ``make
+check-grade-bench`` (``scripts/grade_bench.sh``) fails if the grade's bench
+or model differs from release 1.2.1's anywhere else.
+
+Release 1.2.1's inputs are left untouched. Every file in ``rtl``, ``tb``,
+``model``, ``sim``, ``eco``, ``flow`` and ``constraints``, and release
+1.2.1's sign-off configurations, limits and design descriptions, are listed
+with their SHA-256 in ``release_1.2.1.sha256``, which
+``scripts/release_inputs.sh write`` writes. ``make check-release-inputs``
+compares them in continuous integration and fails on a file that was
+edited, added or removed. Set in release 1.2.1's flow files, the grade's
+settings would change release 1.1's netlist, and release 1.2.1's connection
+list names cells that synthesis made, so release 1.2.1 would no longer
+build (design review, G2).
+
+RTL changes
+~~~~~~~~~~~
+
+The grade changes the logic in one place, kept apart from release 1.2.1's
+sources in the grade's RTL patch. The I1 ingest data register
+(``capture_data`` in module ``smu_ingest``, one in each slice's strip)
+loads on every cycle, idle ones too. In release 1.2.1 it loads through a
+clock gate enabled by the pin ``ingest_valid``. I2 (``in_data``) still
+loads only for an accepted row, through its clock gate enabled by the
+sequencer's ``accept``. The cycle behavior of every port and the latency
+are therefore unchanged, and ``out_data`` still holds its last stencils
+while ``out_valid`` is low. In the grade, I1 is thus no longer among the
+wide registers that load only on a valid slot (section Pipeline). The pin
+``ingest_valid`` reaches only the sequencer's I1 valid register at the
+center, and the top has 8 clock gates instead of 16.
+
+The reason lies in release 1.2.1's flat timing (run release-9, ``func``,
+SS). The path from ``ingest_valid`` to the enable of strip 0's I1 clock gate
+(``g_strip[0].u_ingest.u_capture_gate``) has +33.1 ps at 0.941 ns. It
+arrives at 1,097.6 ps (515 ps outside, then 169 ps through the port buffer
+and about 240 um of buffered wire). The gate takes its clock at 273 ps,
+against 414 ps at the reference register, and its setup is 53.6 ps, so at
+0.833 ns the path would miss by about 75 ps. Removing the gate removes the
+path.
+
+The same patch sets ``ID_MINOR`` to 3 and ``ID_REVISION`` to 0 in
+``smu_pkg``.
+
+====================================  ========================================  ========================================
+Change                                Reason                                    Proof
+====================================  ========================================  ========================================
+I1 data loads on every cycle without  ``ingest_valid`` to the far I1 clock      the unchanged locked testbench, and
+its clock gate, and ``ingest_valid``  gates' enables, about -75 ps at 0.833 ns  sign-off's ``rtl`` and ``gatesim``
+reaches the sequencer alone           (design review, G1)                       checks
+``ID_MINOR`` 3, ``ID_REVISION`` 0     a new base, which must not read as        the bench with the grade's ``ID``,
+                                      release 1.2.1 (design review, G3)         ``make check-identification`` and
+                                                                                ``make check-grade-bench``
+====================================  ========================================  ========================================

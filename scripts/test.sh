@@ -26,4 +26,16 @@ step floorplan make check-floorplan
 step scan_shift make scan-shift
 step four_state make four-state
 
+# speed grade 1200, beside release 1.2.1's inputs as released
+step release_inputs make check-release-inputs
+step grade_source make grade-source
+step grade_bench make check-grade-bench
+step grade_model python3 build/grade_1200/source/model/smu_model.py
+signoff_step grade_top_function signoff/erodium_smu_1200.toml --only lock,design,bench,coverage,mutants
+signoff_step grade_slice_function signoff/smu_slice_1200.toml --only lock,design,bench,coverage,mutants
+step grade_slice_place make grade-ci-place
+step grade_top_synth make grade-top-synth
+signoff_step grade_slice_early signoff/smu_slice_1200.toml --early build/grade_1200/smu_slice/place.odb
+signoff_step grade_top_early signoff/erodium_smu_1200.toml --early build/grade_1200/erodium_smu/synth.v
+
 finish
