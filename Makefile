@@ -152,5 +152,5 @@ test:
 # sign-off from a clean checkout: both levels to GDS with their hand-off
 # views, the sign-off command on each, and the project's own checks
 .PHONY: signoff
-signoff: handoff
+signoff: handoff grade-handoff
 	bash scripts/signoff.sh
