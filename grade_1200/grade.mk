@@ -2,7 +2,8 @@ GRADE_BUILD := build/grade_1200
 GRADE_SOURCE := $(GRADE_BUILD)/source
 GRADE_PATCHES := grade_1200/rtl.patch grade_1200/bench.patch
 grade_overlay := $(sort $(shell find grade_1200/flow grade_1200/constraints -type f))
-GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_SOURCE)
+# the copy names the checkout's commit in its results
+GRADE_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(GRADE_SOURCE)
 
 .PHONY: grade-source grade-slice-place grade-top-place grade-place
 

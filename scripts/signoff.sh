@@ -49,7 +49,7 @@ name=grade_top_signoff
 step $name signed_off signoff/erodium_smu_1200.toml $flags -j 8 --out build/signoff/erodium_smu_1200
 
 grade() {
-  make --no-print-directory -C build/grade_1200/source LAYOUTS=build "$@"
+  GIT_DIR=$PWD/.git GIT_WORK_TREE=$PWD make --no-print-directory -C build/grade_1200/source LAYOUTS=build "$@"
 }
 step release_inputs make check-release-inputs
 step grade_bench make check-grade-bench

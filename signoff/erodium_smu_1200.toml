@@ -85,3 +85,20 @@ reason = "read data is loaded in clk with the acknowledge and copied in reg_clk 
 scheme = "qualified"
 from = ["u_reg_host.command_address", "u_reg_host.command_write", "u_reg_host.command_write_data"]
 reason = "the command is loaded in reg_clk with the request and held until the synchronized acknowledge falls; the core samples it only on the synchronized request"
+
+# the project's own checks, each on one damaged input in a copy of the build
+
+# a grade setting written into release 1.2.1's constraints
+[[fault]]
+name = "release_input_edited"
+build = "bash tests/faults/release_input_edited.sh"
+command = "make check-release-inputs"
+says = "changed since release 1.2.1: constraints/erodium_smu_func.sdc"
+
+# the grade's bench changed beside its identification constants
+[[fault]]
+name = "grade_bench_changed"
+build = "bash tests/faults/grade_bench_changed.sh"
+command = "bash scripts/grade_bench.sh build/metal/source build/grade_1200/source"
+says = "differs beyond the identification constants"
+needs = ["build/metal/source/tb/erodium_smu_tb.sv", "build/metal/source/tb/smu_tb_pkg.sv", "build/metal/source/model/smu_model.py", "build/grade_1200/source/tb/erodium_smu_tb.sv", "build/grade_1200/source/tb/smu_tb_pkg.sv", "build/grade_1200/source/model/smu_model.py"]

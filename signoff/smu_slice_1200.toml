@@ -5,7 +5,7 @@ design = "designs/smu_slice_1200.json"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# first budgets of the grade, as in its functional constraints
+# budgets after the one rebudget from the grade's flat timing
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -14,71 +14,71 @@ load_ff = 4.0
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [-0.010, 0.333]
+input_ns = [0.005, 0.410]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [-0.010, 0.333]
+input_ns = [0.005, 0.310]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.020, 0.333]
+input_ns = [0.005, 0.255]
 
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [-0.015, 0.375]
+output_ns = [-0.010, 0.455]
 
 [[timing.port]]
 name = "west_in"
 modes = ["func"]
-input_ns = [0.025, 0.625]
+input_ns = [0.015, 0.660]
 
 [[timing.port]]
 name = "east_in"
 modes = ["func"]
-input_ns = [0.025, 0.625]
+input_ns = [0.015, 0.665]
 
 [[timing.port]]
 name = "west_out"
 modes = ["func"]
-output_ns = [-0.025, 0.625]
+output_ns = [-0.025, 0.630]
 
 [[timing.port]]
 name = "east_out"
 modes = ["func"]
-output_ns = [-0.030, 0.625]
+output_ns = [-0.025, 0.620]
 
 # scan ports in functional mode, budgeted as the slot inputs and stencil outputs
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.010, 0.333]
-output_ns = [-0.015, 0.375]
+input_ns = [0.005, 0.410]
+output_ns = [-0.010, 0.455]
 
 # shift: 4.0 ns on every port, with the functional hold budgets
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.025, 4.0]
-output_ns = [-0.015, 4.0]
+input_ns = [0.015, 4.0]
+output_ns = [-0.010, 4.0]
 
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
-input_ns = [-0.010, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [-0.010, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.010, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "scan_en"
@@ -88,7 +88,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.020, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "west_out"
@@ -98,7 +98,7 @@ output_ns = [-0.025, 4.0]
 [[timing.port]]
 name = "east_out"
 modes = ["shift"]
-output_ns = [-0.030, 4.0]
+output_ns = [-0.025, 4.0]
 
 [[mode]]
 name = "func"
@@ -106,7 +106,7 @@ sdc = ["grade_1200/constraints/smu_slice_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/smu_slice_shift.sdc"]
+sdc = ["grade_1200/constraints/smu_slice_shift.sdc"]
 
 # speed grade 1200: the slice synthesised at 0.833 ns and laid out anew
 [files]

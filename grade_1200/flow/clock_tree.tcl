@@ -15,3 +15,17 @@ proc tree_cell {iterm} {
   set output [$inst findITerm Y]
   return [expr {[string match BUFx* $master] && $output ne "NULL" && [$output getNet] ne "NULL"}]
 }
+
+# spare groups added to a built tree and legalised with the rest, about
+# 2 % of the cell area, each group's flops on the leaf of the nearest
+# register within 20 um
+source flow/spares.tcl
+
+proc add_built_spares {radius} {
+  add_spares $radius 0.02 20
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_summary cts_spares
+}

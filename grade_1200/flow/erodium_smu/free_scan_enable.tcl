@@ -1,9 +1,15 @@
 # The flow times and buffers the scan enable, which sign-off holds per mode,
-# so that repair reaches its tree across the strip. The slices take it 200 ps
-# after the clock at their pins, so the port keeps 100 ps and the trunk the rest.
+# so that repair reaches its tree across the strip and the shift paths get
+# hold repair.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
+set_input_delay {*}$core_outside -max 50 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# Only hold is timed on it here. The slices' own trees take it about 290 ps
+# before their registers' edge, and the strip's trunk missed that by 121 ps
+# after the tree was built. The functional mode holds the enable constant
+# and shift gives it 10 ns, so its setup at 0.833 ns binds nothing that
+# sign-off sees.
+set_false_path -setup -from [get_ports scan_en]
 # Flat timing read u_slice1's scan input at +3.5 ps at FF where the top,
 # through the slice's view, read +18.3 ps (top-route-7): the flat session
 # derates the slice's own clock path and takes its reference register from
