@@ -12,7 +12,8 @@ Top ports
 =====================  ===  ======  ===========  ==========================================
 Port                   Dir  Width   Clock        Function
 =====================  ===  ======  ===========  ==========================================
-``clk``                in   1                    core clock, 1.0625 GHz
+``clk``                in   1                    core clock, 1.0625 GHz (1.2 GHz in
+                                                 release 1.3)
 ``rst_n``              in   1       async        core reset, synchronized inside
 ``reg_clk``            in   1                    register port clock, 100 MHz
 ``reg_rst_n``          in   1       async        register port reset, synchronized inside

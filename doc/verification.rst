@@ -485,3 +485,44 @@ orientation with the start, finds no cell added, removed, moved or
 resized. A trial configuration with this cell under the frozen check's
 ``except`` failed with the entry matching no change, and the count stayed
 at 1, so the configuration lists no exception.
+
+Speed grade 1200
+----------------
+
+Speed grade 1200 (release 1.3) is verified by the same bench, unchanged but
+for its identification constants, and signed off by its own configurations,
+``signoff/smu_slice_1200.toml`` and ``signoff/erodium_smu_1200.toml``
+(*Erodium-SMU specification*, section Speed grade 1200). Every sign-off
+check runs on the grade as on release 1.2.1, and so does every own check,
+in the grade's copy of the checkout on its layouts (``scripts/signoff.sh``).
+
+==============  ==============================================================
+Check           On the grade
+==============  ==============================================================
+bench, gatesim  every bench run, with ``ID`` 0x3D57_1300 expected
+rtl             the final netlist against the grade's RTL in
+                ``build/grade_1200/source``, which has I1 loading every cycle
+equiv           the final netlist against the grade's own synthesis
+frozen          the final layout against release 1.2.1's of the same level,
+                keeping ports, pins, pin order and outline
+goals           latency 7 in every run, both ways, and 32 stencils a cycle
+==============  ==============================================================
+
+Two own checks guard the split between the grade and release 1.2.1, and
+each is planted with a fault in the grade's top configuration:
+
+=============================  =====================================  ==============================
+Check                          Fails when                             Planted fault
+=============================  =====================================  ==============================
+``make check-release-inputs``  a file that release 1.2.1's build      ``release_input_edited``: a
+                               reads is edited, added or removed,     line added to release 1.2.1's
+                               against ``release_1.2.1.sha256``       top functional constraints
+``make check-grade-bench``     the grade's bench or model differs     ``grade_bench_changed``: one
+                               from release 1.2.1's beyond the        wait of the bench lengthened
+                               identification constants               in the grade's copy
+=============================  =====================================  ==============================
+
+Both were also seen to fail by hand, the first on an edited and on an added
+file, the second on a changed line. The IR-drop check takes each level's
+limit from the limits that its sign-off configuration includes, so the
+grade is held to 1.2 % in the slice and 1.8 % at the top.

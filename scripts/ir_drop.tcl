@@ -16,13 +16,32 @@ source flow/$level/config.tcl
 source flow/slice_views.tcl
 set libs [stdcell_libs TT]
 set lefs [list $tech_lef {*}$cell_lefs]
+
+# the level's share of the drop, from the limits that its sign-off
+# configuration includes (1.0 % and 2.0 % for release 1.2.1, 1.2 % and
+# 1.8 % for the speed grade)
+if {[catch {exec python3 -c {
+import sys, tomllib
+with open(sys.argv[1], "rb") as file:
+    included = tomllib.load(file)["include"]
+for path in [included] if isinstance(included, str) else included:
+    with open(path, "rb") as file:
+        limit = tomllib.load(file).get("limits", {}).get("ir_drop_pct")
+    if limit is not None:
+        print(limit)
+} signoff/$level.toml} limit_pct]} {
+  fail "no IR-drop limit from signoff/$level.toml: $limit_pct"
+}
+if {![string is double -strict $limit_pct]} {
+  fail "unparsed IR-drop limit from signoff/$level.toml: $limit_pct"
+}
+puts "ir-drop $level: limit $limit_pct % from signoff/$level.toml"
+
 if {$level eq "smu_slice"} {
-  set limit_pct 1.0
   lappend libs $macro_lib
   lappend lefs $macro_lef
   set level_inputs {}
 } else {
-  set limit_pct 2.0
   # config.tcl names the slow and fast views only; the typical one lies beside them
   lappend libs [file join [file dirname [dict get $slice_libs ss]] ${slice_master}_tt.lib]
   lappend lefs $slice_lef
