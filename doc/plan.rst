@@ -991,21 +991,23 @@ Grade rebudget
 ~~~~~~~~~~~~~~
 
 The grade's slice was rebudgeted once, from the flat timing of its first
-routed pass (run grade-flat-1), by the rule of section Rebudget. Where the
-nearest 5 ps would leave the slice alone short of zero, the budget is
-rounded toward the slice (``west_out``).
+routed pass (run grade-flat-1), by the rule of section Rebudget, with each
+budget rounded to 5 ps toward the slice. Rounded to the nearest 5 ps, the
+exchange inputs' minimum of 15 ps left the slice alone +1.5 ps of hold at
+FF in sign-off (run grade-route-2), under release 1.2.1's +6.1 ps, because
+their paths had no setup room for a delay cell.
 
 ============  ==========  ============  ==========  =========  ===========  ==========  =========
 Ports         Max before  Outside used  Alone (SS)  Max after  Outside min  Alone (FF)  Min after
 ============  ==========  ============  ==========  =========  ===========  ==========  =========
-``in_*``      333         265.1         218.0       410        25.2         9.0         5
-``cfg_*``     333         257.2         27.3        310        27.5         6.6         5
-``rst_n``     333         96.3          80.4        255        41.1         7.9         5
-``out_*``     375         381.9         150.6       455        22.4         27.6        -10
-``west_in``   625         643.5         50.5        660        16.6         14.3        15
-``east_in``   625         663.1         44.6        665        19.6         13.3        15
-``west_out``  625         631.6         9.2         630        6.0          27.5        -25
-``east_out``  625         605.1         7.1         620        7.3          23.6        -25
+``in_*``      333         265.1         218.0       405        25.2         9.0         5
+``cfg_*``     333         257.2         27.3        305        27.5         6.6         10
+``rst_n``     333         96.3          80.4        250        41.1         7.9         10
+``out_*``     375         381.9         150.6       450        22.4         27.6        -10
+``west_in``   625         643.5         50.5        655        16.6         14.3        15
+``east_in``   625         663.1         44.6        665        19.6         13.3        20
+``west_out``  625         631.6         9.2         630        6.0          27.5        -20
+``east_out``  625         605.1         7.1         615        7.3          23.6        -20
 ============  ==========  ============  ==========  =========  ===========  ==========  =========
 
 All figures are in ps. The minimum budgets before the rebudget were release

@@ -54,20 +54,23 @@ Rebudget
 The rule of release 1.2.1's rebudget (specification, section Rebudget):
 for each group the outside that flat timing used, and the budget at which
 the slice alone would have no slack, with the new budget halfway between,
-rounded to 5 ps. ``west_out`` is rounded down, since the nearest 5 ps would
-leave the slice alone 0.8 ps short.
+rounded to 5 ps toward the slice. The budgets were first rounded to the
+nearest 5 ps (410, 310, 255, 455, 660, 665, 630, 620 and minima 5, 5, 5,
+-10, 15, 15, -25, -25), with which the slice alone read +1.5 ps of hold at
+FF in sign-off on the exchange inputs (run grade-route-2), whose paths had
+no setup room for a delay cell.
 
 ============  ==========  ============  ==========  =========  ===========  ==========  =========
 Ports         Max before  Outside used  Alone (SS)  Max after  Outside min  Alone (FF)  Min after
 ============  ==========  ============  ==========  =========  ===========  ==========  =========
-``in_*``      333         265.1         218.0       410        25.2         9.0         5
-``cfg_*``     333         257.2         27.3        310        27.5         6.6         5
-``rst_n``     333         96.3          80.4        255        41.1         7.9         5
-``out_*``     375         381.9         150.6       455        22.4         27.6        -10
-``west_in``   625         643.5         50.5        660        16.6         14.3        15
-``east_in``   625         663.1         44.6        665        19.6         13.3        15
-``west_out``  625         631.6         9.2         630        6.0          27.5        -25
-``east_out``  625         605.1         7.1         620        7.3          23.6        -25
+``in_*``      333         265.1         218.0       405        25.2         9.0         5
+``cfg_*``     333         257.2         27.3        305        27.5         6.6         10
+``rst_n``     333         96.3          80.4        250        41.1         7.9         10
+``out_*``     375         381.9         150.6       450        22.4         27.6        -10
+``west_in``   625         643.5         50.5        655        16.6         14.3        15
+``east_in``   625         663.1         44.6        665        19.6         13.3        20
+``west_out``  625         631.6         9.2         630        6.0          27.5        -20
+``east_out``  625         605.1         7.1         615        7.3          23.6        -20
 ============  ==========  ============  ==========  =========  ===========  ==========  =========
 
 All figures in ps, from ``summary.txt`` of the run. The minimum budgets

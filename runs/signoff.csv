@@ -38,15 +38,15 @@ smu_slice_1200,bench_lanes,4
 smu_slice_1200,bench_latency_max_cycles,7
 smu_slice_1200,bench_latency_min_cycles,7
 smu_slice_1200,bench_stencils_per_cycle,32
-smu_slice_1200,cell_area_um2,1339.13
+smu_slice_1200,cell_area_um2,1333.44
 smu_slice_1200,core_area_um2,6525.05
 smu_slice_1200,die_area_um2,6774.13
 smu_slice_1200,excepted_endpoints,0
 smu_slice_1200,exceptions,2
-smu_slice_1200,hold_slack_ns,0.001456
+smu_slice_1200,hold_slack_ns,0.004904
 smu_slice_1200,period_ns,0.833333
-smu_slice_1200,power_mw,56.2641
-smu_slice_1200,setup_slack_ns,0.00676
+smu_slice_1200,power_mw,56.2655
+smu_slice_1200,setup_slack_ns,0.003609
 smu_slice_1200,synth_cells,6033
 smu_slice_1200,timed_endpoints,10470
-smu_slice_1200,wire_length_um,131469
+smu_slice_1200,wire_length_um,131294

@@ -14,55 +14,55 @@ load_ff = 4.0
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.005, 0.410]
+input_ns = [0.005, 0.405]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.005, 0.310]
+input_ns = [0.010, 0.305]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.005, 0.255]
+input_ns = [0.010, 0.250]
 
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [-0.010, 0.455]
+output_ns = [-0.010, 0.450]
 
 [[timing.port]]
 name = "west_in"
 modes = ["func"]
-input_ns = [0.015, 0.660]
+input_ns = [0.015, 0.655]
 
 [[timing.port]]
 name = "east_in"
 modes = ["func"]
-input_ns = [0.015, 0.665]
+input_ns = [0.020, 0.665]
 
 [[timing.port]]
 name = "west_out"
 modes = ["func"]
-output_ns = [-0.025, 0.630]
+output_ns = [-0.020, 0.630]
 
 [[timing.port]]
 name = "east_out"
 modes = ["func"]
-output_ns = [-0.025, 0.620]
+output_ns = [-0.020, 0.615]
 
 # scan ports in functional mode, budgeted as the slot inputs and stencil outputs
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.005, 0.410]
-output_ns = [-0.010, 0.455]
+input_ns = [0.005, 0.405]
+output_ns = [-0.010, 0.450]
 
 # shift: 4.0 ns on every port, with the functional hold budgets
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.015, 4.0]
+input_ns = [0.020, 4.0]
 output_ns = [-0.010, 4.0]
 
 [[timing.port]]
@@ -73,7 +73,7 @@ input_ns = [0.005, 4.0]
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [0.005, 4.0]
+input_ns = [0.010, 4.0]
 
 [[timing.port]]
 name = "scan_in*"
@@ -88,17 +88,22 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.005, 4.0]
+input_ns = [0.010, 4.0]
+
+[[timing.port]]
+name = "west_in"
+modes = ["shift"]
+input_ns = [0.015, 4.0]
 
 [[timing.port]]
 name = "west_out"
 modes = ["shift"]
-output_ns = [-0.025, 4.0]
+output_ns = [-0.020, 4.0]
 
 [[timing.port]]
 name = "east_out"
 modes = ["shift"]
-output_ns = [-0.025, 4.0]
+output_ns = [-0.020, 4.0]
 
 [[mode]]
 name = "func"
