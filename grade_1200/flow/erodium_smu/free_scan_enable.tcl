@@ -13,6 +13,9 @@ set_false_path -setup -from [get_ports scan_en]
 # Flat timing read u_slice1's scan input at +3.5 ps at FF where the top,
 # through the slice's view, read +18.3 ps (top-route-7): the flat session
 # derates the slice's own clock path and takes its reference register from
-# both levels. The flow repairs the core scan inputs as if their data could
-# change 15 ps before the reference clock.
-set_input_delay {*}$core_outside -min -15 $core_scan_inputs
+# both levels. Release 1.2.1 repairs the core scan inputs as if their data
+# could change 15 ps before the reference clock, to its 10 ps margin. The
+# grade's margin is 3 ps more, and at -15 ps its repair put a third delay
+# cell on the scan inputs, which flat setup then missed by 14.0 ps (run
+# grade-route-4), so they are taken at -12 ps: release 1.2.1's target.
+set_input_delay {*}$core_outside -min -12 $core_scan_inputs
