@@ -178,8 +178,10 @@ check. A run named as "open" has run and still fails.
      - The I1 data register loads on every cycle without a clock gate, and
        I2 still loads only for an accepted row. ``ingest_valid`` reaches
        only the sequencer's I1 valid register.
-     - the grade's trial path report at placement, and flat timing at
-       0.833 ns in all eight instances
+     - the grade's trial path report at placement (run grade-place-1:
+       +56.9 ps), and flat timing at 0.833 ns in all eight instances
+       (runs grade-flat-1 and grade-route-5: the ingest paths positive;
+       the whole design open on 13 scan-input paths, ``tb/pending``)
    * - G2
      - Set in release 1.2.1's flow files, the grade's settings would change
        release 1.1's netlist. Release 1.2.1's connection list names cells
@@ -187,15 +189,19 @@ check. A run named as "open" has run and still fails.
      - serious
      - The grade's settings stand in files of its own, which take the place
        of release 1.2.1's only in the grade's copy of the checkout.
-     - ``make check-release-inputs`` in continuous integration, and the
-       release run's five final DEF digests equal to run release-9's
+     - ``make check-release-inputs`` in continuous integration (seen
+       failing on an edited and an added file, and planted as
+       ``release_input_edited``); the release run's five final DEF digests
+       against run release-9's are still to be read
    * - G3
      - A new base that reads 0x3D57_1201 cannot be told from release 1.2.1.
      - serious
      - ``ID`` reads 0x3D57_1300. The bench's identification constants are
        changed by the grade's bench patch alone.
-     - the bench with the grade's ``ID``, ``make check-identification`` on
-       the layout's tie pairs, and ``make check-grade-bench``
+     - the bench with the grade's ``ID`` and ``make check-grade-bench``
+       (both passing, the second planted as ``grade_bench_changed``);
+       ``make check-identification`` on the layout's tie pairs fails, since
+       the top's floorplan stage replaces the driving ties (``tb/pending``)
    * - G4
      - A ceiling on die area passes an outline of another shape, moved
        pins or a latency of 8.
@@ -203,7 +209,7 @@ check. A run named as "open" has run and still fails.
      - A ``[frozen]`` table at each level keeps release 1.2.1's ports,
        pins, pin order and outline, and the latency is locked at 7.
      - sign-off's frozen check and latency goals at both levels of the
-       grade
+       grade (runs grade-route-4 and grade-route-5: passing)
    * - G5
      - The banks' power rises with the clock, and the slice's own IR-drop
        check had 0.15 % of margin at 1.0625 GHz.
@@ -212,11 +218,14 @@ check. A run named as "open" has run and still fails.
        slice's M5 straps may change, while its M6 supply pins and the top's
        grid and bumps stay.
      - sign-off's IR-drop check and ``make ir-drop`` at the grade's power,
-       at both levels
+       at both levels (runs grade-route-4 and grade-route-5: slice 0.78 %
+       and 0.960 %, top 0.91 % and 1.214 %, all within their shares)
    * - G6
      - Release 1.2's top has 48 of its 72 spare flops with their clock pins
        tied.
      - minor
      - In the grade, whose layout is new, spare flops are placed within
        reach of a clock leaf.
-     - ``make check-spares`` on the grade
+     - ``make check-spares`` on the grade: every slice spare flop is
+       clocked, but 64 of the top's 96 have their clock tied, since the
+       north strip still has no clock leaf (run grade-route-5, open)

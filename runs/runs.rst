@@ -755,3 +755,58 @@ standard cells (banks and slices aside).
      - 0
      - 1,345.8 slice, 2,246.3 top
      - ``release-9.rst``
+   * - grade-place-1
+     - ``1c32e2b``, scan enable at 100 ps uncommitted
+     - both, grade
+     - after each level's tree, placement parasitics: every class read, slice ``east_out`` -3.2, top ingest to I1 +12.4
+     - -3.2 slice (flow)
+     - not read
+     - not read
+     - 0 (slice, global route)
+     - not routed
+     - not read (the slice's synthesis equals release 1.1's)
+     - ``grade-place-1.rst``
+   * - grade-flat-1
+     - ``1c32e2b``, scan enable timed for hold alone from the top's global route, uncommitted
+     - both, grade
+     - routed, sign-off at both levels, flat timing: met in both modes; the one rebudget taken from it
+     - +7.4 slice, +18.5 top, +0.2 flat
+     - 0
+     - +6.8 slice, +9.3 top, +6.8 flat
+     - 0
+     - 0
+     - 1,334.3 slice, 2,230.6 top
+     - ``grade-flat-1.rst``
+   * - grade-route-2
+     - ``3bd07f3``
+     - slice, grade
+     - routed after the rebudget, budgets rounded to the nearest 5 ps: SIGNOFF PASS with hold +1.5 ps; grade-route-3, its hold rounds, stopped
+     - +6.8 slice
+     - 0
+     - +1.5 slice
+     - 0
+     - 0
+     - not read
+     - ``grade-route-2.rst``
+   * - grade-route-4
+     - ``d210fe8``
+     - both, grade
+     - budgets rounded toward the slice: SIGNOFF PASS at both levels (recorded); flat setup -14.0 ps on 13 scan-input paths
+     - +3.6 slice, +13.0 top, -14.0 flat
+     - -63.8 flat
+     - +4.9 slice, +11.9 top, +9.0 flat
+     - 0
+     - 0
+     - 1,333.4 slice, 2,308.2 top
+     - ``grade-route-4.rst``
+   * - grade-route-5
+     - ``74bf48e``
+     - top, grade
+     - scan inputs at release 1.2.1's hold target: SIGNOFF PASS (recorded); flat setup -14.7 ps on the same 13 scan-input paths; clock-tree and identification checks fail
+     - +10.8 top, -14.7 flat
+     - -59.9 flat
+     - +12.5 top, +9.0 flat
+     - 0
+     - 0
+     - 2,308.6 top
+     - ``grade-route-5.rst``

@@ -24,15 +24,19 @@ is in `doc/images/erodium_smu_metal_change.png` (run metal-27). The pictures
 are written by the final stages, `make eco-pictures` and `make
 metal-pictures`, and scaled down with ImageMagick.
 
-**Status: release 1.2.1 signed off.** Release 1.2.1 is commit `dfc5dc6`,
-signed off by run release-9 (`make signoff` with the release bars from a
+**Status: release 1.2.1 signed off; speed grade 1200 (release 1.3) laid
+out at both levels and not signed off** (section Release 1.3, below).
+Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (`make signoff` with the release bars from a
 clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), after
 1.2 (commit `d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run
 release-4) and 1.0 (commit `12ce881`, run release-3). It adds `STATUS[3]`
 (`ERROR_ANY`) and metal revision 1 (`ID` 0x3D57_1201) to release 1.2's
 routed top in the metal layers alone, from eight of its spare cells and one
 revision tie, with every cell of release 1.2 in its place. `tb/pending`
-lists one open item, the ingest hold repair's quarter (Release 1.1, below).
+lists release 1.2.1's one open item, the ingest hold repair's quarter
+(Release 1.1, below), and the grade's four. The figures of this README's
+release 1.2.1 sections come from commit `dfc5dc6`, and the grade's from the
+runs that its section names.
 The RTL of the newest release is read from `build/metal/source`, which
 `make metal-source` makes by applying the patches in `eco/` to a copy of
 `rtl/`, `tb/` and `model/`.
@@ -76,6 +80,101 @@ in its own section below.
 | Change in metal, frozen check | ports, pins, pin order, outline, placement, base layers and clock tree of release 1.2's top kept | kept; cells removed, resized and moved 0; cells added 1, the revision `TIEHI` that release 1.2 already holds (Release 1.2.1, below); 19 nets routed again | `signoff`, release-9 |
 | Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 16.4 um and 2.36 %, top 22.6 um and 2.03 % | `make check-spares`, release-8 |
 | Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1201, revision 1 read from the tie pairs | `make check-identification`, release-9 |
+
+## Release 1.3, speed grade 1200
+
+Speed grade 1200 is release 1.2.1's function closed at 1.2 GHz (0.833 ns)
+at SS, to be released as release 1.3: a new implementation of both levels
+from the RTL, on new masks, that drops into release 1.2.1's place with the
+same outlines, pins, bumps, latency (7 cycles) and register map, and reads
+`ID` 0x3D57_1300 (specification, section Speed grade 1200). **It is not
+signed off**: both levels give SIGNOFF PASS on their own, but flat timing
+misses on 13 scan-input paths in `func`, and four other items are open
+(below). Its files are in `grade_1200/`: an RTL patch (I1 loads every
+cycle, so that `ingest_valid` reaches only the sequencer, and the grade's
+`ID`), a bench patch that changes only the identification constants, and
+the configurations and constraints that differ from release 1.2.1's. `make
+grade-source` copies the checkout to `build/grade_1200/source` with those
+files in place, and release 1.2.1's flow builds the grade there into
+`build/grade_1200`. Release 1.2.1's inputs are listed with their SHA-256
+in `release_1.2.1.sha256` and compared in CI (`make
+check-release-inputs`).
+
+<img src="doc/images/grade_1200_erodium_smu_final.png" alt="routed erodium_smu, speed grade 1200" width="560">
+
+The routed top of speed grade 1200 (run grade-route-5, commit `74bf48e`);
+its slice is in `doc/images/grade_1200_smu_slice_final.png` (run
+grade-route-4). The pictures are the final stages' `reports/final.png`,
+scaled down with ImageMagick.
+
+Figures of speed grade 1200 from runs grade-route-4 (slice, commit
+`d210fe8`) and grade-route-5 (top and flat, commit `74bf48e`), on the
+working trees of those commits; release 1.2.1's from run release-9 unless
+marked. Flow timing is the flow's own session on extracted parasitics,
+with the slices by their views.
+
+| Figure | Release 1.2.1 | Speed grade 1200 |
+|---|---|---|
+| Core clock at SS | 1.0625 GHz (0.941 ns) | 1.2 GHz (0.833 ns) |
+| Sign-off | SIGNOFF PASS at the release bars, both levels | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, the lock, frozen, equiv, rtl, gatesim, drc and levels checks among them, 2 of 2 planted faults caught; neither at the release bars |
+| Setup at SS: slice, top, flat | +12.6, +38.5, +33.1 ps | +3.6, +10.8, -14.7 ps (13 scan-input paths in `func`; `tb/pending`) |
+| Hold at FF: slice, top, flat | +6.1, +10.1, +6.1 ps | +4.9 (`tb/pending`), +12.5, +9.0 ps |
+| Wraps, flat setup at SS | +133.0, +122.6 ps | +4.1, +6.8 ps |
+| Slice port groups, flat | positive in all eight instances | positive in all eight instances (`doc/grade_1200_flat_slack.rst`) |
+| Ingest ports at SS (flow timing) | +33.1 ps flat, `ingest_valid` to an I1 clock gate | `ingest_valid` to the sequencer +13.0 ps, `ingest_data` to I1 +14.5 ps |
+| Output ports at SS (flow timing) | not read in this form | +131.0 ps |
+| Clock insertion, mean at SS, and skew | slice 216.4 and 75.3 ps; top 383.8 and 208.5 ps | slice 230.3 and 90.8 ps; top 392.6 and 213.5 ps (skew with the banks and the slices' registers) |
+| Clock-path slew at SS, limit 90 ps | slice 68.7, top 48.4 ps | slice 71.6 ps; top 118.5 ps at two dummy loads (`tb/pending`) |
+| Cells at synthesis: slice, top | 6,033, 6,212 | 6,033, 6,205 |
+| Cell area routed: slice, top | 1,345.8, 2,246.3 um2 | 1,333.4, 2,308.6 um2 |
+| Utilization routed: slice, top | 56.2 %, 90.3 % | 56.0 %, 90.4 % |
+| SLVT share: slice, top | 7.1 %, 1.6 % | 7.7 %, 1.1 % |
+| Power at the workload: slice, top | 50.17, 408.8 mW | 56.27, 460.7 mW |
+| IR drop by sign-off, VDD and VSS: slice, top | 0.690, 0.675 %; 0.695, 0.809 % (limits 1.0 and 2.0 %) | 0.78, 0.76 %; 0.78, 0.91 % (limits 1.2 and 1.8 %) |
+| IR drop by the own check, vectorless: slice, top | 0.852, 0.833 %; 0.900, 1.095 % | 0.960, 0.938 %; 0.997, 1.214 % |
+| Spares: slice, top | 25 and 36 groups, 2.36 % and 2.03 % (release-8) | 23 groups, 2.18 %, every flop clocked; 48 groups, 2.64 %, 64 of 96 flops with the clock tied |
+| `ID` | 0x3D57_1201 | 0x3D57_1300 in the bench and gatesim; the layout's revision pairs fail `make check-identification` (`tb/pending`) |
+| Latency, throughput | 7 cycles, 32 stencils per cycle | 7 cycles, 32 stencils per cycle (both levels' bench) |
+
+What was tried, and what limits the grade (run records `grade-place-1`,
+`grade-flat-1`, `grade-route-2` and `grade-route-5`):
+
+- At 0.833 ns the path from `ingest_valid` to the far I1 clock gates would
+  have missed by about 75 ps: 515 ps outside, about 169 ps of port buffer
+  and 240 um of wire, and a gate clocked 141 ps ahead of the reference
+  register with 53.6 ps of setup (release 1.2.1's flat report). I1 now
+  loads every cycle, so `ingest_valid` reaches only the sequencer, and I2
+  still loads only for an accepted row; the bench, `rtl` and `gatesim`
+  pass on it.
+- The slice's logic has about 250 ps to spare at placement. What binds is
+  the split of the period at its ports, above all the exchange, whose wrap
+  between the end slices takes about 375 ps through seven repeaters each
+  way. The rebudget from the grade's first flat timing gave the exchange
+  inputs more of the outside (655 and 665 ps, 79 % and 80 %).
+- Hold is what limits the slice: after the rebudget its exchange inputs
+  keep about 9 ps of setup and 5 to 11 ps of hold alone, so hold repair
+  finds no room for a delay cell on the west inputs, and the slice's hold
+  at FF is +4.9 ps, under release 1.2.1's +6.1 ps (`tb/pending`,
+  `grade_slice_hold`).
+- In the flow the scan enable is timed for hold alone: its tree to every
+  scan flop with the hold delay that shift needs does not fit in 0.833 ns,
+  and its setup repair stopped the incremental router (GRT-0228). Sign-off
+  holds the enable constant in `func` and gives it 10 ns in `shift`.
+- The top's hold repair aims 3 ps higher than release 1.2.1's, since its
+  first routed layout read +9.3 ps at FF. On the scan inputs that added a
+  third delay cell, which flat setup then missed by 14.0 ps in `func`
+  (run grade-route-4); they are now repaired to release 1.2.1's target.
+
+The grade's own checks, run in its copy on its layouts: `targets`,
+`ir-drop`, `check-spares`, `scan-shift`, `four-state`, `check-bumps` and
+`check-top-floorplan` pass at both levels where they apply, and the slice's
+`clock-tree` is met; `flat-timing`, the top's `clock-tree` and
+`check-identification` fail, as `tb/pending` lists. `make grade-handoff`
+wrote both levels' stand-alone constraints and stopped at flat timing, so
+the grade's hand-off package is not yet written and `check-handoff-sdc` has
+not run on it.
+The full `make signoff` with the release bars from a clean checkout, which
+would sign off releases 1.2.1 and 1.3 together, was not run on this commit.
 
 ## Release 1.2.1
 
@@ -272,14 +371,35 @@ its layers compared with release 1.2's (`make check-masks`); the hand-off
 constraints' reference registers, now functional registers at both levels,
 with `make check-handoff-sdc` failing on a spare cell's pin; and the
 project's 17 own checks on release 1.2.1, all passing (run release-9).
+For speed grade 1200: its limits, specification section, RTL and bench
+patches, configurations and constraints; release 1.2.1's inputs held by
+their digests in CI, and the grade's bench held to release 1.2.1's but for
+its identification, each check seen failing on a planted fault; both levels
+laid out at 0.833 ns with SIGNOFF PASS at each (not at the release bars),
+the lock, frozen, equiv, rtl and gatesim checks among them; the one
+rebudget from its first flat timing (runs grade-flat-1 and grade-route-4).
 
 Open:
 
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
+- Speed grade 1200, listed in `tb/pending`: flat setup in `func` misses by
+  up to 14.7 ps on 13 scan-input paths, which both levels pad for hold;
+  the slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, on its
+  west exchange inputs; the top's floorplan stage replaces the revision
+  pairs' driving ties, so `make check-identification` fails; two dummy
+  loads of the top's tree take 118.5 ps of slew at SS against 90 ps. Its
+  hand-off package is not written, its sign-off at the release bars and
+  the full `make signoff` with the release bars from a clean checkout have
+  not been run, and 64 of the top's 96 spare flops have their clock tied
+  where the grade aimed at none.
 
 Weaknesses:
 
+- Release 1.2.1's change needed 13 masks (M1 to M7, V1 to V6), because
+  each touched net was routed again whole and every spare pin is on M1.
+  Routing only the new branches, and spare inputs brought up to an upper
+  layer, would cut that count in a later change.
 - The top rerouted 3.2 % of its nets, over the 2 % aimed at, most of them
   for the hold repair's 47 buffers and their neighbours (run release-8).
 - 24 of the top's 36 spare groups, mostly in the north strip where no
@@ -342,7 +462,7 @@ platform in `$FLOW_HOME`, and `signoff`, the project's sign-off command.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model check, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` on both levels |
+| `make test` | the test command: model check, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` on both levels, for release 1.2.1 and for speed grade 1200, with release 1.2.1's input list and the grade's bench check |
 | `make final slice-views` | the slice from synthesis to GDS and its views for the top |
 | `make top-final` | the top from synthesis to GDS through its ECO stage, with the slice's views (release 1.1) |
 | `make eco-layouts` | release 1.2: the patched sources, the top synthesised again, and both levels' ECO on release 1.1's layouts, with their views, in `build/eco` |
@@ -355,6 +475,11 @@ platform in `$FLOW_HOME`, and `signoff`, the project's sign-off command.
 | `make ingest-hold` | the hold figures of the top's ingest paths, strip by strip, on its final layout at FF and SS |
 | `make top-synth` | the top's own logic with the slices as black boxes |
 | `signoff run signoff/smu_slice.toml` | sign-off of the slice (and `signoff/erodium_smu.toml` for the top) |
+| `make grade-layouts` | speed grade 1200: the copy in `build/grade_1200/source` and both levels to GDS with their views, in `build/grade_1200` |
+| `make grade-handoff` | the grade's hand-off package in `build/grade_1200/handoff`, after its flat timing, spares and identification |
+| `make check-release-inputs`, `make check-grade-bench` | release 1.2.1's inputs against `release_1.2.1.sha256`, and the grade's bench against release 1.2.1's |
+| `make -C build/grade_1200/source LAYOUTS=build TARGET` | any own check above on the grade, in its copy (as `scripts/signoff.sh` runs them) |
+| `signoff run signoff/smu_slice_1200.toml` | sign-off of the grade's slice (and `signoff/erodium_smu_1200.toml` for its top) |
 
 Build results go to `build/`. Stages are redone when the content of their
 inputs changes.
