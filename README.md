@@ -137,7 +137,7 @@ with the slices by their views.
 | Latency, throughput | 7 cycles, 32 stencils per cycle | 7 cycles, 32 stencils per cycle (both levels' bench) |
 
 What was tried, and what limits the grade (run records `grade-place-1`,
-`grade-flat-1`, `grade-route-2` and `grade-route-5`):
+`grade-flat-1`, `grade-route-2`, `grade-route-4` and `grade-route-5`):
 
 - At 0.833 ns the path from `ingest_valid` to the far I1 clock gates would
   have missed by about 75 ps: 515 ps outside, about 169 ps of port buffer
@@ -163,7 +163,8 @@ What was tried, and what limits the grade (run records `grade-place-1`,
 - The top's hold repair aims 3 ps higher than release 1.2.1's, since its
   first routed layout read +9.3 ps at FF. On the scan inputs that added a
   third delay cell, which flat setup then missed by 14.0 ps in `func`
-  (run grade-route-4); they are now repaired to release 1.2.1's target.
+  (run grade-route-4). Repaired to release 1.2.1's target, they kept it
+  (run grade-route-5), and the 13 paths still miss by up to 14.7 ps.
 
 The grade's own checks, run in its copy on its layouts: `targets`,
 `ir-drop`, `check-spares`, `scan-shift`, `four-state`, `check-bumps` and
