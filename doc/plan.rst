@@ -1034,8 +1034,30 @@ bench and model with the grade's patches applied, and links to release
 they replace. The same flow then builds the grade into
 ``build/grade_1200``. Each of the grade's flow configurations reads release
 1.2.1's and changes only the synthesis period (833 ps) and what else the
-grade needs. Because the layout is new, spare flops are placed within reach
-of a clock leaf (design review, G6).
+grade needs.
+
+The grade's top differs from release 1.2.1's flow in four more places:
+
+- The clock tree builder adds no dummy loads. At 0.833 ns it hung two on
+  the top's leaves, whose inputs read 118.5 ps of slew at SS against the
+  90 ps limit.
+- The revision tie pairs come from the grade's synthesis, so the floorplan
+  stage's tie repair, which would replace each driving tie by one beside
+  its load, leaves them out. The clock tree stage places each pair abutted
+  where its driving tie was placed and sets both cells dont_touch.
+- The north strip has no clock tree. A spare group there has its two flops
+  placed beside the nearest register whose leaf has no spare flops yet, on
+  that leaf, so that every spare flop of the top is clocked (design review,
+  G6). The group's other cells stay at its site.
+- Flat timing reads the core scan inputs into the slices about 11 ps worse
+  for hold at FF and 22 to 27 ps worse for setup at SS than the top does
+  through the slice's view, because the flat reference register takes in
+  the slices' registers and the flat session derates the slice's own clock
+  path. The top's flow takes those inputs 30 ps later than ``func`` does
+  (545 ps), so that hold repair leaves room for setup, and its ECO stage
+  slows one cell of a path whose hold is under 7.5 ps in the flow (about
+  19.5 ps in ``shift``): the port buffer (BUFx2) becomes an HB1xp67, or a
+  hold cell (HB1xp67) an HB2xp67, whichever keeps the most setup.
 
 The sign-off configurations ``signoff/smu_slice_1200.toml`` and
 ``signoff/erodium_smu_1200.toml`` include the locked limits

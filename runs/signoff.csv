@@ -22,21 +22,21 @@ erodium_smu_1200,bench_lanes,4
 erodium_smu_1200,bench_latency_max_cycles,7
 erodium_smu_1200,bench_latency_min_cycles,7
 erodium_smu_1200,bench_stencils_per_cycle,32
-erodium_smu_1200,cell_area_um2,2308.61
+erodium_smu_1200,cell_area_um2,2304.4
 erodium_smu_1200,core_area_um2,62544
 erodium_smu_1200,die_area_um2,63741
 erodium_smu_1200,excepted_endpoints,584
 erodium_smu_1200,exceptions,18
-erodium_smu_1200,hold_slack_ns,0.012478
+erodium_smu_1200,hold_slack_ns,0.011616
 erodium_smu_1200,latency_spread_cycles,0
 erodium_smu_1200,max_delays_ns,0.833333
 erodium_smu_1200,period_ns,0.833333
-erodium_smu_1200,power_mw,460.722
-erodium_smu_1200,setup_slack_ns,0.010754
+erodium_smu_1200,power_mw,460.724
+erodium_smu_1200,setup_slack_ns,0.014917
 erodium_smu_1200,stencils_per_lane_cycle,1
 erodium_smu_1200,synth_cells,6205
 erodium_smu_1200,timed_endpoints,29066
-erodium_smu_1200,wire_length_um,151970
+erodium_smu_1200,wire_length_um,156716
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7

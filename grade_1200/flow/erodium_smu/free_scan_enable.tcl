@@ -19,3 +19,10 @@ set_false_path -setup -from [get_ports scan_en]
 # cell on the scan inputs, which flat setup then missed by 14.0 ps (run
 # grade-route-4), so they are taken at -12 ps: release 1.2.1's target.
 set_input_delay {*}$core_outside -min -12 $core_scan_inputs
+# Flat timing read the scan inputs into the slices 25 to 27 ps later at SS
+# than the top did through the slice's view (run grade-route-5), since the
+# flat reference register takes in the slices' registers and the flat
+# session derates the slice's own clock path. With two delay cells at the
+# top and two in the slice, flat setup missed by 14.7 ps in func. The flow
+# takes them 30 ps later, so that hold repair stops short of that.
+set_input_delay {*}$core_outside -max 545 $core_scan_inputs

@@ -1,0 +1,69 @@
+# scan inputs into the slices, a cell on the path slowed where hold is short
+# Flat timing read these paths about 11 ps worse at FF in shift than the top
+# did through the slice's view, and 22 ps worse at SS in func: two of them
+# were at +5.2 and +5.5 ps flat, under release 1.2.1's +6.1 ps (run
+# grade-route-6), where hold repair had stopped at the flow's setup bound.
+# Where the flow's hold at a slice's scan input is under 7.5 ps (about
+# 19.5 ps in sign-off's shift mode), one cell of its path takes the next
+# slower hold buffer: the port buffer (BUFx2) becomes an HB1xp67, or a hold
+# cell (HB1xp67) an HB2xp67. Of the swaps that keep the flow's setup
+# positive, the one that reaches the target with most setup left is taken,
+# or else the one with most hold.
+set scan_hold_target_ps 7.5
+set slower_cells {
+  BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+}
+
+proc slow_scan_paths {} {
+  global scan_hold_target_ps slower_cells
+  set swapped 0
+  foreach pin [get_pins u_slice*/scan_in*] {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $scan_hold_target_ps} continue
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [get_property [get_property $point pin] direction] eq "output"} {
+        lappend cells $inst
+      }
+    }
+    set best {}
+    foreach inst $cells {
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {![dict exists $slower_cells $master]} continue
+      replace_cell $inst [dict get $slower_cells $master]
+      set new_hold [get_property $pin slack_min]
+      set new_setup [get_property $pin slack_max]
+      replace_cell $inst $master
+      if {$new_setup < 0} continue
+      set met [expr {$new_hold >= $scan_hold_target_ps}]
+      set score [expr {$met ? $new_setup : $new_hold}]
+      if {![llength $best] || $met > [lindex $best 0] || ($met == [lindex $best 0] && $score > [lindex $best 1])} {
+        set best [list $met $score $inst $master $new_hold $new_setup]
+      }
+    }
+    if {![llength $best]} {
+      puts [format "eco: %s at %.1f ps of hold, no swap keeps setup" [get_full_name $pin] $hold]
+      continue
+    }
+    lassign $best met score inst master new_hold new_setup
+    replace_cell $inst [dict get $slower_cells $master]
+    puts [format "eco: %s %s to %s, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $pin] \
+      [get_full_name $inst] [dict get $slower_cells $master] $hold $new_hold $new_setup]
+    incr swapped
+  }
+  puts "eco: $swapped cells slowed on the scan inputs"
+}
+
+# after the release's repair, ahead of its legalisation and routing
+rename repair_timing release_repair_timing
+proc repair_timing {args} {
+  release_repair_timing {*}$args
+  if {[lsearch -exact $args vt_swap] >= 0} {
+    slow_scan_paths
+  }
+}
+
+source flow/erodium_smu/release_eco.tcl
