@@ -180,8 +180,8 @@ check. A run named as "open" has run and still fails.
        only the sequencer's I1 valid register.
      - the grade's trial path report at placement (run grade-place-1:
        +56.9 ps), and flat timing at 0.833 ns in all eight instances
-       (runs grade-flat-1 and grade-route-5: the ingest paths positive;
-       the whole design open on 13 scan-input paths, ``tb/pending``)
+       (runs grade-flat-1 and grade-route-6: the ingest paths positive,
+       flat timing met in both modes)
    * - G2
      - Set in release 1.2.1's flow files, the grade's settings would change
        release 1.1's netlist. Release 1.2.1's connection list names cells
@@ -199,9 +199,9 @@ check. A run named as "open" has run and still fails.
      - ``ID`` reads 0x3D57_1300. The bench's identification constants are
        changed by the grade's bench patch alone.
      - the bench with the grade's ``ID`` and ``make check-grade-bench``
-       (both passing, the second planted as ``grade_bench_changed``);
-       ``make check-identification`` on the layout's tie pairs fails, since
-       the top's floorplan stage replaces the driving ties (``tb/pending``)
+       (both passing, the second planted as ``grade_bench_changed``), and
+       ``make check-identification`` on the layout's tie pairs (run
+       grade-route-6: 0x3D571300)
    * - G4
      - A ceiling on die area passes an outline of another shape, moved
        pins or a latency of 8.
@@ -209,7 +209,7 @@ check. A run named as "open" has run and still fails.
      - A ``[frozen]`` table at each level keeps release 1.2.1's ports,
        pins, pin order and outline, and the latency is locked at 7.
      - sign-off's frozen check and latency goals at both levels of the
-       grade (runs grade-route-4 and grade-route-5: passing)
+       grade (runs grade-route-4 and grade-route-6: passing)
    * - G5
      - The banks' power rises with the clock, and the slice's own IR-drop
        check had 0.15 % of margin at 1.0625 GHz.
@@ -218,14 +218,15 @@ check. A run named as "open" has run and still fails.
        slice's M5 straps may change, while its M6 supply pins and the top's
        grid and bumps stay.
      - sign-off's IR-drop check and ``make ir-drop`` at the grade's power,
-       at both levels (runs grade-route-4 and grade-route-5: slice 0.78 %
-       and 0.960 %, top 0.91 % and 1.214 %, all within their shares)
+       at both levels (runs grade-route-4 and grade-route-6: slice 0.78 %
+       and 0.960 %, top 0.91 % and 1.216 %, all within their shares)
    * - G6
      - Release 1.2's top has 48 of its 72 spare flops with their clock pins
        tied.
      - minor
      - In the grade, whose layout is new, spare flops are placed within
-       reach of a clock leaf.
-     - ``make check-spares`` on the grade: every slice spare flop is
-       clocked, but 64 of the top's 96 have their clock tied, since the
-       north strip still has no clock leaf (run grade-route-5, open)
+       reach of a clock leaf. The north strip has no clock tree, so the
+       flops of its groups are placed beside a register of the south strip
+       whose leaf has no spare flops yet, and take its clock.
+     - ``make check-spares`` on the grade: every spare flop clocked at
+       both levels (runs grade-route-4 and grade-route-6)

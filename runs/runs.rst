@@ -810,3 +810,25 @@ standard cells (banks and slices aside).
      - 0
      - 2,308.6 top
      - ``grade-route-5.rst``
+   * - grade-hold-3
+     - ``d54c8ca``
+     - slice, grade
+     - session on run grade-route-4's routed slice: slower cells on the west inputs' hold paths, not applied; +7.2 ps with HB1xp67 port buffers, but west_in[18] feeds the wrap
+     - +3.4 slice
+     - 0
+     - +4.8 slice
+     - 0
+     - 0
+     - 1,333.4 slice
+     - ``grade-hold-3.rst``
+   * - grade-route-6
+     - ``21f029f``
+     - top, grade
+     - no dummy loads, revision pairs kept, every spare flop clocked, scan inputs slowed by one cell where short: SIGNOFF PASS (recorded); flat met
+     - +14.9 top, +3.3 flat
+     - 0
+     - +11.6 top, +9.0 flat
+     - 0
+     - 0
+     - 2,304.4 top
+     - ``grade-route-6.rst``

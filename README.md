@@ -25,7 +25,8 @@ are written by the final stages, `make eco-pictures` and `make
 metal-pictures`, and scaled down with ImageMagick.
 
 **Status: release 1.2.1 signed off; speed grade 1200 (release 1.3) laid
-out at both levels and not signed off** (section Release 1.3, below).
+out at both levels with SIGNOFF PASS at each and flat timing met, and not
+signed off** (section Release 1.3, below).
 Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (`make signoff` with the release bars from a
 clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), after
 1.2 (commit `d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run
@@ -34,7 +35,7 @@ release-4) and 1.0 (commit `12ce881`, run release-3). It adds `STATUS[3]`
 routed top in the metal layers alone, from eight of its spare cells and one
 revision tie, with every cell of release 1.2 in its place. `tb/pending`
 lists release 1.2.1's one open item, the ingest hold repair's quarter
-(Release 1.1, below), and the grade's four. The figures of this README's
+(Release 1.1, below), and the grade's one, the slice's hold. The figures of this README's
 release 1.2.1 sections come from commit `dfc5dc6`, and the grade's from the
 runs that its section names.
 The RTL of the newest release is read from `build/metal/source`, which
@@ -87,57 +88,58 @@ Speed grade 1200 is release 1.2.1's function closed at 1.2 GHz (0.833 ns)
 at SS, to be released as release 1.3: a new implementation of both levels
 from the RTL, on new masks, that drops into release 1.2.1's place with the
 same outlines, pins, bumps, latency (7 cycles) and register map, and reads
-`ID` 0x3D57_1300 (specification, section Speed grade 1200). **It is not
-signed off**: both levels give SIGNOFF PASS on their own, but flat timing
-misses on 13 scan-input paths in `func`, and four other items are open
-(below). Its files are in `grade_1200/`: an RTL patch (I1 loads every
-cycle, so that `ingest_valid` reaches only the sequencer, and the grade's
-`ID`), a bench patch that changes only the identification constants, and
-the configurations and constraints that differ from release 1.2.1's. `make
-grade-source` copies the checkout to `build/grade_1200/source` with those
-files in place, and release 1.2.1's flow builds the grade there into
-`build/grade_1200`. Release 1.2.1's inputs are listed with their SHA-256
-in `release_1.2.1.sha256` and compared in CI (`make
-check-release-inputs`).
+`ID` 0x3D57_1300 (specification, section Speed grade 1200). Both levels
+give SIGNOFF PASS and flat timing is met, but **it is not signed off**:
+the slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after
+three attempts (`tb/pending`), and the grade has not yet been signed off at
+the release bars. Its files are in `grade_1200/`: an RTL patch (I1 loads
+every cycle, so that `ingest_valid` reaches only the sequencer, and the
+grade's `ID`), a bench patch that changes only the identification
+constants, and the configurations, flow steps and constraints that differ
+from release 1.2.1's. `make grade-source` copies the checkout to
+`build/grade_1200/source` with those files in place, and release 1.2.1's
+flow builds the grade there into `build/grade_1200`. Release 1.2.1's
+inputs are listed with their SHA-256 in `release_1.2.1.sha256` and
+compared in CI (`make check-release-inputs`).
 
 <img src="doc/images/grade_1200_erodium_smu_final.png" alt="routed erodium_smu, speed grade 1200" width="560">
 
-The routed top of speed grade 1200 (run grade-route-5, commit `74bf48e`);
+The routed top of speed grade 1200 (run grade-route-6, commit `21f029f`);
 its slice is in `doc/images/grade_1200_smu_slice_final.png` (run
 grade-route-4). The pictures are the final stages' `reports/final.png`,
 scaled down with ImageMagick.
 
 Figures of speed grade 1200 from runs grade-route-4 (slice, commit
-`d210fe8`) and grade-route-5 (top and flat, commit `74bf48e`), on the
-working trees of those commits; release 1.2.1's from run release-9 unless
-marked. Flow timing is the flow's own session on extracted parasitics,
-with the slices by their views.
+`d210fe8`) and grade-route-6 (top and flat, commit `21f029f`); release
+1.2.1's from run release-9 unless marked. Flow timing is the flow's own
+session on extracted parasitics, with the slices by their views.
 
 | Figure | Release 1.2.1 | Speed grade 1200 |
 |---|---|---|
 | Core clock at SS | 1.0625 GHz (0.941 ns) | 1.2 GHz (0.833 ns) |
-| Sign-off | SIGNOFF PASS at the release bars, both levels | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, the lock, frozen, equiv, rtl, gatesim, drc and levels checks among them, 2 of 2 planted faults caught; neither at the release bars |
-| Setup at SS: slice, top, flat | +12.6, +38.5, +33.1 ps | +3.6, +10.8, -14.7 ps (13 scan-input paths in `func`; `tb/pending`) |
-| Hold at FF: slice, top, flat | +6.1, +10.1, +6.1 ps | +4.9 (`tb/pending`), +12.5, +9.0 ps |
-| Wraps, flat setup at SS | +133.0, +122.6 ps | +4.1, +6.8 ps |
+| Sign-off | SIGNOFF PASS at the release bars, both levels | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, the lock, frozen, equiv, rtl, gatesim, drc and levels checks among them, 2 of 2 planted faults caught; neither yet at the release bars |
+| Setup at SS: slice, top, flat | +12.6, +38.5, +33.1 ps | +3.6, +14.9, +3.3 ps |
+| Hold at FF: slice, top, flat | +6.1, +10.1, +6.1 ps | +4.9 (`tb/pending`), +11.6, +9.0 ps |
+| Wraps, flat setup at SS | +133.0, +122.6 ps | +21.6, +11.7 ps |
 | Slice port groups, flat | positive in all eight instances | positive in all eight instances (`doc/grade_1200_flat_slack.rst`) |
-| Ingest ports at SS (flow timing) | +33.1 ps flat, `ingest_valid` to an I1 clock gate | `ingest_valid` to the sequencer +13.0 ps, `ingest_data` to I1 +14.5 ps |
-| Output ports at SS (flow timing) | not read in this form | +131.0 ps |
-| Clock insertion, mean at SS, and skew | slice 216.4 and 75.3 ps; top 383.8 and 208.5 ps | slice 230.3 and 90.8 ps; top 392.6 and 213.5 ps (skew with the banks and the slices' registers) |
-| Clock-path slew at SS, limit 90 ps | slice 68.7, top 48.4 ps | slice 71.6 ps; top 118.5 ps at two dummy loads (`tb/pending`) |
+| Ingest ports at SS (flow timing) | +33.1 ps flat, `ingest_valid` to an I1 clock gate | `ingest_valid` to the sequencer +47.5 ps, `ingest_data` to I1 +15.2 ps |
+| Output ports at SS (flow timing) | not read in this form | +133.2 ps |
+| Clock insertion, mean at SS, and skew | slice 216.4 and 75.3 ps; top 383.8 and 208.5 ps | slice 230.3 and 90.8 ps; top 385.1 and 213.0 ps (skew with the banks and the slices' registers) |
+| Clock-path slew at SS, limit 90 ps | slice 68.7, top 48.4 ps | slice 71.6, top 40.2 ps |
 | Cells at synthesis: slice, top | 6,033, 6,212 | 6,033, 6,205 |
-| Cell area routed: slice, top | 1,345.8, 2,246.3 um2 | 1,333.4, 2,308.6 um2 |
+| Cell area routed: slice, top | 1,345.8, 2,246.3 um2 | 1,333.4, 2,304.4 um2 |
 | Utilization routed: slice, top | 56.2 %, 90.3 % | 56.0 %, 90.4 % |
-| SLVT share: slice, top | 7.1 %, 1.6 % | 7.7 %, 1.1 % |
+| SLVT share: slice, top | 7.1 %, 1.6 % | 7.7 %, 0.9 % |
 | Power at the workload: slice, top | 50.17, 408.8 mW | 56.27, 460.7 mW |
 | IR drop by sign-off, VDD and VSS: slice, top | 0.690, 0.675 %; 0.695, 0.809 % (limits 1.0 and 2.0 %) | 0.78, 0.76 %; 0.78, 0.91 % (limits 1.2 and 1.8 %) |
-| IR drop by the own check, vectorless: slice, top | 0.852, 0.833 %; 0.900, 1.095 % | 0.960, 0.938 %; 0.997, 1.214 % |
-| Spares: slice, top | 25 and 36 groups, 2.36 % and 2.03 % (release-8) | 23 groups, 2.18 %, every flop clocked; 48 groups, 2.64 %, 64 of 96 flops with the clock tied |
-| `ID` | 0x3D57_1201 | 0x3D57_1300 in the bench and gatesim; the layout's revision pairs fail `make check-identification` (`tb/pending`) |
+| IR drop by the own check, vectorless: slice, top | 0.852, 0.833 %; 0.900, 1.095 % | 0.960, 0.938 %; 0.997, 1.216 % |
+| Spares: slice, top | 25 and 36 groups, 2.36 % and 2.03 % (release-8) | 23 groups, 2.18 %; 48 groups, 2.65 %; every flop clocked at both levels |
+| `ID` | 0x3D57_1201 | 0x3D57_1300 in the bench, gatesim and the layout's revision pairs |
 | Latency, throughput | 7 cycles, 32 stencils per cycle | 7 cycles, 32 stencils per cycle (both levels' bench) |
 
 What was tried, and what limits the grade (run records `grade-place-1`,
-`grade-flat-1`, `grade-route-2`, `grade-route-4` and `grade-route-5`):
+`grade-flat-1`, `grade-route-2`, `grade-route-4`, `grade-route-5`,
+`grade-hold-3` and `grade-route-6`):
 
 - At 0.833 ns the path from `ingest_valid` to the far I1 clock gates would
   have missed by about 75 ps: 515 ps outside, about 169 ps of port buffer
@@ -154,28 +156,32 @@ What was tried, and what limits the grade (run records `grade-place-1`,
 - Hold is what limits the slice: after the rebudget its exchange inputs
   keep about 9 ps of setup and 5 to 11 ps of hold alone, so hold repair
   finds no room for a delay cell on the west inputs, and the slice's hold
-  at FF is +4.9 ps, under release 1.2.1's +6.1 ps (`tb/pending`,
-  `grade_slice_hold`).
+  at FF is +4.9 ps. Slower port buffers would lift four of its five short
+  paths over +6.1 ps, but the fifth input, `west_in[18]`, ends the wrap in
+  `u_slice0`, which had +4.1 ps of flat setup in run grade-route-5 and
+  +21.6 ps in run grade-route-6 (run grade-hold-3). A change in the slice
+  lays the top out anew on new views, and was not made.
 - In the flow the scan enable is timed for hold alone: its tree to every
   scan flop with the hold delay that shift needs does not fit in 0.833 ns,
   and its setup repair stopped the incremental router (GRT-0228). Sign-off
   holds the enable constant in `func` and gives it 10 ns in `shift`.
-- The top's hold repair aims 3 ps higher than release 1.2.1's, since its
-  first routed layout read +9.3 ps at FF. On the scan inputs that added a
-  third delay cell, which flat setup then missed by 14.0 ps in `func`
-  (run grade-route-4). Repaired to release 1.2.1's target, they kept it
-  (run grade-route-5), and the 13 paths still miss by up to 14.7 ps.
+- Flat timing reads the scan inputs into the slices about 11 ps worse for
+  hold and 22 to 27 ps worse for setup than the top does through the
+  slice's view. With both levels padding them for hold, flat setup missed
+  by 14.7 ps in `func` (run grade-route-5). The top's flow now takes them
+  30 ps later, and its ECO slows one cell of the six whose hold came out
+  short, which left flat setup at +3.3 ps and hold at +9.0 ps (run
+  grade-route-6).
 
-The grade's own checks, run in its copy on its layouts: `targets`,
-`ir-drop`, `check-spares`, `scan-shift`, `four-state`, `check-bumps` and
-`check-top-floorplan` pass at both levels where they apply, and the slice's
-`clock-tree` is met; `flat-timing`, the top's `clock-tree` and
-`check-identification` fail, as `tb/pending` lists. `make grade-handoff`
-wrote both levels' stand-alone constraints and stopped at flat timing, so
-the grade's hand-off package is not yet written and `check-handoff-sdc` has
-not run on it.
+The grade's own checks, run in its copy on its layouts, pass at both
+levels where they apply: `flat-timing`, `clock-tree`, `targets`,
+`ir-drop`, `check-spares`, `check-identification`, `scan-shift`,
+`four-state`, `check-bumps` and `check-top-floorplan` (runs grade-route-4
+and grade-route-6). `make grade-handoff` writes the grade's package, and
+`check-handoff-sdc` passes on it.
 The full `make signoff` with the release bars from a clean checkout, which
-would sign off releases 1.2.1 and 1.3 together, was not run on this commit.
+signs off releases 1.2.1 and 1.3 together, was started on commit `21f029f`
+and has not finished.
 
 ## Release 1.2.1
 
@@ -376,24 +382,22 @@ For speed grade 1200: its limits, specification section, RTL and bench
 patches, configurations and constraints; release 1.2.1's inputs held by
 their digests in CI, and the grade's bench held to release 1.2.1's but for
 its identification, each check seen failing on a planted fault; both levels
-laid out at 0.833 ns with SIGNOFF PASS at each (not at the release bars),
-the lock, frozen, equiv, rtl and gatesim checks among them; the one
-rebudget from its first flat timing (runs grade-flat-1 and grade-route-4).
+laid out at 0.833 ns with SIGNOFF PASS at each (not yet at the release
+bars), the lock, frozen, equiv, rtl and gatesim checks among them; the one
+rebudget from its first flat timing (runs grade-flat-1 and grade-route-4);
+flat timing met in all eight instances and both modes, every spare flop
+clocked, the revision pairs reading 0x3D57_1300 from the layout, and the
+grade's hand-off package (run grade-route-6).
 
 Open:
 
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
-- Speed grade 1200, listed in `tb/pending`: flat setup in `func` misses by
-  up to 14.7 ps on 13 scan-input paths, which both levels pad for hold;
-  the slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, on its
-  west exchange inputs; the top's floorplan stage replaces the revision
-  pairs' driving ties, so `make check-identification` fails; two dummy
-  loads of the top's tree take 118.5 ps of slew at SS against 90 ps. Its
-  hand-off package is not written, its sign-off at the release bars and
-  the full `make signoff` with the release bars from a clean checkout have
-  not been run, and 64 of the top's 96 spare flops have their clock tied
-  where the grade aimed at none.
+- Speed grade 1200: the slice's hold at FF is +4.9 ps, under release
+  1.2.1's +6.1 ps, on five west exchange inputs, after three attempts
+  (`tb/pending`). The grade's sign-off at the release bars and the full
+  `make signoff` with the release bars from a clean checkout have not
+  finished.
 
 Weaknesses:
 
