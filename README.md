@@ -173,6 +173,31 @@ What was tried, and what limits the grade (run records `grade-place-1`,
   short, which left flat setup at +3.3 ps and hold at +9.0 ps (run
   grade-route-6).
 
+The worst flat setup path (run grade-route-6, `func`, SS, in ps) is an
+ingest data bit into I1, whose port carries the ingest hold repair:
+
+```
+                      515.0  936.6 v input external delay
+     1    0.6   15.0    1.4  938.0 v ingest_data[14] (in)
+     1    0.8   19.3   34.4  972.4 v hold12937/Y (HB1xp67_ASAP7_75t_R)
+     1    0.9   36.8  109.4 1081.7 v input1459/Y (HB4xp67_ASAP7_75t_R)
+     1    0.8   24.1   63.9 1145.6 v ingest_delay_10441/Y (HB2xp67_ASAP7_75t_R)
+                            1149.0   data required time
+                               3.3   slack (MET)
+```
+
+The slice's worst hold path (run grade-route-4, sign-off, `func`, FF, in
+ns) runs from a west exchange input to lane 0's x-1 output register:
+
+```
+                              0.0150    0.1446 v input external delay
+     1    0.8692    0.0068    0.0008    0.1454 v west_in[26] (in)
+     1    0.9825    0.0058    0.0126    0.1580 v input1875/Y (BUFx2_ASAP7_75t_R)
+     1    0.7027    0.0065    0.0131    0.1712 v _4357_/Y (AO21x1_ASAP7_75t_R)
+                                        0.1663   data required time
+                                        0.0049   slack (MET)
+```
+
 The grade's own checks, run in its copy on its layouts, pass at both
 levels where they apply: `flat-timing`, `clock-tree`, `targets`,
 `ir-drop`, `check-spares`, `check-identification`, `scan-shift`,
