@@ -832,3 +832,14 @@ standard cells (banks and slices aside).
      - 0
      - 2,304.4 top
      - ``grade-route-6.rst``
+   * - grade-hold-4
+     - ``3c9ba50``, with a trial ECO round
+     - slice, grade
+     - nine cells on the exchange inputs' hold paths slowed in the slice's ECO: routed clean on the second try, hold +5.0 ps, not committed
+     - +2.0 slice
+     - 0
+     - +5.0 slice
+     - 0
+     - 0
+     - not read
+     - ``grade-hold-4.rst``

@@ -91,7 +91,7 @@ same outlines, pins, bumps, latency (7 cycles) and register map, and reads
 `ID` 0x3D57_1300 (specification, section Speed grade 1200). Both levels
 give SIGNOFF PASS and flat timing is met, but **it is not signed off**:
 the slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after
-three attempts (`tb/pending`), and the grade has not yet been signed off at
+four attempts (`tb/pending`), and the grade has not yet been signed off at
 the release bars. Its files are in `grade_1200/`: an RTL patch (I1 loads
 every cycle, so that `ingest_valid` reaches only the sequencer, and the
 grade's `ID`), a bench patch that changes only the identification
@@ -139,7 +139,7 @@ session on extracted parasitics, with the slices by their views.
 
 What was tried, and what limits the grade (run records `grade-place-1`,
 `grade-flat-1`, `grade-route-2`, `grade-route-4`, `grade-route-5`,
-`grade-hold-3` and `grade-route-6`):
+`grade-hold-3`, `grade-route-6` and `grade-hold-4`):
 
 - At 0.833 ns the path from `ingest_valid` to the far I1 clock gates would
   have missed by about 75 ps: 515 ps outside, about 169 ps of port buffer
@@ -159,8 +159,10 @@ What was tried, and what limits the grade (run records `grade-place-1`,
   at FF is +4.9 ps. Slower port buffers would lift four of its five short
   paths over +6.1 ps, but the fifth input, `west_in[18]`, ends the wrap in
   `u_slice0`, which had +4.1 ps of flat setup in run grade-route-5 and
-  +21.6 ps in run grade-route-6 (run grade-hold-3). A change in the slice
-  lays the top out anew on new views, and was not made.
+  +21.6 ps in run grade-route-6 (run grade-hold-3). Nine such cells slowed
+  in a trial of the slice's ECO read +6.9 ps and more before routing, but
+  +5.0 ps once legalised and routed, with the slice's setup down to
+  +2.0 ps (run grade-hold-4), so the slice was left as it is.
 - In the flow the scan enable is timed for hold alone: its tree to every
   scan flop with the hold delay that shift needs does not fit in 0.833 ns,
   and its setup repair stopped the incremental router (GRT-0228). Sign-off
@@ -419,7 +421,7 @@ Open:
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
 - Speed grade 1200: the slice's hold at FF is +4.9 ps, under release
-  1.2.1's +6.1 ps, on five west exchange inputs, after three attempts
+  1.2.1's +6.1 ps, on five west exchange inputs, after four attempts
   (`tb/pending`). The grade's sign-off at the release bars and the full
   `make signoff` with the release bars from a clean checkout have not
   finished.
