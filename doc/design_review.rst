@@ -191,8 +191,8 @@ check. A run named as "open" has run and still fails.
        of release 1.2.1's only in the grade's copy of the checkout.
      - ``make check-release-inputs`` in continuous integration (seen
        failing on an edited and an added file, and planted as
-       ``release_input_edited``); the release run's five final DEF digests
-       against run release-9's are still to be read
+       ``release_input_edited``), and the five final DEF digests of run
+       release-10, equal to run release-9's
    * - G3
      - A new base that reads 0x3D57_1201 cannot be told from release 1.2.1.
      - serious

@@ -843,3 +843,14 @@ standard cells (banks and slices aside).
      - 0
      - not read
      - ``grade-hold-4.rst``
+   * - release-10
+     - ``21f029f``
+     - both, releases 1.2.1 and 1.3
+     - ``make signoff`` with the release bars from a clean clone: SIGNOFF PASS at all four levels, 39 of 39 steps; release 1.2.1's five DEF digests equal to release-9's
+     - +12.6 / +38.5 (1.2.1), +3.6 / +14.9 / +3.3 flat (1.3)
+     - 0
+     - +6.1 / +10.1 (1.2.1), +4.9 / +11.6 / +9.0 flat (1.3)
+     - 0
+     - 0
+     - 1,345.8 / 2,246.3 (1.2.1), 1,333.4 / 2,304.4 (1.3)
+     - ``release-10.rst``

@@ -24,11 +24,15 @@ is in `doc/images/erodium_smu_metal_change.png` (run metal-27). The pictures
 are written by the final stages, `make eco-pictures` and `make
 metal-pictures`, and scaled down with ImageMagick.
 
-**Status: release 1.2.1 signed off; speed grade 1200 (release 1.3) laid
-out at both levels with SIGNOFF PASS at each and flat timing met, and not
-signed off** (section Release 1.3, below).
+**Status: release 1.2.1 signed off; speed grade 1200 (release 1.3) with
+SIGNOFF PASS at the release bars at both levels and every own check
+passing, and not signed off**, because its slice's hold misses release
+1.2.1's (section Release 1.3, below). Run release-10 (`make signoff` with
+the release bars from a clean checkout of commit `21f029f`) passed both
+releases at all four levels, 39 of 39 steps.
 Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (`make signoff` with the release bars from a
-clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), after
+clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), and
+rebuilt by run release-10 with the same five final DEFs, after
 1.2 (commit `d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run
 release-4) and 1.0 (commit `12ce881`, run release-3). It adds `STATUS[3]`
 (`ERROR_ANY`) and metal revision 1 (`ID` 0x3D57_1201) to release 1.2's
@@ -89,10 +93,10 @@ at SS, to be released as release 1.3: a new implementation of both levels
 from the RTL, on new masks, that drops into release 1.2.1's place with the
 same outlines, pins, bumps, latency (7 cycles) and register map, and reads
 `ID` 0x3D57_1300 (specification, section Speed grade 1200). Both levels
-give SIGNOFF PASS and flat timing is met, but **it is not signed off**:
-the slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after
-four attempts (`tb/pending`), and the grade has not yet been signed off at
-the release bars. Its files are in `grade_1200/`: an RTL patch (I1 loads
+give SIGNOFF PASS at the release bars, flat timing is met and every own
+check passes (run release-10), but **it is not signed off**: the slice's
+hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after four attempts
+(`tb/pending`). Its files are in `grade_1200/`: an RTL patch (I1 loads
 every cycle, so that `ingest_valid` reaches only the sequencer, and the
 grade's `ID`), a bench patch that changes only the identification
 constants, and the configurations, flow steps and constraints that differ
@@ -110,14 +114,15 @@ grade-route-4). The pictures are the final stages' `reports/final.png`,
 scaled down with ImageMagick.
 
 Figures of speed grade 1200 from runs grade-route-4 (slice, commit
-`d210fe8`) and grade-route-6 (top and flat, commit `21f029f`); release
-1.2.1's from run release-9 unless marked. Flow timing is the flow's own
+`d210fe8`) and grade-route-6 (top and flat, commit `21f029f`), whose final
+DEFs run release-10 rebuilt unchanged from a clean checkout of `21f029f`;
+release 1.2.1's from run release-9 unless marked. Flow timing is the flow's own
 session on extracted parasitics, with the slices by their views.
 
 | Figure | Release 1.2.1 | Speed grade 1200 |
 |---|---|---|
 | Core clock at SS | 1.0625 GHz (0.941 ns) | 1.2 GHz (0.833 ns) |
-| Sign-off | SIGNOFF PASS at the release bars, both levels | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, the lock, frozen, equiv, rtl, gatesim, drc and levels checks among them, 2 of 2 planted faults caught; neither yet at the release bars |
+| Sign-off | SIGNOFF PASS at the release bars, both levels | SIGNOFF PASS at the release bars, both levels (release-10): slice 30 checks, top 32, the lock, frozen, equiv, rtl, gatesim and record checks among them, and the top's drc and levels, 2 of 2 planted faults caught |
 | Setup at SS: slice, top, flat | +12.6, +38.5, +33.1 ps | +3.6, +14.9, +3.3 ps |
 | Hold at FF: slice, top, flat | +6.1, +10.1, +6.1 ps | +4.9 (`tb/pending`), +11.6, +9.0 ps |
 | Wraps, flat setup at SS | +133.0, +122.6 ps | +21.6, +11.7 ps |
@@ -205,10 +210,9 @@ levels where they apply: `flat-timing`, `clock-tree`, `targets`,
 `ir-drop`, `check-spares`, `check-identification`, `scan-shift`,
 `four-state`, `check-bumps` and `check-top-floorplan` (runs grade-route-4
 and grade-route-6). `make grade-handoff` writes the grade's package, and
-`check-handoff-sdc` passes on it.
-The full `make signoff` with the release bars from a clean checkout, which
-signs off releases 1.2.1 and 1.3 together, was started on commit `21f029f`
-and has not finished.
+`check-handoff-sdc` passes on it. Run release-10, the full `make signoff`
+with the release bars from a clean checkout of `21f029f`, passed every step
+for both releases (record `runs/release-10.rst`).
 
 ## Release 1.2.1
 
@@ -409,8 +413,8 @@ For speed grade 1200: its limits, specification section, RTL and bench
 patches, configurations and constraints; release 1.2.1's inputs held by
 their digests in CI, and the grade's bench held to release 1.2.1's but for
 its identification, each check seen failing on a planted fault; both levels
-laid out at 0.833 ns with SIGNOFF PASS at each (not yet at the release
-bars), the lock, frozen, equiv, rtl and gatesim checks among them; the one
+laid out at 0.833 ns with SIGNOFF PASS at the release bars at each, the
+lock, frozen, equiv, rtl and gatesim checks among them (run release-10); the one
 rebudget from its first flat timing (runs grade-flat-1 and grade-route-4);
 flat timing met in all eight instances and both modes, every spare flop
 clocked, the revision pairs reading 0x3D57_1300 from the layout, and the
@@ -422,9 +426,7 @@ Open:
   `tb/pending` (31 % reached).
 - Speed grade 1200: the slice's hold at FF is +4.9 ps, under release
   1.2.1's +6.1 ps, on five west exchange inputs, after four attempts
-  (`tb/pending`). The grade's sign-off at the release bars and the full
-  `make signoff` with the release bars from a clean checkout have not
-  finished.
+  (`tb/pending`), so the grade is not signed off.
 
 Weaknesses:
 
