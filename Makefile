@@ -143,11 +143,12 @@ include tests/flat.mk
 include tests/clock.mk
 include tests/ir_drop.mk
 include grade_1200/grade.mk
+include h128/h128.mk
 
 # the test command that continuous integration runs
 .PHONY: test
 test:
-	bash scripts/test.sh
+	status=0; bash scripts/test.sh || status=1; bash h128/test.sh || status=1; exit $$status
 
 # sign-off from a clean checkout: both levels to GDS with their hand-off
 # views, the sign-off command on each, and the project's own checks

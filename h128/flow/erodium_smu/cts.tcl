@@ -1,0 +1,1 @@
+../../../grade_1200/flow/erodium_smu/cts.tcl
