@@ -51,16 +51,16 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=heights +seed=1",
+      "+test=heights +seed=1 +also=tiles",
       "+test=tall +seed=2",
       "+test=boundaries +seed=3",
       "+test=streams +seed=4",
       "+test=drops +seed=5",
       "+test=core_reset +seed=6",
-      "+test=reg_reset +seed=7",
+      "+test=reg_reset +seed=7 +also=id",
       "+test=both_resets +seed=8",
       "+test=both_resets +seed=9",
-      "+test=registers",
+      "+test=registers +also=shape_reserved",
       "+test=random +seed=10"
     ]
   },

@@ -9,9 +9,11 @@ by release 1.2, the first change to the RTL after its freeze. S7 is met by
 release 1.2.1, in the top's metal layers alone, and
 H6 was found in the hand-off of release 1.2. G1 to G6 were found in the
 review of the plan of speed grade 1200 and are met by the grade, release
-1.3. The fix stands in the specification, and the last column names the
-bench run or layout run that covers it, or for G1 to G6 the kind of run or
-check. A run named as "open" has run and still fails.
+1.3. D1 to D5, in the second table, were found in the review of the plan of
+the derivative H128, release 1.4. The fix stands in the specification, and
+the last column names the bench run or layout run that covers it, or for G1
+to G6 and D1 to D5 the kind of run or check. A run named as "open" has run
+and still fails, and a check named as "to be closed by" has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +232,94 @@ check. A run named as "open" has run and still fails.
        whose leaf has no spare flops yet, and take its clock.
      - ``make check-spares`` on the grade: every spare flop clocked at
        both levels (runs grade-route-4 and grade-route-6)
+
+Review of the derivative H128 plan (release 1.4)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The draft top limits held the latency only at 9 cycles or less, with
+       no bound on its spread, so a derivative with one stage more would
+       pass.
+     - serious
+     - Locked latency goals at ``erodium_smu_h128``, minimum 7 and maximum
+       7.
+     - to be closed by the bench's latency figures in sign-off's goals at
+       the derivative's top
+   * - D2
+     - Narrowing ``in_row`` to 7 bits takes a slot from the slice's south
+       edge, whose pins are spread evenly. ``scan_in[0]`` would move from
+       slot 81 to 80. The top places each slice's scan pins among its 128
+       ingest pins by their offset, so it would move
+       ``ingest_data[128s+56]`` across them in seven slices, and
+       ``pin_order`` against release 1.2.1's top would fail.
+     - serious
+     - The slice's pins keep release 1.2.1's slots, with the eighth
+       ``in_row`` slot left empty. The derivative's top floorplan check
+       compares the x place of every top pin with release 1.2.1's.
+     - to be closed by sign-off's frozen ``pin_order`` at the derivative's
+       top and by the top floorplan check, which is to be seen failing once
+       on a moved pin
+   * - D3
+     - Nothing locked held the width. The unchanged floorplan scripts size
+       the core at 1:2, which gives a 54.6 x 109.4 um slice and a top
+       459.0 um wide, both within their area ceilings, with slice 7's pins
+       25 um further west and one bump column fewer. The project's own
+       floorplan check would also fail the planned slice, whose outline is
+       not 1:2.
+     - serious
+     - Locked ``die_width_um`` goals, 58.21 to 58.22 um in the slice and
+       487.76 to 487.77 um at the top, and the derivative's floorplan check
+       holding the width and 48 % utilization at the start.
+     - to be closed by sign-off's goals at both levels and the derivative's
+       floorplan check
+   * - D4
+     - The 64-entry bank carries its power on 19 VDD and 20 VSS supply
+       shapes against 45 and 45, and at release 1.2.1's bump placement the
+       last VSS row does not fit on the shorter top (48 VSS bumps against
+       64 VDD). Release 1.2.1's own check read 0.852 % of 1.0 % in the
+       slice and 1.095 % on the top's VSS.
+     - serious
+     - The 3 % is shared as 1.2 % in the slice and 1.8 % at the top. The
+       slice's M5 straps may be made denser, and its M6 supply pins stay.
+       The top's bump rows are placed again with equal counts on both
+       rails.
+     - to be closed by sign-off's IR-drop check and ``make ir-drop`` at
+       both levels of the derivative, and by ``make check-bumps`` on the
+       committed bump list
+   * - D5
+     - The list of inputs guarding release 1.2.1 covered its RTL, bench,
+       flow and constraints, but not the Makefile, the scripts, the tests
+       or release 1.3's inputs, while the bank's name and the 1:2 outline
+       are fixed in scripts outside it.
+     - serious
+     - One list of every file that the make targets of releases 1.2.1 and
+       1.3 read, compared in continuous integration. The derivative's files
+       stand in a folder of their own. The seven final DEF digests of
+       releases 1.2.1 and 1.3 equal run release-10's (247d0f71, a16eed71,
+       13908853, 5d9b8bff, fba4012b, 2f12a831, 8a593fb4).
+     - to be closed by the list's comparison in continuous integration,
+       which is to be seen failing once on an edited script, and by the
+       release run's DEF digests
+
+The same review raised lesser points, which the specification meets in its
+section Derivative H128 without a row of their own:
+
+- the block-code rule, stated in the interface manual and the integration
+  notes as well
+- ``SHAPE`` bit 7 reserved, and the bench's shape mask narrowed with it
+- the reference model's largest height, parity shift and entry count
+- the project's own model of the 64-entry bank
+- a check that bounds the derivative's bench patch
+- the slice's clock-tree script finding the banks by their macro name
+- pin access at the 64-entry bank's denser read-data pins
+- the hold of the exchange paths on which the grade's slice missed release
+  1.2.1's

@@ -18,7 +18,9 @@ is the layout of run slice-route-4 byte for byte. Release 1.0 was commit
 ``12ce881`` (run release-3). The two differ in the top's hold repair on the
 ingest paths and in the ``shift`` constraint files. Speed grade 1200,
 released as release 1.3, runs release 1.2.1's function at 1.2 GHz on new
-masks (section Speed grade 1200, below).
+masks (section Speed grade 1200, below). The derivative H128, release 1.4,
+is release 1.2.1's function for tiles of up to 128 rows on a shorter
+outline of the same width (section Derivative H128, below).
 
 Block
 -----
@@ -456,3 +458,68 @@ hand-off package, in the folder ``build/grade_1200/handoff``, and replace
 the figures of this manual for the grade. Software tells the grade from
 release 1.2.1 (0x3D57_1201) by the minor release field of ``ID``
 (*Erodium-SMU interface*, section Identification).
+
+Derivative H128
+---------------
+
+The derivative H128 is release 1.2.1's function for tiles of 1 to 128 rows,
+built with the kit's 64-entry bank ``fakeregfile_64x64`` and laid out anew
+at both levels as release 1.4 (*Erodium-SMU specification*, section
+Derivative H128). It runs at release 1.2.1's clock and takes release
+1.2.1's width in the cluster's floorplan, with a shorter outline. Releases
+1.2.1 and 1.3 stay available.
+
+=============================  ===============================================
+Item                           Derivative H128 against release 1.2.1
+=============================  ===============================================
+top outline                    the same width, 487.8 um, and about 117 um high
+                               against 130.7 um
+slice outline and places       58.2 x 102.6 um against 58.2 x 116.4 um,
+                               abreast in ``R0`` at the same pitch and channels
+top pins                       the same x places and order on every edge
+                               (section Block), the north-edge pins on the
+                               lower north edge
+bumps                          rows placed again for the new height, with equal
+                               counts on both rails, in the same columns
+latency, port budgets          the same, 7 cycles from an ingest row to its
+                               output
+register map                   the same, with ``SHAPE``'s height field in bits
+                               [6:0] and bit 7 reserved
+``clk``                        1.0625 GHz at most, 100 MHz in ``shift``
+bank view                      the kit's ``fakeregfile_64x64.lib`` in place of
+                               ``fakeregfile_128x64.lib``
+IR-drop shares                 1.2 % in the slice and 1.8 % at the top
+``ID``                         0x3D58_1400
+=============================  ===============================================
+
+The block code of ``ID`` names the range of tile heights, 0x3D57 for up to
+256 rows and 0x3D58 for up to 128. A driver written for 256 rows that
+writes a height above 128 to the derivative gets the height field modulo
+128, because bit 7 is dropped, so software must tell the block by its
+``ID`` (*Erodium-SMU interface*, section Derivative H128).
+
+The derivative's timing, power and IR-drop figures have not been measured
+yet. An integrator takes them from the files below, which the derivative's flow
+writes into ``build/h128`` (``make h128-layouts``), and they replace the
+figures of this manual for the derivative.
+
+=======================  ===================================================================
+Item                     Source
+=======================  ===================================================================
+outline, pins            the abstract views ``smu_slice/views/smu_slice.lef`` and
+                         ``erodium_smu/views/erodium_smu.lef``
+bumps                    the bump list in the top's sign-off configuration
+                         (``signoff/erodium_smu_h128.toml``), which ``make check-bumps``
+                         compares with the top's grid
+timing                   the Liberty views of both levels at SS, TT and FF in their
+                         ``views`` folders, the top's constraints (release 1.2.1's) and the
+                         slice's (``h128/constraints``)
+clock insertion          ``make clock-tree`` on the derivative's layouts
+power, IR drop           the derivative's sign-off reports at the workload, and ``make
+                         ir-drop`` on its layouts
+``ID``                   ``make check-identification``, which reads the revision from the
+                         top's tie pairs
+=======================  ===================================================================
+
+The project's own checks are run on the derivative in its copy of the
+checkout (``build/h128/source``), as on the grade.

@@ -124,9 +124,10 @@ Address   Name                 Access  Reset        Fields
                                                     [11:8] minor release, [7:0] metal revision
 ========  ===================  ======  ===========  ===========================================
 
-Unused bits read 0. ``STREAM_ACTIVE`` is 1 from the first accepted row of a
-stream until the stream ends. ``PIPE_BUSY`` is 1 while an accepted row or
-flush row has not yet left the output register. A write to ``ERROR`` in the
+Unused bits read 0. In release 1.4 ``HEIGHT`` is [6:0] and bit 7 is
+reserved (section Derivative H128). ``STREAM_ACTIVE`` is 1 from the first
+accepted row of a stream until the stream ends. ``PIPE_BUSY`` is 1 while an
+accepted row or flush row has not yet left the output register. A write to ``ERROR`` in the
 same cycle as a new error leaves that error set.
 
 ``ERROR_ANY`` is 1 while any bit of ``ERROR`` is set and 0 otherwise. It is
@@ -143,15 +144,15 @@ Identification
 Its value is fixed in the layout, so it is the same after reset and at any
 time after.
 
-========  ==============  =============  ===========  ============================================
-Bits      Field           Release 1.2.1  Release 1.3  Content
-========  ==============  =============  ===========  ============================================
-[31:16]   block code      0x3D57         0x3D57       the same in every release of Erodium-SMU
-[15:12]   major release   1              1
-[11:8]    minor release   2              3
-[7:0]     metal revision  0x01           0x00         0 for a new base, set anew by each revision in
-                                                      the metal layers alone
-========  ==============  =============  ===========  ============================================
+========  ==============  =============  ===========  ===========  ==========================================
+Bits      Field           Release 1.2.1  Release 1.3  Release 1.4  Content
+========  ==============  =============  ===========  ===========  ==========================================
+[31:16]   block code      0x3D57         0x3D57       0x3D58       the block and its range of tile heights
+[15:12]   major release   1              1            1
+[11:8]    minor release   2              3            4
+[7:0]     metal revision  0x01           0x00         0x00         0 for a new base, set anew by each
+                                                                   revision in the metal layers alone
+========  ==============  =============  ===========  ===========  ==========================================
 
 Release 1.2.1 is metal revision 1 of release 1.2, so its ``ID`` reads
 0x3D57_1201 where release 1.2 reads 0x3D57_1200.
@@ -161,6 +162,17 @@ new base, with the same ports, registers and latency. Its ``ID`` reads
 0x3D57_1300, and a later revision of it in metal would read 0x3D57_1301.
 Software tells the grade from release 1.2.1 by the minor release field,
 3 against 2.
+
+Release 1.4 is the derivative H128, release 1.2.1's function for tiles of 1
+to 128 rows on a new base (section Derivative H128). Its ``ID`` reads
+0x3D58_1400, and a later revision of it in metal would read 0x3D58_1401.
+
+The block code names the block and the tile heights that it takes, 0x3D57
+for 1 to 256 rows and 0x3D58 for 1 to 128. Both blocks have the same
+register map, and a driver written for 256 rows runs on the derivative
+without an error but with a wrong height for tiles above 128 rows. Software
+must therefore read the block code before it writes ``SHAPE``, and tells
+releases of one block apart by the minor release field.
 
 A write to ``ID`` is acknowledged and changes nothing, in ``ID`` or in any
 other register. Releases 1.0 and 1.1 have no ``ID``, and their address 0x07
@@ -284,3 +296,32 @@ end of ``m + 3``, gives ``west_out`` and ``east_out`` in ``m + 4`` and, when
 ``in_emit`` is set, ``out_valid`` in ``m + 5``. ``west_in`` and ``east_in``
 are sampled at the end of ``m + 4``. ``cfg_*`` must be stable from ``m + 3``
 to ``m + 4``, which the top's configuration rule gives.
+
+Derivative H128
+---------------
+
+The derivative H128 (release 1.4) has release 1.2.1's ports, registers,
+addresses, latency and timing, for tiles of 1 to 128 rows. Its height field
+and the slice's row port are one bit narrower.
+
+====================  ==================================  ==================================
+Item                  Release 1.2.1                       Derivative H128
+====================  ==================================  ==================================
+``SHAPE.HEIGHT``      [7:0], ``H-1``, heights 1 to 256    [6:0], ``H-1``, heights 1 to 128
+``SHAPE`` bit 7       ``HEIGHT[7]``                       reserved, reads 0, ignored on a
+                                                          write
+``ACTIVE_SHAPE``      the active copy of ``SHAPE``        the same, bit 7 reading 0
+slice ``in_row``      8 bits                              7 bits
+``ID``                0x3D57_1201                         0x3D58_1400
+====================  ==================================  ==================================
+
+Rows ``y`` run from 0 to ``H-1`` with ``H`` at most 128. ``DEPTH`` and
+``PERIODIC`` keep their bits, and every other rule of this manual holds
+unchanged.
+
+A write of ``SHAPE`` keeps bits [6:0] of the height field and drops bit 7,
+so the field is taken modulo 128. A driver written for 256 rows that sets a
+height ``H`` above 128 gets tiles of ``H - 128`` rows (a height of 200 runs
+as 72 rows, and 256 as 128), and no error bit is set. A read of ``SHAPE``
+returns the field as the block took it. Software tells the two blocks apart
+by the block code of ``ID`` (section Identification).

@@ -706,6 +706,13 @@ revision ties. Its patches ``eco/error_summary_rtl.patch`` and
 still builds releases 1.1 and 1.2 unchanged. The newest release's RTL is
 read from that copy.
 
+Speed grade 1200 (release 1.3) and the derivative H128 (release 1.4) are
+new bases. Each applies patches of its own after release 1.2.1's, in a copy
+of the checkout, and leaves release 1.2.1's files as they are (sections
+Speed grade 1200 and Derivative H128). The derivative narrows ``SHAPE``'s
+height field and the slice's ``in_row`` to 7 bits, because its banks hold
+half as many rows.
+
 ========  ========================================  ============================================
 Release   Commit and run                            Change
 ========  ========================================  ============================================
@@ -719,6 +726,17 @@ Release   Commit and run                            Change
                                                     1.1's routed layouts
 1.2.1     ``dfc5dc6``, metal-1 to metal-27 and      ``STATUS[3]`` (``ERROR_ANY``) and metal
           release-9                                 revision 1, in the top's metal layers alone
+1.3       ``21f029f``, grade-route-4,               speed grade 1200, release 1.2.1's function
+          grade-route-6 and release-10, not         at 1.2 GHz on new masks, with I1 loading on
+          signed off                                every cycle, ``ID`` 0x3D57_1300
+1.4       in progress from the derivative's first   derivative H128 for tiles of 1 to 128 rows,
+          synthesis                                 on 64-entry banks, with ``SHAPE.HEIGHT`` and
+                                                    the slice's ``in_row`` in 7 bits, shorter
+                                                    outlines at release 1.2.1's widths and pin
+                                                    places, and bump rows placed again. ``ID``
+                                                    reads 0x3D58_1400. Its block code 0x3D58
+                                                    names the 128-row range, where 0x3D57 names
+                                                    the 256-row one
 ========  ========================================  ============================================
 
 Release 1.2 ECO
@@ -1125,3 +1143,276 @@ reaches the sequencer alone           (design review, G1)                       
                                       release 1.2.1 (design review, G3)         ``make check-identification`` and
                                                                                 ``make check-grade-bench``
 ====================================  ========================================  ========================================
+
+Derivative H128
+---------------
+
+The derivative H128 is release 1.2.1's function for accelerators whose
+tiles are at most 128 rows high. Its banks are the kit's 64-entry
+``fakeregfile_64x64`` in place of the 128-entry ``fakeregfile_128x64``, so
+both levels are shorter. It is to be released as release 1.4, implemented
+again from the RTL at both levels on new masks. Releases 1.2.1 and 1.3 are
+left as they are and are still built.
+
+The derivative runs at release 1.2.1's clock, 1.0625 GHz at SS (0.63 V,
+100 C), with the same corners, modes, clock uncertainty, port budgets and
+latency. The modules and instance names are release 1.2.1's, and sign-off
+names the two levels ``smu_slice_h128`` and ``erodium_smu_h128``.
+
+==========================  ================================  ================================
+Item                        Release 1.2.1                     Derivative H128
+==========================  ================================  ================================
+tile height                 1 to 256 rows                     1 to 128 rows
+function, register map      *Erodium-SMU interface*           the same, with ``SHAPE.HEIGHT``
+                                                              in bits [6:0]
+latency                     7 cycles from an ingest row to    the same
+                            its output
+``clk`` at SS               1.0625 GHz (0.941176 ns)          the same
+bank                        ``fakeregfile_128x64``, 128       ``fakeregfile_64x64``, 64
+                            entries, 8.36 x 33.6 um           entries, 8.36 x 28.0 um
+slice ``in_row``            8 bits                            7 bits
+slice outline               58.2 x 116.4 um                   58.212 x 102.600 um
+slice places, channels      eight abreast in ``R0``           the same pitch and channels
+top outline                 487.8 x 130.7 um                  487.8 x about 117 um
+top pins                    places and order as in            the same x places and order
+                            *Erodium-SMU integration*,
+                            section Block
+bumps                       64 a rail in four rows            rows placed again for the
+                                                              new height, equal counts on
+                                                              both rails
+IR-drop shares              1.0 % slice, 2.0 % top            1.2 % slice, 1.8 % top
+``ID``                      0x3D57_1201                       0x3D58_1400
+==========================  ================================  ================================
+
+The 64-entry bank is 1R1W like the 128-entry one, with its pins on its west
+edge on M4 and 6 address bits. Its Liberty view is again typical only, and
+it charges the same energy for an access.
+
+Function
+~~~~~~~~
+
+Rows ``y`` run from 0 to at most 127. A row's bank and pair follow the
+rule of section Data organisation unchanged, and its address drops the
+row's top bit:
+
+::
+
+    bank    = (w + 2*y + 4*p) mod 8      w = word, 0 or 1
+    address = {p, y[6:2]}                6 bits, 64 entries
+
+Each role's address in section Data organisation takes ``[6:2]`` of its row
+in place of ``[7:2]``, so the parity moves from address bit 6 to bit 5. In
+the example given there (``y = 5``, ``pc = 1``), the center, y+1 and y-1 are
+read at address 33 in place of 65. The z-1 row is read, and the arriving
+row written, at address 1 as before.
+
+The rules of section Read-before-write hold with 128 in place of 256. At a
+height of 128 the y-1 read of row 0 would meet the write of row 127 at one
+address and one edge. That read is never issued, because the boundary value
+replaces y-1 in row 0 and a role whose data the boundary value replaces is
+not read. Forwarding from the bypass register covers heights 1 and 2 as
+before.
+
+The kit's model of the 64-entry bank has the wrong ports, so the project
+writes its own, with 64 entries (``h128/sim/fakeregfile_64x64.sv``). Like
+the 128-entry model, it returns X for a read and a write of one address at
+one edge and reports such an access with a failed assertion.
+
+``SHAPE.HEIGHT`` holds ``H-1`` in bits [6:0]. Bit 7 is reserved. It reads
+0, and a write ignores it. ``ACTIVE_SHAPE`` is narrowed in the same way. The
+sequencer's row counter, the I2 row field under each slice and the slice's
+``in_row`` carry 7 bits. Every other field, address and port is release
+1.2.1's (*Erodium-SMU interface*, section Derivative H128).
+
+``ID`` reads 0x3D58_1400, which is block code 0x3D58, release 1.4 and metal
+revision 0. The block code names the block and its height range, and a
+driver written for 256 rows loses bit 7 of the height on the derivative
+(*Erodium-SMU interface*, section Identification). A later change in the
+derivative's metal layers would read 0x3D58_1401.
+
+Floorplan
+~~~~~~~~~
+
+The slice keeps release 1.2.1's width of 58.212 um. The top therefore keeps
+its width of 487.764 um, its slice pitch and channels, its bump columns and
+the x place and order of every pin. Both widths are locked goals of
+sign-off, 58.21 to 58.22 um and 487.76 to 487.77 um.
+
+The slice's height follows from 48 % utilization at the floorplan, with the
+cell area of the derivative's first synthesis:
+
+==============================  ===================  ===================
+Figure                          Release 1.2.1        Derivative H128
+==============================  ===================  ===================
+slice cells at synthesis        6,033                6,013
+cell area                       884 um2              882.6 um2
+bank area                       2,247 um2            1,872.6 um2
+core area at 48 %               6,523 um2            5,740.1 um2
+core                            57.1 x 114.2 um      57.132 x 100.440 um
+die                             58.2 x 116.4 um      58.212 x 102.600 um
+die area                        6,774.1 um2          5,972.6 um2
+outline, wide to tall           1:2                  about 1:1.76
+==============================  ===================  ===================
+
+The core is the die's width less release 1.2.1's side margins of 0.54 um.
+Its height is the core area over that width in whole rows of 0.27 um, 372
+rows. With release 1.2.1's south and north margins of 1.08 um the die is
+102.600 um high, under the locked ceiling of 6,050 um2, and rows, tracks and
+pins keep their offsets from the die's corner. Release 1.2.1's floorplan
+script sizes the core at 1:2, which would give a slice of 54.6 x 109.4 um,
+a top 459.0 um wide and one bump column fewer. The derivative's script
+fixes the width and takes as many rows as 48 % needs, and its floorplan
+check holds the width and the starting utilization (design review, D3).
+
+The banks keep release 1.2.1's two rows of four, each row two facing pairs,
+and each pair is 5.6 um shorter. The south and north bands shrink with the
+outline.
+
+The slice's pins keep release 1.2.1's slots. The seven bits of ``in_row``
+take the first seven of its eight slots on the south edge, and the eighth
+is left empty, so that every other pin keeps its place. Spread evenly over
+one slot fewer, the south-edge pins would shift, ``scan_in[0]`` from slot 81
+to 80. The top places each slice's scan pins among its 128 ingest pins by
+their offset, so ``ingest_data[128s+56]`` would cross them in seven slices
+and the top's pin order would no longer be release 1.2.1's (design review,
+D2). The north-edge pins keep their x places and order on the new edge.
+
+The top's south and north strips keep their heights, so the top is about
+487.8 x 117 um, some 57,000 um2 against the locked ceiling of 57,700 um2.
+The top's sign-off ``[frozen]`` table keeps the ports and the pin order of
+release 1.2.1's routed top, and the derivative's top floorplan check
+compares the x place of every top pin with release 1.2.1's.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The 64-entry bank takes the same power as the 128-entry one through fewer
+supply shapes, 19 on VDD and 20 on VSS against 45 on each. Release 1.2.1's
+own IR-drop check read 0.852 % in the slice against 1.0 %, and 1.095 % on
+the top's VSS (run release-9). The 3 % a rail is therefore shared as 1.2 %
+in the slice and 1.8 % at the top, as in speed grade 1200. The slice's M5
+straps over the banks may be made denser, and its M6 supply pins stay.
+
+The top's bumps land on its M9 straps every 30 um on each rail, in release
+1.2.1's columns (section Power). At release 1.2.1's row placement the last
+VSS row no longer fits on the shorter top, which would leave 48 VSS bumps
+against 64 VDD. The rows are placed again for the new height so that both
+rails keep equal counts. The bump list is committed in the top's sign-off
+configuration, and ``make check-bumps`` compares it with the list that the
+top's grid stage writes.
+
+Limits
+~~~~~~
+
+The derivative is signed off against locked limits of its own at both
+levels, ``signoff/smu_slice_h128.limits.toml`` and
+``signoff/erodium_smu_h128.limits.toml``, which the configurations
+``signoff/smu_slice_h128.toml`` and ``signoff/erodium_smu_h128.toml``
+include.
+
+==================================  ==================================================
+Limit                               Derivative H128
+==================================  ==================================================
+``clk`` period (``func``)           0.941176 ns (1.0625 GHz), as in release 1.2.1
+``ingest_*`` input delay            515 ps
+``out_*`` output delay              330 ps
+register port                       4.5 ns on its 10 ns ``reg_clk``
+``shift``                           scan shift at 100 MHz
+clock uncertainty                   30 ps setup, 10 ps hold
+routing                             slice M1 to M6, top M1 to M7 with M8 and M9 for
+                                    power
+throughput                          32 stencils a cycle
+latency                             7 cycles, minimum and maximum, with no spread
+cells at synthesis                  at most 12,000 in the slice and 12,500 in the
+                                    top's own logic
+slice die width                     58.21 to 58.22 um
+slice die area                      at most 6,050 um2
+top die width                       487.76 to 487.77 um
+top die area                        at most 57,700 um2
+static IR drop                      1.2 % in the slice, 1.8 % at the top
+==================================  ==================================================
+
+A latency ceiling of 9 cycles would pass a derivative with one stage more,
+so the top's latency goals are locked at 7 cycles both ways (design review,
+D1).
+
+The derivative is ready for release when it meets the targets below.
+
+===================================  ====================================================
+Target                               Bar
+===================================  ====================================================
+sign-off                             SIGNOFF PASS at the release bars at both levels,
+                                     with planted faults caught at both
+flat timing                          met in all eight slice contexts, in both modes, at
+                                     SS and FF, after one rebudget from the derivative's
+                                     flat figures
+hold at FF                           no thinner than release 1.2.1's, +6.1 ps in the
+                                     slice, +10.1 ps at the top and +6.1 ps flat
+static IR drop                       within 1.2 % in the slice and 1.8 % at the top,
+                                     by sign-off and by ``make ir-drop``
+SLVT share                           at most 25 % of each level's cells
+===================================  ====================================================
+
+The grade's slice missed release 1.2.1's hold on its west exchange inputs,
+whose setup at 0.833 ns left no room for a delay cell. The derivative has
+release 1.2.1's period and budgets on the same paths, and their hold at FF
+is held to the slice's +6.1 ps like every other path.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+The clock is release 1.2.1's, and so are the figures derived from it. Every
+pin of both clock trees is held to 90 ps at every corner (section Clock
+distribution). The register-port crossings into ``clk`` and each reset pin
+to its synchronizer's first stage take a maximum delay of one period,
+941.2 ps. The flat timing and the budgets follow sections Budgets and
+Rebudget. The slice starts from release 1.2.1's budgets after its
+rebudget, and is rebudgeted once from the derivative's first flat timing by
+the same rule.
+
+Build
+~~~~~
+
+The derivative's files are kept in the folder ``h128``: its RTL and bench
+patches, its flow files, its slice constraints and its bank model. ``make
+h128-source`` makes a copy of the checkout in ``build/h128/source``. The
+copy holds release 1.2.1's patched RTL, bench and model with the
+derivative's patches applied after release 1.2.1's, and links to release
+1.2.1's flow, constraints, scripts and tests. Release 1.2.1's files that
+name the 128-entry bank are copied with the 64-entry bank's name, among
+them the slice's bank placement, clock tree and power grid scripts, so the
+slice's clock tree finds the banks by the new macro name. Each of the
+derivative's own files takes the place of release 1.2.1's, which it finds
+beside it as ``release_NAME``. Release 1.2.1's flow then builds the
+derivative into ``build/h128``, and ``make h128-layouts`` takes both levels
+to GDS with their views.
+
+The slice's flow differs from release 1.2.1's in its floorplan (the fixed
+width above), in its pin script, which leaves the eighth ``in_row`` slot
+empty, and in its clock tree stage, which adds the spare groups once the
+tree is built. The top takes speed grade 1200's changes to its flow
+(section Speed grade 1200, Build): no dummy loads on the clock tree, the
+revision tie pairs kept whole through the tie repair, and every spare flop
+on a leaf of the tree. Spare groups and revision ties follow release 1.2's
+rules at both levels (sections Spare cells and Identification).
+
+The 64-entry bank's read-data pins stand 0.096 um apart on M4, against
+0.144 um on the 128-entry bank, so the router reaches them on fewer tracks,
+and pin access at the banks is checked when the slice is routed.
+
+The derivative's bench patch changes the identification constants of the
+bench package and of the reference model, and the bench's shape mask to
+0x0001_FF7F, with bit 7 reserved. In the reference model it also changes
+the largest height to 128, the parity's place in the bank address to bit 5
+and the banks' entries to 64. A check fails if the derivative's bench or
+model differs from release 1.2.1's anywhere else, as ``make
+check-grade-bench`` does for the grade.
+
+Releases 1.2.1 and 1.3 are left untouched. Release 1.2.1's list of inputs
+covers its RTL, bench, flow and constraints, but the bank's name and the
+1:2 outline are also set in the Makefile and in scripts outside it (design
+review, D5). One list of every file that the make targets of releases 1.2.1
+and 1.3 read, with its SHA-256, is therefore compared in continuous
+integration, and the derivative's files stand in a folder of their own. The
+seven final DEFs of the two releases must keep the SHA-256 digests of run
+release-10.

@@ -55,6 +55,8 @@ h128-top-place: h128-slice-place
 
 h128-place: h128-top-place
 
+include h128/bench.mk
+
 # CI: the derivative's slice through global placement and its top synthesised
 .PHONY: h128-ci-place h128-top-synth
 h128-ci-place: h128-source
@@ -72,3 +74,93 @@ h128-top: h128-slice
 	$(H128_MAKE) top-views
 
 h128-layouts: h128-top
+
+# The own checks run in the copy, where build is the derivative's folder
+# and the configurations and constraints are the derivative's; LAYOUTS=build
+# takes the derivative's layouts and slice views.
+H128_CHECK := $(H128_MAKE) LAYOUTS=build
+
+# the derivative's design files as the copy names them, for make four-state
+# there
+.PHONY: h128-four-state-files
+h128-four-state-files:
+	@python3 -c 'import json; print(" ".join(f.replace("$(H128_SOURCE)/", "") for f in json.load(open("designs/erodium_smu_h128.json"))["files"]))'
+
+.PHONY: h128-flat-results h128-handoff-sdc
+h128-flat-results: h128-layouts
+	$(H128_CHECK) flat-results
+
+h128-handoff-sdc: h128-layouts
+	$(H128_MAKE) handoff-sdc
+
+# what chip integration takes of the derivative, as for release 1.2.1
+H128_HANDOFF := $(H128_BUILD)/handoff
+.PHONY: h128-handoff h128-check-spares h128-check-identification h128-check-handoff-sdc
+h128-check-spares: h128-layouts
+	$(H128_CHECK) check-spares
+
+h128-check-identification: h128-layouts
+	$(H128_CHECK) check-identification IDENTIFICATION_PACKAGE=rtl/smu_pkg.sv
+
+h128-handoff: HANDOFF := $(H128_HANDOFF)
+h128-handoff: h128-handoff-sdc h128-flat-results h128-check-spares h128-check-identification
+	@test -n "$(handoff_commit)" || { echo "handoff: FAIL: no commit to name"; exit 1; }
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/smu_slice $(HANDOFF)/erodium_smu $(HANDOFF)/constraints $(HANDOFF)/flat
+	@printf 'path\twhat\tlevel\tcorner\tmode\tcommit\tsha256\n' > $(HANDOFF)/MANIFEST.tsv
+
+	@$(call handoff_copy,$(H128_BUILD)/smu_slice/views/smu_slice.gds,smu_slice/smu_slice.gds,layout,smu_slice,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/smu_slice/views/smu_slice.lef,smu_slice/smu_slice.lef,abstract,smu_slice,-,-)
+	@$(foreach corner,ss tt ff,$(call handoff_copy,$(H128_BUILD)/smu_slice/views/smu_slice_$(corner).lib,smu_slice/smu_slice_$(corner).lib,timing view,smu_slice,$(shell echo $(corner) | tr a-z A-Z),func);)
+	@$(call handoff_copy,$(H128_BUILD)/smu_slice/views/smu_slice.v,smu_slice/smu_slice.v,netlist,smu_slice,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/smu_slice/final.spef,smu_slice/smu_slice.spef,parasitics for every corner,smu_slice,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/spares/smu_slice_spares.tsv,smu_slice/smu_slice_spares.tsv,spare cell map,smu_slice,-,-)
+	@$(call handoff_copy,$(H128_SOURCE)/constraints/smu_slice_budgets.tsv,smu_slice/smu_slice_budgets.tsv,port budgets before and after the rebudget,smu_slice,-,func)
+
+	@$(call handoff_copy,$(H128_BUILD)/erodium_smu/final.gds,erodium_smu/erodium_smu.gds,layout with the slice layouts,erodium_smu,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/erodium_smu/views/erodium_smu.lef,erodium_smu/erodium_smu.lef,abstract,erodium_smu,-,-)
+	@$(foreach corner,ss tt ff,$(call handoff_copy,$(H128_BUILD)/erodium_smu/views/erodium_smu_$(corner).lib,erodium_smu/erodium_smu_$(corner).lib,timing view,erodium_smu,$(shell echo $(corner) | tr a-z A-Z),func);)
+	@$(call handoff_copy,$(H128_BUILD)/erodium_smu/final.v,erodium_smu/erodium_smu.v,netlist,erodium_smu,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/erodium_smu/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/spares/erodium_smu_spares.tsv,erodium_smu/erodium_smu_spares.tsv,spare cell map,erodium_smu,-,-)
+	@$(call handoff_copy,$(H128_BUILD)/identification/identification.tsv,erodium_smu/identification.tsv,identification register 0x07,erodium_smu,-,-)
+
+	@$(foreach mode,func shift, \
+	  $(call handoff_copy,$(H128_BUILD)/smu_slice/handoff/smu_slice_$(mode).sdc,constraints/smu_slice_$(mode).sdc,constraints with the reference pin of each budget,smu_slice,-,$(mode)); \
+	  $(call handoff_copy,$(H128_BUILD)/erodium_smu/handoff/erodium_smu_$(mode).sdc,constraints/erodium_smu_$(mode).sdc,constraints with the reference pin of each budget,erodium_smu,-,$(mode));)
+
+	@$(foreach mode,func shift,$(foreach corner,SS FF, \
+	  $(call handoff_copy,$(H128_BUILD)/flat/$(mode)_$(corner).paths.rpt,flat/$(mode)_$(corner).paths.rpt,flat timing worst paths,both,$(corner),$(mode)); \
+	  $(call handoff_copy,$(H128_BUILD)/flat/$(mode)_$(corner).wrap.rpt,flat/$(mode)_$(corner).wrap.rpt,flat timing of the two wraps,both,$(corner),$(mode));))
+	@$(call handoff_copy,$(H128_BUILD)/flat/instance_slack.tsv,flat/instance_slack.tsv,flat slack of each slice port group in each instance,both,-,func)
+	@$(call handoff_copy,$(H128_BUILD)/flat/instance_slack.rst,flat/instance_slack.rst,flat slack of each slice port group in each instance,both,-,func)
+
+	@listed=0; \
+	  while IFS=$$'\t' read -r path what level corner mode commit sum; do \
+	    [ "$$path" = path ] && continue; \
+	    [ $${#sum} -eq 64 ] || { echo "handoff: FAIL: unparsed manifest row for $$path"; exit 1; }; \
+	    [ -s "$(HANDOFF)/$$path" ] || { echo "handoff: FAIL: $$path is missing or empty"; exit 1; }; \
+	    listed=$$((listed + 1)); \
+	  done < $(HANDOFF)/MANIFEST.tsv; \
+	  echo "handoff: $$listed files, each in $(HANDOFF)/MANIFEST.tsv"
+	@$(MAKE) --no-print-directory check-handoff-sdc HANDOFF=$(HANDOFF) HANDOFF_CHECK=$(H128_BUILD)/handoff_check
+
+# every signal pin at release 1.2.1's place: the slice against release
+# 1.2's slice, which release 1.2.1 keeps, with the eighth in_row slot empty,
+# and the top against release 1.2.1's top; PIN_STAGE=repair reads the
+# placed layouts
+PIN_STAGE ?= final
+PIN_OPENROAD ?= openroad -python -no_init -no_splash -exit -threads 1
+pin_check = mkdir -p $(H128_BUILD)/pins \
+  && { $(PIN_OPENROAD) h128/scripts/check_pin_places.py $(H128_BUILD)/$(1)/$(PIN_STAGE).odb $(2) \
+    > $(H128_BUILD)/pins/$(1).log 2>&1 || { grep -v '^\[' $(H128_BUILD)/pins/$(1).log | tail -8; exit 1; }; } \
+  && tail -1 $(H128_BUILD)/pins/$(1).log
+
+.PHONY: check-h128-pins check-h128-slice-pins check-h128-top-pins
+check-h128-slice-pins:
+	@$(call pin_check,smu_slice,build/eco/smu_slice/final.odb 'in_row[7]')
+
+check-h128-top-pins:
+	@$(call pin_check,erodium_smu,build/metal/erodium_smu/final.odb)
+
+check-h128-pins: check-h128-slice-pins check-h128-top-pins

@@ -121,3 +121,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# the project's own checks, each on one damaged input in a copy of the build
+
+# scan_in[0] moved into the empty eighth in_row slot of the routed slice, as
+# an even spread of the seven in_row pins would put it
+[[fault]]
+name = "slice_pin_moved"
+build = "openroad -no_init -exit -threads 1 tests/faults/h128_slice_pin_moved.tcl"
+command = "make check-h128-slice-pins"
+says = "pins of smu_slice are not at release 1.2.1's place"
+needs = ["build/h128/smu_slice/final.odb", "build/eco/smu_slice/final.odb"]
+release = true
+
+# the slice's width set to what release 1.2.1's 1:2 aspect gives the
+# derivative's cell area
+[[fault]]
+name = "slice_width"
+patch = "tests/faults/h128_slice_width.patch"
+build = "make h128-source"
+command = "make -C build/h128/source check-floorplan OPENROAD='openroad -no_init -exit -threads 1'"
+says = "not 58.212 um wide"
+needs = ["build/h128/smu_slice/synth.v", "build/h128/smu_slice/synth_stat.txt"]
+release = true

@@ -68,5 +68,6 @@ for name in sorted(checked):
 if moved:
     print("\n".join(moved[:20]))
     fail(f"{len(moved)} pins of {design} are not at release 1.2.1's place")
-print(f"check_pin_places: {len(checked)} pins of {design} at release 1.2.1's places, "
-      f"{len(skipped & set(reference))} of its slots left empty")
+empty = sorted(skipped & set(reference))
+print(f"check_pin_places: {len(checked)} pins of {design} at release 1.2.1's places"
+      + (f", its slot of {' '.join(empty)} left empty" if empty else ""))
