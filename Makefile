@@ -150,8 +150,25 @@ include h128/h128.mk
 test:
 	status=0; bash scripts/test.sh || status=1; bash h128/test.sh || status=1; exit $$status
 
-# sign-off from a clean checkout: both levels to GDS with their hand-off
-# views, the sign-off command on each, and the project's own checks
+# sign-off from a clean checkout: the three releases to GDS with their
+# hand-off views, side by side, each on cores of its own at the flow's 8
+# threads, then the sign-off command on each level and the project's own
+# checks, releases 1.2.1 and 1.3 beside the derivative
 .PHONY: signoff
-signoff: handoff grade-handoff
-	bash scripts/signoff.sh
+signoff: metal-source
+	@mkdir -p build/signoff_logs
+	@status=0; \
+	  taskset -c 0-4 $(MAKE) --no-print-directory handoff > build/signoff_logs/build_1.2.1.log 2>&1 & release=$$!; \
+	  taskset -c 5-9 $(MAKE) --no-print-directory grade-handoff > build/signoff_logs/build_1.3.log 2>&1 & grade=$$!; \
+	  taskset -c 10-14 $(MAKE) --no-print-directory h128-handoff > build/signoff_logs/build_1.4.log 2>&1 & derivative=$$!; \
+	  for job in release:$$release grade:$$grade derivative:$$derivative; do \
+	    wait $${job#*:} && echo "PASS build of the $${job%%:*} ($$(date -u +%H:%M))" \
+	      || { status=1; echo "FAIL build of the $${job%%:*}"; tail -15 build/signoff_logs/build_*.log; }; \
+	  done; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  taskset -c 0-7 bash scripts/signoff.sh > build/signoff_logs/steps_1.2.1_1.3.log 2>&1 & releases=$$!; \
+	  taskset -c 8-14 bash h128/signoff.sh > build/signoff_logs/steps_1.4.log 2>&1 & derivative=$$!; \
+	  wait $$releases || status=1; \
+	  wait $$derivative || status=1; \
+	  cat build/signoff_logs/steps_1.2.1_1.3.log build/signoff_logs/steps_1.4.log; \
+	  exit $$status

@@ -1370,6 +1370,36 @@ Rebudget. The slice starts from release 1.2.1's budgets after its
 rebudget, and is rebudgeted once from the derivative's first flat timing by
 the same rule.
 
+Derivative rebudget
+~~~~~~~~~~~~~~~~~~~
+
+The first flat timing of the derivative (run h128-flat-1) met every path
+under release 1.2.1's budgets, with 88 ps left on both wraps. The one
+rebudget follows the rule of section Rebudget. The minimum budgets were not
+0 before, so the outside that the flat design uses at FF is the minimum
+budget before plus the flat hold slack less the hold slack of the slice
+alone.
+
+============  ======  ======  =======  ======  ======  ======  =======  ======
+Ports         Max     Outside Alone    Max     Min     Outside Alone    Min
+              before  used    (SS)     after   before  min     (FF)     after
+============  ======  ======  =======  ======  ======  ======  =======  ======
+``in_*``      475     211.2   199.7    445     -10     18.7    10.9     0
+``cfg_*``     350     122.4   46.3     260     -10     17.5    30.1     -10
+``rst_n``     320     112.2   251.1    340     -20     35.1    20.2     -5
+``out_*``     510     375.8   133.5    510     -15     9.0     27.4     -15
+``west_in``   695     676.7   56.1     715     25      43.6    18.4     25
+``east_in``   710     689.3   58.2     730     25      44.1    14.9     25
+``west_out``  715     661.4   16.0     695     -25     -16.1   25.1     -35
+``east_out``  700     647.6   23.6     685     -30     -17.0   23.5     -35
+============  ======  ======  =======  ======  ======  ======  =======  ======
+
+All figures are in ps. The scan ports follow ``in_*`` and ``out_*``, and in
+``shift`` every port keeps its 4.0 ns maximum and takes the functional
+minimum. The wrap reaches the exchange inputs 20 to 30 ps later than
+release 1.2.1's budget, so their maximum grows, and the exchange outputs and
+the configuration inputs give up what their outside did not use.
+
 Build
 ~~~~~
 

@@ -69,3 +69,19 @@ smu_slice_1200,setup_slack_ns,0.003609
 smu_slice_1200,synth_cells,6033
 smu_slice_1200,timed_endpoints,10470
 smu_slice_1200,wire_length_um,131294
+smu_slice_h128,bench_lanes,4
+smu_slice_h128,bench_latency_max_cycles,7
+smu_slice_h128,bench_latency_min_cycles,7
+smu_slice_h128,bench_stencils_per_cycle,32
+smu_slice_h128,cell_area_um2,1332.67
+smu_slice_h128,core_area_um2,5738.34
+smu_slice_h128,die_area_um2,5972.55
+smu_slice_h128,excepted_endpoints,0
+smu_slice_h128,exceptions,2
+smu_slice_h128,hold_slack_ns,0.008692
+smu_slice_h128,period_ns,0.941176
+smu_slice_h128,power_mw,50.2145
+smu_slice_h128,setup_slack_ns,0.019438
+smu_slice_h128,synth_cells,6005
+smu_slice_h128,timed_endpoints,10410
+smu_slice_h128,wire_length_um,125437

@@ -105,3 +105,20 @@ build = "bash tests/faults/h128_bench_line_changed.sh"
 command = "bash h128/check_bench.sh build/metal/source build/h128/source"
 says = "is changed beyond the height range"
 needs = ["build/metal/source/tb/erodium_smu_tb.sv", "build/metal/source/tb/smu_tb_pkg.sv", "build/metal/source/model/smu_model.py", "build/h128/source/tb/erodium_smu_tb.sv", "build/h128/source/tb/smu_tb_pkg.sv", "build/h128/source/model/smu_model.py"]
+
+# ingest_data[56] moved one pin pitch east in the routed top
+[[fault]]
+name = "h128_top_pin_moved"
+build = "openroad -no_init -exit -threads 1 tests/faults/h128_top_pin_moved.tcl"
+command = "make check-h128-top-pins"
+says = "pins of erodium_smu are not at release 1.2.1's place"
+needs = ["build/h128/erodium_smu/final.odb", "build/metal/erodium_smu/final.odb"]
+release = true
+
+# a derivative setting written into release 1.2.1's IR-drop script
+[[fault]]
+name = "h128_release_script_edited"
+build = "bash tests/faults/h128_release_script_edited.sh"
+command = "make check-release-inputs"
+says = "changed since release 1.2.1: scripts/ir_drop.tcl"
+release = true

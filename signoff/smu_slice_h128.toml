@@ -5,7 +5,7 @@ design = "designs/smu_slice_h128.json"
 name = "fakeregfile_64x64"
 model = ["h128/sim/fakeregfile_64x64.sv"]
 
-# release 1.2.1's budgets, the start of the derivative's one rebudget
+# budgets after the derivative's one rebudget from its first flat timing
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -14,17 +14,17 @@ load_ff = 4.0
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [-0.010, 0.475]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [-0.010, 0.350]
+input_ns = [-0.010, 0.260]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.020, 0.320]
+input_ns = [-0.005, 0.340]
 
 [[timing.port]]
 name = "out_*"
@@ -34,28 +34,28 @@ output_ns = [-0.015, 0.510]
 [[timing.port]]
 name = "west_in"
 modes = ["func"]
-input_ns = [0.025, 0.695]
+input_ns = [0.025, 0.715]
 
 [[timing.port]]
 name = "east_in"
 modes = ["func"]
-input_ns = [0.025, 0.710]
+input_ns = [0.025, 0.730]
 
 [[timing.port]]
 name = "west_out"
 modes = ["func"]
-output_ns = [-0.025, 0.715]
+output_ns = [-0.035, 0.695]
 
 [[timing.port]]
 name = "east_out"
 modes = ["func"]
-output_ns = [-0.030, 0.700]
+output_ns = [-0.035, 0.685]
 
 # scan ports in functional mode, budgeted as the slot inputs and stencil outputs
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.010, 0.475]
+input_ns = [0.0, 0.445]
 output_ns = [-0.015, 0.510]
 
 # shift: 4.0 ns on every port, with the functional hold budgets
@@ -68,7 +68,7 @@ output_ns = [-0.015, 4.0]
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
-input_ns = [-0.010, 4.0]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
@@ -78,7 +78,7 @@ input_ns = [-0.010, 4.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.010, 4.0]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_en"
@@ -88,17 +88,17 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.020, 4.0]
+input_ns = [-0.005, 4.0]
 
 [[timing.port]]
 name = "west_out"
 modes = ["shift"]
-output_ns = [-0.025, 4.0]
+output_ns = [-0.035, 4.0]
 
 [[timing.port]]
 name = "east_out"
 modes = ["shift"]
-output_ns = [-0.030, 4.0]
+output_ns = [-0.035, 4.0]
 
 [[mode]]
 name = "func"

@@ -12,18 +12,18 @@ source h128/constraints/smu_slice.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Budgets after the one rebudget from flat timing. Each splits the margin
-# that the worst of the eight places left, halfway between the inside and the
-# outside. Negative minimum delays cover the top's flops that are clocked
-# ahead of the slice's mean arrival.
+# Budgets after the derivative's one rebudget from its first flat timing.
+# Each splits the margin that the worst of the eight places left, halfway
+# between the inside and the outside. Negative minimum delays cover the
+# top's flops that are clocked ahead of the slice's mean arrival.
 
 # slot, configuration and reset from the top's I2 register
-set_input_delay {*}$outside -max 475 $slot_inputs
-set_input_delay {*}$outside -min -10 $slot_inputs
-set_input_delay {*}$outside -max 350 $configuration_inputs
+set_input_delay {*}$outside -max 445 $slot_inputs
+set_input_delay {*}$outside -min 0 $slot_inputs
+set_input_delay {*}$outside -max 260 $configuration_inputs
 set_input_delay {*}$outside -min -10 $configuration_inputs
-set_input_delay {*}$outside -max 320 $reset_input
-set_input_delay {*}$outside -min -20 $reset_input
+set_input_delay {*}$outside -max 340 $reset_input
+set_input_delay {*}$outside -min -5 $reset_input
 
 # stencils to the top's output port
 set_output_delay {*}$outside -max 510 $stencil_outputs
@@ -31,17 +31,17 @@ set_output_delay {*}$outside -min -15 $stencil_outputs
 
 # exchange with the neighbour slices
 # The wrap from u_slice0's west side to u_slice7's east side is the longest.
-set_input_delay {*}$outside -max 695 $west_inputs
+set_input_delay {*}$outside -max 715 $west_inputs
 set_input_delay {*}$outside -min 25 $west_inputs
-set_input_delay {*}$outside -max 710 $east_inputs
+set_input_delay {*}$outside -max 730 $east_inputs
 set_input_delay {*}$outside -min 25 $east_inputs
-set_output_delay {*}$outside -max 715 $west_outputs
-set_output_delay {*}$outside -min -25 $west_outputs
-set_output_delay {*}$outside -max 700 $east_outputs
-set_output_delay {*}$outside -min -30 $east_outputs
+set_output_delay {*}$outside -max 695 $west_outputs
+set_output_delay {*}$outside -min -35 $west_outputs
+set_output_delay {*}$outside -max 685 $east_outputs
+set_output_delay {*}$outside -min -35 $east_outputs
 
 # scan chains, budgeted like the slot inputs and the stencils
-set_input_delay {*}$outside -max 475 $scan_inputs
-set_input_delay {*}$outside -min -10 $scan_inputs
+set_input_delay {*}$outside -max 445 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 510 $scan_outputs
 set_output_delay {*}$outside -min -15 $scan_outputs

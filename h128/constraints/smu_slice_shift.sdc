@@ -16,9 +16,9 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 4000 [all_outputs]
-set_input_delay {*}$outside -min -10 [concat $slot_inputs $configuration_inputs $scan_inputs]
-set_input_delay {*}$outside -min -20 $reset_input
+set_input_delay {*}$outside -min 0 [concat $slot_inputs $scan_inputs]
+set_input_delay {*}$outside -min -10 $configuration_inputs
+set_input_delay {*}$outside -min -5 $reset_input
 set_input_delay {*}$outside -min 25 [concat $west_inputs $east_inputs]
 set_output_delay {*}$outside -min -15 [concat $stencil_outputs $scan_outputs]
-set_output_delay {*}$outside -min -25 $west_outputs
-set_output_delay {*}$outside -min -30 $east_outputs
+set_output_delay {*}$outside -min -35 [concat $west_outputs $east_outputs]
