@@ -143,7 +143,7 @@ h128-handoff: h128-handoff-sdc h128-flat-results h128-check-spares h128-check-id
 	    listed=$$((listed + 1)); \
 	  done < $(HANDOFF)/MANIFEST.tsv; \
 	  echo "handoff: $$listed files, each in $(HANDOFF)/MANIFEST.tsv"
-	@$(MAKE) --no-print-directory check-handoff-sdc HANDOFF=$(HANDOFF) HANDOFF_CHECK=$(H128_BUILD)/handoff_check
+	@$(H128_MAKE) check-handoff-sdc HANDOFF=build/handoff HANDOFF_CHECK=build/handoff_check
 
 # every signal pin at release 1.2.1's place: the slice against release
 # 1.2's slice, which release 1.2.1 keeps, with the eighth in_row slot empty,

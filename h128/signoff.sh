@@ -23,7 +23,7 @@ h128() {
 }
 step release_inputs make check-release-inputs
 step h128_bench make check-h128-bench
-step h128_handoff_constraints make check-handoff-sdc HANDOFF=build/h128/handoff HANDOFF_CHECK=build/h128/handoff_check
+step h128_handoff_constraints h128 check-handoff-sdc HANDOFF=build/handoff HANDOFF_CHECK=build/handoff_check
 step h128_slice_scan_shift h128 scan-shift DB=build/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice
 step h128_top_scan_shift h128 scan-shift DB=build/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
 step h128_four_state h128 four-state FOUR_STATE_FILES="$(make --no-print-directory -s h128-four-state-files)"
