@@ -13,7 +13,7 @@ review of the plan of speed grade 1200 and are met by the grade, release
 the derivative H128, release 1.4. The fix stands in the specification, and
 the last column names the bench run or layout run that covers it, or for G1
 to G6 and D1 to D5 the kind of run or check. A run named as "open" has run
-and still fails, and a check named as "to be closed by" has not run yet.
+and still fails, and a check named as "still to come" has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,8 @@ Review of the derivative H128 plan (release 1.4)
      - serious
      - Locked latency goals at ``erodium_smu_h128``, minimum 7 and maximum
        7.
-     - to be closed by the bench's latency figures in sign-off's goals at
-       the derivative's top
+     - the bench's latency figures in sign-off's goals at the derivative's
+       top, 7 and 7 cycles with no spread (run h128-route-2)
    * - D2
      - Narrowing ``in_row`` to 7 bits takes a slot from the slice's south
        edge, whose pins are spread evenly. ``scan_in[0]`` would move from
@@ -265,9 +265,11 @@ Review of the derivative H128 plan (release 1.4)
      - The slice's pins keep release 1.2.1's slots, with the eighth
        ``in_row`` slot left empty. The derivative's top floorplan check
        compares the x place of every top pin with release 1.2.1's.
-     - to be closed by sign-off's frozen ``pin_order`` at the derivative's
-       top and by the top floorplan check, which is to be seen failing once
-       on a moved pin
+     - sign-off's frozen ``ports`` and ``pin_order`` at the derivative's
+       top, and ``make check-h128-pins``, which read every top pin's x and
+       every slice pin at release 1.2.1's place (run h128-route-2) and
+       failed on a moved pin at each level (planted faults
+       ``h128_top_pin_moved`` and ``slice_pin_moved``)
    * - D3
      - Nothing locked held the width. The unchanged floorplan scripts size
        the core at 1:2, which gives a 54.6 x 109.4 um slice and a top
@@ -279,8 +281,9 @@ Review of the derivative H128 plan (release 1.4)
      - Locked ``die_width_um`` goals, 58.21 to 58.22 um in the slice and
        487.76 to 487.77 um at the top, and the derivative's floorplan check
        holding the width and 48 % utilization at the start.
-     - to be closed by sign-off's goals at both levels and the derivative's
-       floorplan check
+     - sign-off's goals at both levels, 58.212 and 487.764 um (run
+       h128-route-2), and the derivative's floorplan check, which failed on
+       the 1:2 width (planted fault ``slice_width``)
    * - D4
      - The 64-entry bank carries its power on 19 VDD and 20 VSS supply
        shapes against 45 and 45, and at release 1.2.1's bump placement the
@@ -292,9 +295,11 @@ Review of the derivative H128 plan (release 1.4)
        slice's M5 straps may be made denser, and its M6 supply pins stay.
        The top's bump rows are placed again with equal counts on both
        rails.
-     - to be closed by sign-off's IR-drop check and ``make ir-drop`` at
-       both levels of the derivative, and by ``make check-bumps`` on the
-       committed bump list
+     - sign-off's IR-drop check and ``make ir-drop`` at both levels, which
+       read 1.30 % and 1.60 % on the slice's VDD before its bank straps were
+       made denser (run h128-route-1) and 0.381 % and 0.521 % after, and
+       0.901 % and 1.213 % on the top's VSS (run h128-route-2); ``make
+       check-bumps`` on the committed list of 64 bumps a rail
    * - D5
      - The list of inputs guarding release 1.2.1 covered its RTL, bench,
        flow and constraints, but not the Makefile, the scripts, the tests
@@ -306,9 +311,9 @@ Review of the derivative H128 plan (release 1.4)
        stand in a folder of their own. The seven final DEF digests of
        releases 1.2.1 and 1.3 equal run release-10's (247d0f71, a16eed71,
        13908853, 5d9b8bff, fba4012b, 2f12a831, 8a593fb4).
-     - to be closed by the list's comparison in continuous integration,
-       which is to be seen failing once on an edited script, and by the
-       release run's DEF digests
+     - the lists' comparison in continuous integration, which failed on an
+       edited script (planted fault ``h128_release_script_edited``); the
+       release run's DEF digests are still to come
 
 The same review raised lesser points, which the specification meets in its
 section Derivative H128 without a row of their own:

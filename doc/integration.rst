@@ -498,28 +498,31 @@ writes a height above 128 to the derivative gets the height field modulo
 128, because bit 7 is dropped, so software must tell the block by its
 ``ID`` (*Erodium-SMU interface*, section Derivative H128).
 
-The derivative's timing, power and IR-drop figures have not been measured
-yet. An integrator takes them from the files below, which the derivative's flow
-writes into ``build/h128`` (``make h128-layouts``), and they replace the
-figures of this manual for the derivative.
+An integrator takes the derivative's views from its hand-off package
+(``make h128-handoff``, in ``build/h128/handoff``, listed in its
+``MANIFEST.tsv``), which holds the same kinds of file as release 1.2.1's.
+The figures below were read on the layouts of run h128-route-2, before the
+derivative's clean release run.
 
-=======================  ===================================================================
-Item                     Source
-=======================  ===================================================================
-outline, pins            the abstract views ``smu_slice/views/smu_slice.lef`` and
-                         ``erodium_smu/views/erodium_smu.lef``
-bumps                    the bump list in the top's sign-off configuration
-                         (``signoff/erodium_smu_h128.toml``), which ``make check-bumps``
-                         compares with the top's grid
-timing                   the Liberty views of both levels at SS, TT and FF in their
-                         ``views`` folders, the top's constraints (release 1.2.1's) and the
-                         slice's (``h128/constraints``)
-clock insertion          ``make clock-tree`` on the derivative's layouts
-power, IR drop           the derivative's sign-off reports at the workload, and ``make
-                         ir-drop`` on its layouts
-``ID``                   ``make check-identification``, which reads the revision from the
-                         top's tie pairs
-=======================  ===================================================================
+=======================  ===============================================  ==========================
+Item                     Source                                           Derivative H128
+=======================  ===============================================  ==========================
+outline, pins            the abstracts ``smu_slice.lef`` and              top 487.764 x 116.910 um,
+                         ``erodium_smu.lef``                              slice 58.212 x 102.600 um
+bumps                    the bump list in ``signoff/erodium_smu_h128      64 VDD and 64 VSS, four
+                         .toml``, which ``make check-bumps`` compares     rows a rail, 832 feed
+                         with the top's grid                              points each
+timing                   the Liberty views at SS, TT and FF, the          setup +20.5 ps, hold
+                         stand-alone constraints of both levels and the   +10.1 ps at the top; flat
+                         slice's budget table                             +18.2 and +9.0 ps
+clock insertion          ``make clock-tree`` on the layouts               top mean 392.5 ps at SS
+power                    sign-off at the testbench workload               409.3 mW, 50.21 mW a slice
+IR drop                  sign-off and ``make ir-drop``                    top 0.784 and 0.901 %,
+                                                                          slice 0.381 and 0.397 %
+                                                                          (sign-off)
+``ID``                   ``make check-identification``, which reads the   0x3D58_1400
+                         revision from the top's tie pairs
+=======================  ===============================================  ==========================
 
 The project's own checks are run on the derivative in its copy of the
 checkout (``build/h128/source``), as on the grade.

@@ -526,3 +526,63 @@ Both were also seen to fail by hand, the first on an edited and on an added
 file, the second on a changed line. The IR-drop check takes each level's
 limit from the limits that its sign-off configuration includes, so the
 grade is held to 1.2 % in the slice and 1.8 % at the top.
+
+Derivative H128
+---------------
+
+The derivative H128 (release 1.4) is verified by release 1.2.1's bench
+through a patch of its own, which maps every tile height of 129 to 256
+rows into 1 to 128 (``tile_height(h)`` is ``(h - 1) mod 128 + 1``),
+narrows ``SHAPE_MASK`` to 0x0001_FF7F and expects ``ID`` 0x3D58_1400. It
+adds three tests, each run after one of release 1.2.1's in the same run
+(``+also=NAME``), since sign-off takes twelve runs at most:
+
+==================  ==========================  ================================================
+Test                Runs after                  Content
+==================  ==========================  ================================================
+``tiles``           ``heights``                 tiles of 1, 2, 3, 127 and 128 rows, back to
+                                                back and with bubbles, a partial flush, rows
+                                                during a flush and ``ENABLE`` cleared while rows
+                                                arrive, with the bank collision assertion armed
+``shape_reserved``  ``registers``               ``SHAPE`` written with bit 7 set reads it as 0,
+                                                and its streams take bits [6:0] plus one as the
+                                                height
+``id``              ``reg_reset``               ``ID`` before, during and after a stream, and
+                                                after writes to it
+==================  ==========================  ================================================
+
+The bank collision assertion was seen to fire in both ``tiles`` and
+``tall`` on a copy whose first row always reads y-1. The reference model
+takes 128 rows, 64 entries a bank and the parity in address bit 5, and
+checks that every pair's 64 entries are written exactly once. Coverage is
+100 % of lines and branches at both levels, and the mutants caught are
+28 of 30 and 17 of 20 at the top and 29 of 30 and 19 of 20 in the slice,
+with the same survivors as release 1.2.1 (section Mutants).
+
+``make check-h128-bench`` fails when a run of release 1.2.1's bench, or a
+test that its dispatcher accepts, is missing from the derivative's runs,
+or when the derivative's bench or model differs from release 1.2.1's
+beyond the height mapping, the ``SHAPE`` mask, the identification and the
+added tests. The derivative's own floorplan and pin checks hold the
+slice's width and its 48 % at the start, and every pin of both levels at
+release 1.2.1's place. Each is planted with a fault:
+
+===============================  =========================================================
+Planted fault                    Check and damaged input
+===============================  =========================================================
+``h128_bench_run_dropped``       ``check-h128-bench``: ``+test=tall +seed=2`` taken out of
+                                 the top's run list
+``h128_bench_line_changed``      ``check-h128-bench``: a row count of the ``tall`` test
+                                 halved in the derivative's copy
+``h128_release_script_edited``   ``check-release-inputs``: a line added to release 1.2.1's
+                                 IR-drop script
+``h128_top_pin_moved``           ``check-h128-top-pins``: ``ingest_data[56]`` moved east
+                                 in the routed top
+``slice_pin_moved``              ``check-h128-slice-pins``: ``scan_in[0]`` moved into the
+                                 empty eighth ``in_row`` slot of the routed slice
+``slice_width``                  ``check-floorplan``: the slice's width set to what a 1:2
+                                 outline gives, 54.648 um
+===============================  =========================================================
+
+The slice's two faults were caught in its sign-off with the release bars
+(run h128-route-2).

@@ -854,3 +854,47 @@ standard cells (banks and slices aside).
      - 0
      - 1,345.8 / 2,246.3 (1.2.1), 1,333.4 / 2,304.4 (1.3)
      - ``release-10.rst``
+   * - h128-place-1
+     - ``f9e6888``
+     - both, derivative H128
+     - placement and trees on the derivative's floorplans: slice 58.212 x 102.600 um at 48.0 %, top 487.764 x 116.910 um, every pin at release 1.2.1's place
+     - +26.6 slice, -2.9 top (before the tree stage's repair)
+     - 0
+     - not read
+     - 0
+     - not routed
+     - 882.6 slice, 985.6 top (synthesis)
+     - ``h128-place-1.rst``
+   * - h128-route-1
+     - ``f9e6888`` and ``ead09e8``
+     - slice, derivative H128
+     - global route after repair stopped twice (GRT-0116, GRT-0228), then full routes; one few-load net over the slew limit through the ECO; SIGNOFF FAIL on IR drop, 1.30 % against 1.2 %
+     - +16.2 slice
+     - 0
+     - +9.1 slice
+     - 0
+     - 0
+     - 1,336.0 slice
+     - ``h128-route-1.rst``
+   * - h128-flat-1
+     - ``ead09e8``
+     - both, derivative H128
+     - first full pass and flat timing under release 1.2.1's budgets: met everywhere, wraps +88.7 and +88.1 ps; the one rebudget; top's routing check one M3 spacing violation
+     - +39.1 top, +35.0 flat
+     - 0
+     - +10.1 top, +9.1 flat
+     - 0
+     - 1
+     - 2,240.3 top
+     - ``h128-flat-1.rst``
+   * - h128-route-2
+     - ``fdcab89`` (slice), ``57a32ec`` (top)
+     - both, derivative H128
+     - after the rebudget, denser bank straps, the top's own chain at its budget in the ECO: SIGNOFF PASS at both levels (recorded), flat met in all eight instances and both modes
+     - +19.4 / +20.5, +18.2 flat
+     - 0
+     - +8.7 / +10.1, +9.0 flat
+     - 0
+     - 0
+     - 1,332.7 / 2,243.2
+     - ``h128-route-2.rst``

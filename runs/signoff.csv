@@ -37,6 +37,25 @@ erodium_smu_1200,stencils_per_lane_cycle,1
 erodium_smu_1200,synth_cells,6205
 erodium_smu_1200,timed_endpoints,29066
 erodium_smu_1200,wire_length_um,156716
+erodium_smu_h128,bench_lanes,4
+erodium_smu_h128,bench_latency_max_cycles,7
+erodium_smu_h128,bench_latency_min_cycles,7
+erodium_smu_h128,bench_stencils_per_cycle,32
+erodium_smu_h128,cell_area_um2,2243.21
+erodium_smu_h128,core_area_um2,55842.9
+erodium_smu_h128,die_area_um2,57024.5
+erodium_smu_h128,excepted_endpoints,576
+erodium_smu_h128,exceptions,18
+erodium_smu_h128,hold_slack_ns,0.010125
+erodium_smu_h128,latency_spread_cycles,0
+erodium_smu_h128,max_delays_ns,0.941176
+erodium_smu_h128,period_ns,0.941176
+erodium_smu_h128,power_mw,409.307
+erodium_smu_h128,setup_slack_ns,0.020473
+erodium_smu_h128,stencils_per_lane_cycle,1
+erodium_smu_h128,synth_cells,6176
+erodium_smu_h128,timed_endpoints,29022
+erodium_smu_h128,wire_length_um,154770
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7

@@ -106,7 +106,7 @@ command = "bash h128/check_bench.sh build/metal/source build/h128/source"
 says = "is changed beyond the height range"
 needs = ["build/metal/source/tb/erodium_smu_tb.sv", "build/metal/source/tb/smu_tb_pkg.sv", "build/metal/source/model/smu_model.py", "build/h128/source/tb/erodium_smu_tb.sv", "build/h128/source/tb/smu_tb_pkg.sv", "build/h128/source/model/smu_model.py"]
 
-# ingest_data[56] moved one pin pitch east in the routed top
+# ingest_data[56] moved east onto the next ingest pin's place in the routed top
 [[fault]]
 name = "h128_top_pin_moved"
 build = "openroad -no_init -exit -threads 1 tests/faults/h128_top_pin_moved.tcl"

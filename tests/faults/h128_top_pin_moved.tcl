@@ -1,5 +1,5 @@
-# ingest_data[56] moved one ingest pin pitch east in the routed top, as a
-# slice pin spread over one slot fewer would move it
+# ingest_data[56] moved east onto the next ingest pin's place in the routed top,
+# as a slice pin spread over one slot fewer would move it
 read_db build/h128/erodium_smu/final.odb
 set block [ord::get_db_block]
 set bterm [$block findBTerm {ingest_data[56]}]
@@ -7,7 +7,7 @@ set bpin [lindex [$bterm getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
 set layer [$box getTechLayer]
 
-set neighbour [lindex [[[$block findBTerm {ingest_data[57]}] getBPins] 0] 0]
+set neighbour [lindex [[$block findBTerm {ingest_data[57]}] getBPins] 0]
 set pitch [expr {[[lindex [$neighbour getBoxes] 0] xMin] - [$box xMin]}]
 set x [expr {[$box xMin] + $pitch}]
 set width [$box getDX]

@@ -24,12 +24,17 @@ is in `doc/images/erodium_smu_metal_change.png` (run metal-27). The pictures
 are written by the final stages, `make eco-pictures` and `make
 metal-pictures`, and scaled down with ImageMagick.
 
-**Status: release 1.2.1 signed off; speed grade 1200 (release 1.3) with
+**Status: release 1.2.1 signed off; release 1.3 (speed grade 1200)
+released with one target listed; release 1.4 (derivative H128) with
 SIGNOFF PASS at the release bars at both levels and every own check
-passing, and not signed off**, because its slice's hold misses release
-1.2.1's (section Release 1.3, below). Run release-10 (`make signoff` with
-the release bars from a clean checkout of commit `21f029f`) passed both
-releases at all four levels, 39 of 39 steps.
+passing on its development runs, its clean release run still to come.**
+Release 1.3 passed every sign-off and own check in run release-10 (`make
+signoff` with the release bars from a clean checkout of commit `21f029f`,
+39 of 39 steps), and is released with its slice's hold at FF listed in
+`tb/pending` after four attempts (+4.9 ps against release 1.2.1's +6.1 ps,
+section Release 1.3, below), as release 1.1 was released with the ingest
+repair's quarter. The derivative H128 (section Release 1.4, below) is
+release 1.2.1's function for tiles of up to 128 rows on 64-entry banks.
 Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (`make signoff` with the release bars from a
 clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), and
 rebuilt by run release-10 with the same five final DEFs, after
@@ -40,8 +45,8 @@ routed top in the metal layers alone, from eight of its spare cells and one
 revision tie, with every cell of release 1.2 in its place. `tb/pending`
 lists release 1.2.1's one open item, the ingest hold repair's quarter
 (Release 1.1, below), and the grade's one, the slice's hold. The figures of this README's
-release 1.2.1 sections come from commit `dfc5dc6`, and the grade's from the
-runs that its section names.
+release 1.2.1 sections come from commit `dfc5dc6`, and those of releases
+1.3 and 1.4 from the runs that their sections name.
 The RTL of the newest release is read from `build/metal/source`, which
 `make metal-source` makes by applying the patches in `eco/` to a copy of
 `rtl/`, `tb/` and `model/`.
@@ -86,6 +91,138 @@ in its own section below.
 | Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 16.4 um and 2.36 %, top 22.6 um and 2.03 % | `make check-spares`, release-8 |
 | Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1201, revision 1 read from the tie pairs | `make check-identification`, release-9 |
 
+## Release 1.4, derivative H128
+
+The derivative H128 is release 1.2.1's function for tiles of 1 to 128
+rows, at release 1.2.1's clock, 1.0625 GHz at SS, with each bank a
+`fakeregfile_64x64` (8.36 x 28.0 um, 64 entries) in place of the
+128-entry bank, to be released as release 1.4 (specification, section
+Derivative H128). Both levels are implemented anew from the RTL on shorter
+outlines of release 1.2.1's widths, so that the top keeps every pin's x
+place and order, its slice pitch, channels and bump columns. `SHAPE.HEIGHT`
+and the slice's `in_row` have 7 bits, `SHAPE` bit 7 is reserved, and `ID`
+reads 0x3D58_1400. The block code 0x3D58 names the 128-row range, so a
+driver written for 256 rows tells the two blocks apart by `ID`, and on the
+derivative a height above 128 runs as `H - 128` rows. Its files are in
+`h128/`: the RTL and bench patches applied after release 1.2.1's, its
+64-entry bank model, and the flow steps, scripts and constraints that must
+work otherwise than release 1.2.1's, which stay as they are. `make
+h128-source` copies the checkout to `build/h128/source` with those files in
+place and with release 1.2.1's files that name the bank copied with the
+64-entry bank's name, and release 1.2.1's flow builds the derivative there
+into `build/h128`. Every file that the make targets of releases 1.2.1 and
+1.3 read is listed with its SHA-256 in `release_1.2.1.sha256` and
+`release_1.3.sha256`, compared in CI; since commit `e7478f6` only the
+Makefile (the derivative's include, the test and sign-off targets) and the
+list script itself have changed among them.
+
+<img src="doc/images/h128_erodium_smu_final.png" alt="routed erodium_smu, derivative H128" width="560">
+
+The routed top of the derivative (487.8 x 116.9 um, run h128-route-2); its
+slice (58.2 x 102.6 um) is in `doc/images/h128_smu_slice_final.png`. The
+pictures are the final stages' `reports/final.png`, scaled down with
+ImageMagick.
+
+**Not yet released**: both levels give SIGNOFF PASS at the release bars on
+the layouts of run h128-route-2 and every own check passes there, but the
+clean `make signoff` that builds and signs off releases 1.2.1, 1.3 and 1.4
+side by side has not been run, so the seven DEF digests of releases 1.2.1
+and 1.3 have not yet been compared with run release-10's.
+
+Figures of the derivative from run h128-route-2 (the slice at commit
+`fdcab89`, the top and flat timing with the top's ECO of commit
+`57a32ec`), release 1.2.1's from run release-9 unless marked. Sign-off
+figures are sign-off's own; flow timing is the flow's session on extracted
+parasitics with the slices by their views.
+
+| Figure | Release 1.2.1 | Derivative H128 |
+|---|---|---|
+| Core clock at SS | 1.0625 GHz (0.941 ns) | the same |
+| Sign-off | SIGNOFF PASS at the release bars, both levels | SIGNOFF PASS at the release bars, both levels: slice 30 checks with 2 of 2 planted faults caught, top TOPCHECKS |
+| Setup at SS: slice, top, flat | +12.6, +38.5, +33.1 ps | +19.4, +20.5, +18.2 ps |
+| Hold at FF: slice, top, flat | +6.1, +10.1, +6.1 ps | +8.7, +10.1, +9.0 ps (`shift` +7.3 ps) |
+| Wraps, flat setup at SS | +133.0, +122.6 ps | +116.8 (east to west), +68.8 ps (west to east) |
+| Slice port groups, flat | positive in all eight instances | positive in all eight instances (`doc/h128_flat_slack.rst`) |
+| Ingest ports at SS (flow timing) | +33.1 ps flat, `ingest_valid` to an I1 clock gate | `ingest_valid` to strip 0's I1 clock gate +19.3 ps (+18.2 ps flat), `ingest_data` to I1 +119.0 ps |
+| Output ports at SS (flow timing) | not read in this form | +249.1 ps |
+| Clock insertion, mean at SS, and skew | slice 216.4 and 75.3 ps; top 383.8 and 208.5 ps | slice 213.2 and 77.4 ps; top 392.5 and 207.8 ps (skew with the banks and the slices' registers) |
+| Clock-path slew at SS, limit 90 ps | slice 68.7, top 48.4 ps | slice 70.5, top 56.5 ps |
+| Cells at synthesis: slice, top | 6,033, 6,212 | 6,013, 6,192 |
+| Cell area routed: slice, top | 1,345.8, 2,246.3 um2 | 1,332.7, 2,243.2 um2 |
+| Outline: slice, top | 58.2 x 116.4, 487.8 x 130.7 um | 58.2 x 102.6, 487.8 x 116.9 um |
+| Utilization: slice at the floorplan, routed; top routed | 48.0 %, 56.2 %; 90.3 % | 48.0 %, 57.0 %; 89.6 % |
+| SLVT share: slice, top | 7.1 %, 1.6 % | 15.0 %, 1.3 % |
+| Power at the workload: slice, top | 50.17, 408.8 mW | 50.21, 409.3 mW |
+| IR drop by sign-off, VDD and VSS: slice, top | 0.690, 0.675 %; 0.695, 0.809 % (limits 1.0 and 2.0 %) | 0.381, 0.397 %; 0.784, 0.901 % (limits 1.2 and 1.8 %) |
+| IR drop by the own check, vectorless: slice, top | 0.852, 0.833 %; 0.900, 1.095 % | 0.521, 0.533 %; 0.976, 1.213 % |
+| Bumps | 64 VDD, 64 VSS | 64 VDD, 64 VSS, rows placed again |
+| Spares: slice, top | 25 and 36 groups, 2.36 % and 2.03 % (release-8) | 21 groups, 1.99 %; 39 groups, 2.20 %; every flop clocked at both levels |
+| `ID` | 0x3D57_1201 | 0x3D58_1400 in the bench, gatesim and the layout's revision pairs |
+| Latency, throughput, heights | 7 cycles, 32 stencils per cycle, 1 to 256 rows | 7 cycles, 32 stencils per cycle, 1 to 128 rows (both levels' bench) |
+
+What was tried, and what limits the derivative (run records
+`h128-place-1`, `h128-route-1`, `h128-flat-1` and `h128-route-2`):
+
+- At placement both levels had room (the slice's exchange outputs +26.6 ps
+  the tightest, the top's `ingest_valid` to the I1 clock gates -2.9 ps
+  before the tree stage's repair).
+- The slice's global route after its first repair round stopped on
+  congestion at release 1.2.1's adjustment (GRT-0116) and inside
+  repair_timing at 0.20 (GRT-0228, an edge's usage below zero), while a
+  full global route of the same placement had no overflow. The derivative
+  follows each repair round with a full global route.
+- One net, an `INVx1` driving a load 36 um away, stayed over the slew limit
+  through the slice's ECO; the derivative's ECO gives such a net of few
+  loads a buffer beside its driver.
+- The 64-entry bank's 19 VDD pins put the slice's drop at 1.30 % on VDD in
+  sign-off and 1.603 % by the own check, over 1.2 %. M5 straps three times
+  as dense over the banks brought it to 0.381 % and 0.521 %; the M6 supply
+  pins are release 1.2.1's.
+- The first flat timing met every path under release 1.2.1's budgets; the
+  one rebudget gave the exchange inputs 20 ps more of the outside and took
+  it from the exchange outputs and the configuration inputs (specification,
+  section Derivative rebudget).
+- The top's own scan chain starts 247 um from its pin, and the ECO's hold
+  repair, which takes the core scan inputs 15 ps deeper for the slices'
+  sake, put two delay cells on that wire: sign-off read -38.7 ps of setup
+  there. The derivative's top ECO times `scan_in[16]` at its budget.
+
+The worst flat setup path (run h128-route-2, `func`, SS, in ps) runs from
+`ingest_valid` to strip 0's I1 clock gate, across the south strip:
+
+```
+                      515.0  934.2 ^ input external delay
+     1    0.8   14.0    1.9  936.1 ^ ingest_valid (in)
+     3   16.2   62.8   37.4  973.4 ^ input2355/Y (BUFx3_ASAP7_75t_SL)
+     2   20.6   31.0   52.5 1025.9 ^ wire9986/Y (BUFx16f_ASAP7_75t_R)
+     3   18.6   29.6   73.7 1099.6 ^ wire481/Y (BUFx16f_ASAP7_75t_R)
+                64.4   19.2 1118.9 ^ g_strip[0].u_ingest.u_capture_gate.u_icg/ENA (ICGx4_ASAP7_75t_L)
+                            1137.1   data required time
+                              18.2   slack (MET)
+```
+
+The slice's worst hold path (run h128-route-2, sign-off, `func`, FF, in
+ns) is a slot input into the S1 register, behind two hold buffers:
+
+```
+                              0.0000    0.1191 v input external delay
+     1    0.5576    0.0065    0.0005    0.1196 v in_data[3] (in)
+     1    0.4738    0.0046    0.0118    0.1314 v hold3125/Y (BUFx2_ASAP7_75t_R)
+     1    1.1700    0.0064    0.0122    0.1435 v input1659/Y (BUFx2_ASAP7_75t_R)
+     1    1.1656    0.0063    0.0130    0.1565 v hold3126/Y (BUFx2_ASAP7_75t_R)
+                                        0.1480   data required time
+                                        0.0087   slack (MET)
+```
+
+The derivative's own checks, run in its copy on its layouts, pass at both
+levels: `flat-timing`, `clock-tree`, `targets`, `ir-drop`,
+`check-spares`, `check-identification`, `scan-shift` (2 slice chains, 18
+top chains), `four-state`, `check-bumps`, `check-floorplan` (width and
+48 % at the start), `check-top-floorplan`, `check-h128-pins` (every top
+pin's x and every slice pin at release 1.2.1's place, the eighth `in_row`
+slot empty), `check-h128-bench` and `check-handoff-sdc`. `make
+h128-handoff` writes its package in `build/h128/handoff`.
+
 ## Release 1.3, speed grade 1200
 
 Speed grade 1200 is release 1.2.1's function closed at 1.2 GHz (0.833 ns)
@@ -94,9 +231,9 @@ from the RTL, on new masks, that drops into release 1.2.1's place with the
 same outlines, pins, bumps, latency (7 cycles) and register map, and reads
 `ID` 0x3D57_1300 (specification, section Speed grade 1200). Both levels
 give SIGNOFF PASS at the release bars, flat timing is met and every own
-check passes (run release-10), but **it is not signed off**: the slice's
-hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after four attempts
-(`tb/pending`). Its files are in `grade_1200/`: an RTL patch (I1 loads
+check passes (run release-10). It is released with one target listed: the
+slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after four
+attempts (`tb/pending`). Its files are in `grade_1200/`: an RTL patch (I1 loads
 every cycle, so that `ingest_valid` reaches only the sequencer, and the
 grade's `ID`), a bench patch that changes only the identification
 constants, and the configurations, flow steps and constraints that differ
@@ -419,6 +556,17 @@ rebudget from its first flat timing (runs grade-flat-1 and grade-route-4);
 flat timing met in all eight instances and both modes, every spare flop
 clocked, the revision pairs reading 0x3D57_1300 from the layout, and the
 grade's hand-off package (run grade-route-6).
+For the derivative H128: its limits, specification section, interface and
+integration sections and design review rows D1 to D5; RTL and bench
+patches with a 64-entry bank model, heights of 129 to 256 mapped into 1 to
+128 and its own tests of 1, 2, 3, 127 and 128 rows, the reserved `SHAPE`
+bit and the `ID`, held to release 1.2.1's bench by `make check-h128-bench`;
+every input of releases 1.2.1 and 1.3 held by its digest in CI; both
+levels laid out at release 1.2.1's widths and pin places with SIGNOFF PASS
+at the release bars at each (run h128-route-2); the one rebudget from its
+first flat timing (run h128-flat-1); flat timing met in all eight
+instances and both modes; every own check passing on its layouts, and its
+hand-off package.
 
 Open:
 
@@ -426,7 +574,14 @@ Open:
   `tb/pending` (31 % reached).
 - Speed grade 1200: the slice's hold at FF is +4.9 ps, under release
   1.2.1's +6.1 ps, on five west exchange inputs, after four attempts
-  (`tb/pending`), so the grade is not signed off.
+  (`tb/pending`); release 1.3 is released with it listed.
+- The derivative H128: the clean release run, one `make signoff` with the
+  release bars that builds releases 1.2.1, 1.3 and 1.4 side by side and
+  signs off all six levels, has not been run. Until it has, the seven final
+  DEF digests of releases 1.2.1 and 1.3 are not compared with run
+  release-10's, and the derivative's figures rest on development runs in
+  one build folder, whose copy of the checkout was brought up to date by
+  hand once between stages (run h128-route-2).
 
 Weaknesses:
 
@@ -487,6 +642,24 @@ Weaknesses:
 - `make check-spares` judges the spares' count, share, reach, ties,
   dont_touch and clocking, not whether a given fix can be built from the
   spares within reach, nor that every group holds its flops.
+- Speed grade 1200's slice lists no planted fault, so its sign-off faults
+  check had nothing to judge in run release-10.
+- The derivative keeps its own copies of release 1.2.1's scripts where one
+  must work otherwise (the slice's floorplan, grid, global route and ECO,
+  the top's grid and ECO, the floorplan check), because release 1.2.1's
+  files are held by their digests. A fix in one of release 1.2.1's scripts
+  does not reach the derivative's copy of it.
+- In the derivative's flat timing, `u_slice0`'s `cfg_west_boundary` uses
+  291.9 ps of the outside against its 260 ps budget: it comes straight
+  from a register at the top's centre, not from the I2 copy under the
+  slice, and the rebudget's first flat timing read 122.4 ps for the group.
+  Flat timing has +264.1 ps on it, so the budget holds only with the
+  slice's own margin (run h128-route-2).
+- The derivative's hold margins are thin at the top: +10.1 ps at FF in
+  sign-off, release 1.2.1's figure to the tenth, and +7.3 ps flat in
+  `shift`.
+- The derivative's slice has 15.0 % SLVT cells, twice release 1.2.1's
+  7.1 %, from the ECO's setup repair by threshold voltage.
 
 ## Using it
 
@@ -496,13 +669,13 @@ platform in `$FLOW_HOME`, and `signoff`, the project's sign-off command.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model check, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` on both levels, for release 1.2.1 and for speed grade 1200, with release 1.2.1's input list and the grade's bench check |
+| `make test` | the test command: model check, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` on both levels, for release 1.2.1, speed grade 1200 and the derivative H128, with the release input lists and the grade's and derivative's bench checks |
 | `make final slice-views` | the slice from synthesis to GDS and its views for the top |
 | `make top-final` | the top from synthesis to GDS through its ECO stage, with the slice's views (release 1.1) |
 | `make eco-layouts` | release 1.2: the patched sources, the top synthesised again, and both levels' ECO on release 1.1's layouts, with their views, in `build/eco` |
 | `make metal-top` | release 1.2.1: the sources with its patches, the top synthesised again, and the change in metal on release 1.2's routed top, with its views, in `build/metal` |
 | `make handoff` | the hand-off package in `build/metal/handoff` (release 1.2's slice, release 1.2.1's top), with `MANIFEST.tsv`, its constraints read back by `make check-handoff-sdc` |
-| `make signoff` | everything from a clean checkout, then `signoff` on both levels and the project's own checks; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make signoff` | releases 1.2.1, 1.3 and 1.4 from a clean checkout, side by side on cores of their own, then `signoff` on all six levels and the project's own checks; `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make clock-tree`, `make targets`, `make ir-drop`, `make check-spares`, `make check-identification`, `make check-bumps`, `make check-handoff-sdc` | the project's own checks on release 1.2.1, whose slice is release 1.2's (`DB=` or `LEVEL=` choose the level, `LAYOUTS=build/eco` takes them to release 1.2 and `LAYOUTS=build` to release 1.1) |
 | `make check-masks` | release 1.2's top GDS against release 1.2.1's, layer by layer, in `build/masks/masks.tsv`; fails when a layer below M1 differs |
 | `make eco-pictures`, `make metal-pictures` | each level's cells with its spare groups ringed (release 1.2), and release 1.2.1's top with its used spares marked and its change close up |
@@ -511,9 +684,14 @@ platform in `$FLOW_HOME`, and `signoff`, the project's sign-off command.
 | `signoff run signoff/smu_slice.toml` | sign-off of the slice (and `signoff/erodium_smu.toml` for the top) |
 | `make grade-layouts` | speed grade 1200: the copy in `build/grade_1200/source` and both levels to GDS with their views, in `build/grade_1200` |
 | `make grade-handoff` | the grade's hand-off package in `build/grade_1200/handoff`, after its flat timing, spares and identification |
-| `make check-release-inputs`, `make check-grade-bench` | release 1.2.1's inputs against `release_1.2.1.sha256`, and the grade's bench against release 1.2.1's |
+| `make check-release-inputs`, `make check-grade-bench` | the inputs of releases 1.2.1 and 1.3 against `release_1.2.1.sha256` and `release_1.3.sha256`, and the grade's bench against release 1.2.1's |
 | `make -C build/grade_1200/source LAYOUTS=build TARGET` | any own check above on the grade, in its copy (as `scripts/signoff.sh` runs them) |
 | `signoff run signoff/smu_slice_1200.toml` | sign-off of the grade's slice (and `signoff/erodium_smu_1200.toml` for its top) |
+| `make h128-layouts` | the derivative H128: the copy in `build/h128/source` and both levels to GDS with their views, in `build/h128` |
+| `make h128-handoff` | the derivative's hand-off package in `build/h128/handoff`, after its flat timing, spares and identification |
+| `make check-h128-bench`, `make check-h128-pins` | the derivative's bench against release 1.2.1's, and every pin of its layouts against release 1.2.1's places |
+| `make -C build/h128/source LAYOUTS=build TARGET` | any own check above on the derivative, in its copy (as `h128/signoff.sh` runs them) |
+| `signoff run signoff/smu_slice_h128.toml` | sign-off of the derivative's slice (and `signoff/erodium_smu_h128.toml` for its top) |
 
 Build results go to `build/`. Stages are redone when the content of their
 inputs changes.
