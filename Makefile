@@ -143,7 +143,10 @@ include tests/flat.mk
 include tests/clock.mk
 include tests/ir_drop.mk
 include grade_1200/grade.mk
+# the grade's copy of the checkout runs this Makefile and holds no h128 folder
+ifneq ($(wildcard h128/h128.mk),)
 include h128/h128.mk
+endif
 
 # the test command that continuous integration runs
 .PHONY: test

@@ -44,19 +44,19 @@ the fast corner, where the outside is the flat hold slack less the slack of
 the slice alone, added to the minimum budget before. All budgets are
 rounded to 5 ps.
 
-============  ======  ======  =======  ======  ======  ======  =======  ======
-Ports         Max     Outside Alone    Max     Min     Outside Alone    Min
-              before  used    (SS)     after   before  min     (FF)     after
-============  ======  ======  =======  ======  ======  ======  =======  ======
-``in_*``      475     211.2   199.7    445     -10     18.7    10.9     0
-``cfg_*``     350     122.4   46.3     260     -10     17.5    30.1     -10
-``rst_n``     320     112.2   251.1    340     -20     35.1    20.2     -5
-``out_*``     510     375.8   133.5    510     -15     9.0     27.4     -15
-``west_in``   695     676.7   56.1     715     25      43.6    18.4     25
-``east_in``   710     689.3   58.2     730     25      44.1    14.9     25
-``west_out``  715     661.4   16.0     695     -25     -16.1   25.1     -35
-``east_out``  700     647.6   23.6     685     -30     -17.0   23.5     -35
-============  ======  ======  =======  ======  ======  ======  =======  ======
+============  ======  =======  =====  =====  ======  =======  =====  =====
+Ports         Max     Outside  Alone  Max    Min     Outside  Alone  Min
+              before  used     (SS)   after  before  min      (FF)   after
+============  ======  =======  =====  =====  ======  =======  =====  =====
+``in_*``      475     211.2    199.7  445    -10     18.7     10.9   0
+``cfg_*``     350     122.4    46.3   260    -10     17.5     30.1   -10
+``rst_n``     320     112.2    251.1  340    -20     35.1     20.2   -5
+``out_*``     510     375.8    133.5  510    -15     9.0      27.4   -15
+``west_in``   695     676.7    56.1   715    25      43.6     18.4   25
+``east_in``   710     689.3    58.2   730    25      44.1     14.9   25
+``west_out``  715     661.4    16.0   695    -25     -16.1    25.1   -35
+``east_out``  700     647.6    23.6   685    -30     -17.0    23.5   -35
+============  ======  =======  =====  =====  ======  =======  =====  =====
 
 All figures are in ps. The budgets before are release 1.2.1's after its own
 rebudget. The exchange inputs' outside grew, since the wrap now reaches
