@@ -584,5 +584,5 @@ Planted fault                    Check and damaged input
                                  outline gives, 54.648 um
 ===============================  =========================================================
 
-The slice's two faults were caught in its sign-off with the release bars
-(run h128-route-2).
+Every one was caught in its level's sign-off with the release bars (run
+h128-route-2).

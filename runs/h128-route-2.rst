@@ -59,9 +59,16 @@ spares                          21 groups,       39 groups,
                                 1.99 %           2.20 %
 ==============================  ===============  ===============
 
-With the release bars, the slice passed 30 checks with its two planted
-faults caught, the moved pin and the 1:2 width. The top's run with the
-release bars is recorded below.
+With the release bars (``SIGNOFF_FLAGS=--release bash h128/signoff.sh``,
+which also runs every own check of the derivative), the slice passed 30
+checks with its two planted faults caught, the moved pin and the 1:2
+width, and the top 32 checks with its four caught: the dropped bench run,
+the changed bench line, the edited release script and the moved top pin.
+The top's frozen check kept release 1.2.1's ports and pin order, and its
+goals read 487.764 um of width, 57,024 um2 and a latency of 7 cycles both
+ways. A first top run with the release bars had stopped in its faults
+check on the moved-pin fault's own script, which called a pin object as a
+command; the script was mended before the run above.
 
 Flat timing, both modes, SS and FF, all eight instances:
 

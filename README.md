@@ -138,7 +138,7 @@ parasitics with the slices by their views.
 | Figure | Release 1.2.1 | Derivative H128 |
 |---|---|---|
 | Core clock at SS | 1.0625 GHz (0.941 ns) | the same |
-| Sign-off | SIGNOFF PASS at the release bars, both levels | SIGNOFF PASS at the release bars, both levels: slice 30 checks with 2 of 2 planted faults caught, top TOPCHECKS |
+| Sign-off | SIGNOFF PASS at the release bars, both levels | SIGNOFF PASS at the release bars, both levels: slice 30 checks with 2 of 2 planted faults caught, top 32 checks with 4 of 4, the lock, frozen (ports and pin order against release 1.2.1's top), equiv, rtl, gatesim, goals (widths, areas, latency 7 both ways), levels, drc and record checks among them |
 | Setup at SS: slice, top, flat | +12.6, +38.5, +33.1 ps | +19.4, +20.5, +18.2 ps |
 | Hold at FF: slice, top, flat | +6.1, +10.1, +6.1 ps | +8.7, +10.1, +9.0 ps (`shift` +7.3 ps) |
 | Wraps, flat setup at SS | +133.0, +122.6 ps | +116.8 (east to west), +68.8 ps (west to east) |
