@@ -1441,15 +1441,21 @@ rules at both levels (sections Spare cells and Identification).
 
 The 64-entry bank's read-data pins stand 0.096 um apart on M4, against
 0.144 um on the 128-entry bank, so the router reaches them on fewer tracks,
-and pin access at the banks is checked when the slice is routed.
+and pin access at the banks is checked when the slice is routed. The
+routed slice had no pin-access violation at the banks (runs h128-route-1
+and h128-route-2).
 
-The derivative's bench patch changes the identification constants of the
-bench package and of the reference model, and the bench's shape mask to
-0x0001_FF7F, with bit 7 reserved. In the reference model it also changes
-the largest height to 128, the parity's place in the bank address to bit 5
-and the banks' entries to 64. A check fails if the derivative's bench or
-model differs from release 1.2.1's anywhere else, as ``make
-check-grade-bench`` does for the grade.
+The derivative's bench patch maps every tile height of 129 to 256 rows in
+release 1.2.1's tests into 1 to 128, changes the identification constants
+of the bench package and of the reference model, and narrows the bench's
+shape mask to 0x0001_FF7F, with bit 7 reserved. It adds three tests, of
+tiles of 1, 2, 3, 127 and 128 rows, of the reserved bit and of the ``ID``
+(*Verification*, section Derivative H128). In the reference
+model it also changes the largest height to 128, the parity's place in the
+bank address to bit 5 and the banks' entries to 64. ``make
+check-h128-bench`` fails if a run of release 1.2.1's bench is missing from
+the derivative's, or if the derivative's bench or model differs from
+release 1.2.1's beyond these changes.
 
 Releases 1.2.1 and 1.3 are left untouched. Release 1.2.1's list of inputs
 covers its RTL, bench, flow and constraints, but the bank's name and the
