@@ -898,3 +898,14 @@ standard cells (banks and slices aside).
      - 0
      - 1,332.7 / 2,243.2
      - ``h128-route-2.rst``
+   * - h128-rebuild-1
+     - ``ae50e50``
+     - both, derivative H128
+     - ``make h128-layouts`` from a clean clone into an empty build folder, 47 minutes: both final DEFs equal run h128-route-2's
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``h128-rebuild-1.rst``

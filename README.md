@@ -124,10 +124,12 @@ pictures are the final stages' `reports/final.png`, scaled down with
 ImageMagick.
 
 **Not yet released**: both levels give SIGNOFF PASS at the release bars on
-the layouts of run h128-route-2 and every own check passes there, but the
-clean `make signoff` that builds and signs off releases 1.2.1, 1.3 and 1.4
-side by side has not been run, so the seven DEF digests of releases 1.2.1
-and 1.3 have not yet been compared with run release-10's.
+the layouts of run h128-route-2 and every own check passes there, and a
+clean clone of commit `ae50e50` rebuilt both final DEFs equal to them in
+47 minutes (run h128-rebuild-1), but the clean `make signoff` that builds
+and signs off releases 1.2.1, 1.3 and 1.4 side by side has not been run, so
+the seven DEF digests of releases 1.2.1 and 1.3 have not yet been compared
+with run release-10's.
 
 Figures of the derivative from run h128-route-2 (the slice at commit
 `fdcab89`, the top and flat timing with the top's ECO of commit
@@ -579,9 +581,10 @@ Open:
   release bars that builds releases 1.2.1, 1.3 and 1.4 side by side and
   signs off all six levels, has not been run. Until it has, the seven final
   DEF digests of releases 1.2.1 and 1.3 are not compared with run
-  release-10's, and the derivative's figures rest on development runs in
-  one build folder, whose copy of the checkout was brought up to date by
-  hand once between stages (run h128-route-2).
+  release-10's. The derivative's figures come from development runs whose
+  copy of the checkout was brought up to date by hand twice between stages
+  (run h128-route-2); a clean rebuild of the derivative alone gave the same
+  two final DEFs (run h128-rebuild-1).
 
 Weaknesses:
 
