@@ -127,9 +127,8 @@ top-synth:
 	@grep -E "cells$$|Chip area|sequential|DFF|ICG" build/erodium_smu/synth_stat.txt
 
 # The own checks and the hand-off read release 1.2.1: its top in build/metal
-# and its slice, release 1.2's, in build/eco. LAYOUTS=build/eco takes them
-# back to release 1.2, and LAYOUTS=build to release 1.1's layouts and slice
-# views, as in make ir-drop LEVEL=erodium_smu LAYOUTS=build.
+# and its slice, release 1.2's, in build/eco. In a copy of the checkout,
+# LAYOUTS=build takes the copy's own layouts and slice views.
 LAYOUTS ?= build/metal
 layouts_erodium_smu = $(LAYOUTS)
 layouts_smu_slice = $(if $(filter build/metal,$(LAYOUTS)),build/eco,$(LAYOUTS))

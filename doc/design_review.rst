@@ -10,9 +10,11 @@ release 1.2.1, in the top's metal layers alone, and
 H6 was found in the hand-off of release 1.2. G1 to G6 were found in the
 review of the plan of speed grade 1200 and are met by the grade, release
 1.3. D1 to D5, in the second table, were found in the review of the plan of
-the derivative H128, release 1.4. The fix stands in the specification, and
-the last column names the bench run or layout run that covers it, or for G1
-to G6 and D1 to D5 the kind of run or check. A run named as "open" has run
+the derivative H128, release 1.4. S8 and S9 are design faults found after
+release in the RTL that releases 1.2.1, 1.3 and 1.4 share, and their repairs
+apply to all three. The fix stands in the specification, and the last
+column names the bench run or layout run that covers it, or for G1 to G6,
+S8, S9 and D1 to D5 the kind of run or check. A run named as "open" has run
 and still fails, and a check named as "still to come" has not run yet.
 
 .. list-table::
@@ -45,7 +47,8 @@ and still fails, and a check named as "still to come" has not run yet.
        S5 changes their boundary and periodic setting.
      - serious
      - The active copy loads only with the sequencer in its start state and
-       nothing in the pipeline up to S5. ``ENABLE`` acts at once.
+       nothing in the pipeline ahead of S5, whose row has already taken its
+       configuration (S8). ``ENABLE`` acts at once.
      - bench run ``streams``
    * - R4
      - Register reset alone: a request taken straight from the pin is
@@ -88,8 +91,8 @@ and still fails, and a check named as "still to come" has not run yet.
        empty", so a shadow configuration loaded while up to seven accepted
        rows were still in flight and they left with the new boundary.
      - serious
-     - The active copy loads only once the pipeline has drained, whether
-       the stream ends by a flush or by clearing ``ENABLE``.
+     - The active copy loads only once the pipeline has drained up to S5,
+       whether the stream ends by a flush or by clearing ``ENABLE``.
      - bench run ``streams`` (``ENABLE`` cleared at several cycles relative
        to the last accepted row, with a different shadow configuration)
    * - S2
@@ -232,6 +235,39 @@ and still fails, and a check named as "still to come" has not run yet.
        whose leaf has no spare flops yet, and take its clock.
      - ``make check-spares`` on the grade: every spare flop clocked at
        both levels (runs grade-route-4 and grade-route-6)
+   * - S8
+     - After a complete flush, a stream whose first row is presented in the
+       cycle of the last flush row's output keeps the old shape and
+       boundary, and every stencil of it is wrong.
+     - serious
+     - The active copy also loads in the cycle in which the last row or
+       flush row is in the output register (S5), since that row has already
+       taken its configuration. Only a stream whose first row is accepted
+       while a row of the stream before it is still in the pipeline, up to
+       and including S5, keeps the previous copy, which only
+       ``FLUSH_PARTIAL`` allows in practice.
+     - the bench's flush-then-stream test in run ``streams``, six streams
+       each started in the cycle of the last flush row's output, which
+       fails on the old load condition and passes on the new one (run
+       repair-1)
+   * - S9
+     - Core reset during a read, after the core's access. The reset,
+       asserted asynchronously, reaches ``core_ack`` one edge before the
+       request synchronizer, so the core makes a second access inside the
+       reset and the ``reg_clk`` side copies reset values.
+     - serious
+     - Each reset synchronizer is two plain flops with no asynchronous
+       clear, in both domains. The reset is asserted and released at clock
+       edges and reaches every synchronously reset flop of its domain from
+       the second flop as a timed net, so all of them take it at one edge
+       and the core makes no access in reset. The logic is reset at the
+       third edge after the pin falls (the fourth at most). ``reg_rst_n``
+       must also stay low for 2 ``reg_clk`` cycles plus 5 ``clk`` cycles,
+       which binds below 250 MHz of ``clk``.
+     - ``make reset-race``, which fails on the old synchronizer (375 of 776
+       reset times) and passes on the new one, with the planted fault
+       ``reset_async_assert`` restoring the asynchronous clear (run
+       repair-1); the bench's reset runs at the new counts
 
 Review of the derivative H128 plan (release 1.4)
 ------------------------------------------------

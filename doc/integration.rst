@@ -107,8 +107,12 @@ every port                                       shift  its clock    4.0 ns
 
 Each ``ingest_data`` pin drives one ``HB4xp67_ASAP7_75t_R`` (0.72 fF at
 TT), a delay cell that serves the ports' 0 ps hold budget (specification,
-section Ingest hold). ``scan_en`` must be 0 in functional use. A reset is timed only from its pin
-to the first stage of its synchronizer, within 941 ps.
+section Ingest hold). ``scan_en`` must be 0 in functional use. A reset pin
+reaches only the D input of its synchronizer's first flop. That path has a
+maximum delay of one ``clk`` period (941 ps) and no hold check, because the
+pin is asynchronous to the clock. From the synchronizer's second flop on, the
+reset is an ordinary timed net to every synchronously reset flop of its
+domain.
 
 The slice has one constraint set, which holds in all eight instances. Its
 budget table before and after the one rebudget from flat timing, and the rule
@@ -119,23 +123,35 @@ every instance (``instance_slack.rst``), which the specification includes.
 Resets
 ------
 
-Both resets are active low and asynchronous. Each acts at the first edge of
-its own clock after it falls, so that clock must run while it is low, and is
-released through a two-flop synchronizer.
+Both resets are active low, and their pins may change at any time. Each pin
+is sampled by a two-flop synchronizer in its own clock domain, so that clock
+must run while the pin is low, and the reset is asserted and released at
+edges of that clock. The domain's logic is reset at the third edge after the
+pin falls (the fourth at most, as the synchronizer settles) and leaves reset
+on the second or third edge after the pin rises. ``out_valid`` is low from
+the fourth ``clk`` edge after ``rst_n`` falls (the fifth at most), because
+the slices take the core reset one edge after the top. ``reg_ack`` is low
+and ``reg_rdata`` 0 from the third ``reg_clk`` edge after ``reg_rst_n``
+falls (the fourth at most).
 
 =============  ===========  =========================================================  ===========
 Reset          Clock        Clears                                                     Minimum low
 =============  ===========  =========================================================  ===========
 ``rst_n``      ``clk``      pipeline, sequencer, configuration, status and the core    40 ns
                             side of the register port
-``reg_rst_n``  ``reg_clk``  registered request, handshake state machine, ``reg_ack``   40 ns
+``reg_rst_n``  ``reg_clk``  registered request, handshake state machine, ``reg_ack``   40 ns (1)
                             and the read-data holding register
 =============  ===========  =========================================================  ===========
 
-Each minimum is 4 ``reg_clk`` cycles. The two may be asserted in any order
-and may overlap. Rows presented during core reset, and for 2 cycles after
-``rst_n`` rises, are ignored. The outcome of each reset in mid-transfer is
-given in *Erodium-SMU interface*, section Resets.
+Each minimum is 4 ``reg_clk`` cycles. (1) Below 250 MHz of ``clk``,
+``reg_rst_n`` must stay low for 2 ``reg_clk`` cycles plus 5 ``clk`` cycles,
+so that the core has dropped an old acknowledge before the port samples it
+again. The two may be asserted in any order
+and may overlap. Rows presented from the fall of ``rst_n`` until the cycle
+that ends at the second ``clk`` edge after it rises are ignored, and a row in
+the cycle that ends at the third edge is ignored or dropped with
+``DROP_DISABLED``. The outcome of each reset in mid-transfer is given in
+*Erodium-SMU interface*, section Resets.
 
 Power
 -----

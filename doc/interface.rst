@@ -40,6 +40,11 @@ x-1, x+1, y-1, y+1, z-1, z+1. In functional use ``scan_out`` shows the last
 flop of each chain and carries no information. The RTL ties it low, because
 the chains are stitched after placement.
 
+``clk`` may run at any frequency from 100 MHz to its rated one. ``clk`` may
+stop while no row or flush row is in flight, and a transfer requested
+meanwhile completes once ``clk`` runs again. ``reg_clk`` may stop between
+transfers.
+
 Ingest and output
 -----------------
 
@@ -77,11 +82,15 @@ dropped row changes nothing but the error bits:
 =============================================  ================================
 Row presented while                            Outcome
 =============================================  ================================
-the core is in reset (and 2 cycles after       ignored, no error bit
-``rst_n`` rises, for the synchronizer)
+``rst_n`` is low, from the cycle in which it   ignored, no error bit
+falls, and just after it rises (below)
 ``ENABLE`` is 0                                dropped, ``DROP_DISABLED`` set
 a flush is in progress                         dropped, ``DROP_FLUSH`` set
 =============================================  ================================
+
+A row in the cycle that ends at the first or second ``clk`` edge after
+``rst_n`` rises is ignored. In the cycle that ends at the third edge, the row
+is ignored or dropped with ``DROP_DISABLED``, as the synchronizer settles.
 
 Register port
 -------------
@@ -91,9 +100,12 @@ A transfer is a four-phase handshake on ``reg_clk``. The host raises
 block raises ``reg_ack``, with ``reg_rdata`` valid on a read; the host drops
 ``reg_req``; the block drops ``reg_ack``. The host holds its inputs until it
 sees ``reg_ack`` and raises ``reg_req`` again only after ``reg_ack`` has
-fallen. A transfer takes about 7 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``. ``reg_rdata`` keeps the last read's data until the next read
-completes.
+fallen. ``reg_ack`` rises at most 10 ``reg_clk`` cycles plus 8 ``clk``
+cycles after ``reg_req`` rises (8 ``reg_clk`` cycles at the rated ``clk``),
+and falls at the second ``reg_clk`` edge after ``reg_req`` falls.
+``reg_rdata`` changes only during a read, once, before its ``reg_ack``
+rises, and then holds until the next read. A register-port reset clears it
+(section Resets).
 
 A write acts in the core at one ``clk`` edge, before ``reg_ack`` rises, so a
 read that follows it returns the new value.
@@ -126,9 +138,11 @@ Address   Name                 Access  Reset        Fields
 
 Unused bits read 0. In release 1.4 ``HEIGHT`` is [6:0] and bit 7 is
 reserved (section Derivative H128). ``STREAM_ACTIVE`` is 1 from the first
-accepted row of a stream until the stream ends. ``PIPE_BUSY`` is 1 while an
-accepted row or flush row has not yet left the output register. A write to ``ERROR`` in the
-same cycle as a new error leaves that error set.
+accepted row of a stream until the stream ends. During a complete flush
+``STREAM_ACTIVE`` stays 1 until the last flush row is issued. ``PIPE_BUSY``
+is 1 in the 6 cycles after a row is accepted or a flush row is issued, the
+last of them the cycle in which the row is in the output register. A write
+to ``ERROR`` in the same cycle as a new error leaves that error set.
 
 ``ERROR_ANY`` is 1 while any bit of ``ERROR`` is set and 0 otherwise. It is
 the OR of the ``ERROR`` bits, read with the other ``STATUS`` bits in the same
@@ -187,11 +201,14 @@ acknowledged only after the core has left reset.
 Configuration
 -------------
 
-``SHAPE`` and ``BOUNDARY`` are shadows. The active copy is loaded from them
-while the block is idle: no stream active, no flush in progress, no accepted
-or flush row in the pipeline. A write during a stream therefore takes effect
-at the start of the next stream, and never changes the shape or boundary of a
-row in flight. ``ACTIVE_SHAPE`` and ``ACTIVE_BOUNDARY`` show the copy in use.
+``SHAPE`` and ``BOUNDARY`` are shadows, and the block works with an active
+copy of them. A write of ``SHAPE`` or ``BOUNDARY`` takes effect at the start
+of the next stream, the first whose first row is presented after the cycle
+in which the write acts, unless that stream's first row is accepted while a
+row of the stream before it is still in the pipeline (possible only after
+``FLUSH_PARTIAL``), in which case that stream keeps the previous copy. A row
+in flight never changes shape or boundary. ``ACTIVE_SHAPE`` and
+``ACTIVE_BOUNDARY`` show the copy in use.
 After reset both copies are 0: height 1, depth 1, not periodic, boundary 0.
 
 ``ENABLE`` acts at once. Clearing it aborts the stream: accepted rows drain
@@ -223,22 +240,38 @@ back. ``FLUSH_BUSY`` stays 1, and rows are dropped, until the last flush row
 has left the output register. A flush of a stream that has received one
 complete plane gives that plane's stencils.
 
+A row decided in the cycle in which a ``CTRL`` write acts (presented in the
+cycle before) is taken first: it sees the ``ENABLE`` from before the write,
+and a flush judges the stream with that row in it. If ``ENABLE`` is cleared
+during a flush, ``FLUSH_BUSY`` stays 1 until the flush rows already issued
+have left the output register, and a row dropped meanwhile sets
+``DROP_DISABLED`` alone.
+
 Resets
 ------
 
-Each reset acts at the first edge of its own clock after it falls and is
-released through two flops, so its logic leaves reset on the second or third
-edge after it rises. ``rst_n`` and ``reg_rst_n`` must each stay low for at
-least 4 ``reg_clk`` cycles (40 ns). The two may be asserted in any order and
-overlap.
+Each reset pin is sampled by two flops in the clock domain that it resets,
+so the reset is asserted and released at edges of that clock, and the clock
+must run while the pin is low. The logic of the domain is reset at the third
+edge after the pin falls (the fourth at most, as the synchronizer settles)
+and leaves reset on the second or third edge after the pin rises. The slices
+follow the top's logic one ``clk`` edge later. ``rst_n`` must stay low for
+at least 4 ``reg_clk`` cycles (40 ns). ``reg_rst_n`` must stay low for at
+least 4 ``reg_clk`` cycles and for at least 2 ``reg_clk`` cycles plus 5
+``clk`` cycles, which is the longer when ``clk`` runs below 250 MHz. The two
+may be asserted in any order and overlap.
 
 =====================================  ===================================================
 Event                                  Outcome
 =====================================  ===================================================
-``rst_n`` low                          ``out_valid`` low within 3 cycles, rows in flight
-                                       are lost, ``out_data`` is undefined until the next
-                                       ``out_valid``, registers return to reset values, the
-                                       stream ends. ``reg_clk`` logic is unchanged.
+``rst_n`` low                          ``out_valid`` is low from the fourth ``clk`` edge
+                                       after ``rst_n`` falls (the fifth at most, as the
+                                       synchronizer settles). A row on ``out_valid``
+                                       before then is complete and correct. The other
+                                       rows in flight are lost, ``out_data`` is undefined
+                                       until the next ``out_valid``, registers return to
+                                       reset values and the stream ends. ``reg_clk``
+                                       logic is unchanged.
 ``rst_n`` low during a transfer whose  the transfer completes after the core leaves reset;
 core access has not taken place        it acts on the reset state
 ``rst_n`` low during a transfer whose  the transfer completes; a read returns the data from
@@ -246,18 +279,25 @@ core access has taken place            before the reset; a write's effect was cl
                                        the reset, unless the access is repeated after the
                                        reset, which the order of the two clocks decides
                                        (the order is free)
-``reg_rst_n`` low                      ``reg_ack`` low and ``reg_rdata`` 0 from the first
-                                       ``reg_clk`` edge; the core is unchanged
-``reg_rst_n`` low during a transfer    the transfer is aborted; its core access takes
-                                       place once or not at all (the order is free)
+``reg_rst_n`` low                      ``reg_ack`` is low and ``reg_rdata`` 0 from the
+                                       third ``reg_clk`` edge after ``reg_rst_n`` falls
+                                       (the fourth at most). At the edges before, a
+                                       transfer in progress may still complete. The core
+                                       is unchanged.
+``reg_rst_n`` low during a transfer    the transfer is aborted unless it completes at
+                                       those first edges, and its core access takes place
+                                       once or not at all (the order is free). A request
+                                       that the host holds through ``reg_rst_n`` is taken
+                                       as a new transfer after the reset.
 first transfer after either reset      completes normally; a read after ``rst_n`` returns
                                        reset values
 first row after ``rst_n``              dropped with ``DROP_DISABLED``, since ``ENABLE`` is 0
 =====================================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset: no row is
-accepted while the core is in reset, and no ``reg_ack`` rises while
-``reg_rst_n`` is low.
+accepted while the core logic is in reset, and no ``reg_ack`` rises while the
+port logic is in reset, from the third ``reg_clk`` edge after ``reg_rst_n``
+falls (the fourth at most) until it leaves reset.
 
 Slice ports
 -----------

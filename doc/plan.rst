@@ -215,11 +215,27 @@ Configuration
 
 ``SHAPE`` (height, depth, periodic) and ``BOUNDARY`` are written into shadow
 registers. The active copy, which the sequencer and the slices use, is loaded
-from the shadow in every cycle in which the sequencer is in its start state,
-no flush is in progress, no accepted row or flush row is still in the pipeline
-(up to and including S5) and no row is being accepted. A tile therefore never
-changes shape or boundary in flight, whether the stream ends by a flush or by
-clearing ``ENABLE``. ``ENABLE`` is not shadowed and acts at once.
+from the shadow in every cycle in which the sequencer is in its start state
+(no stream active), no flush row is still to be issued, no row is being
+accepted, and no accepted row or flush row is in the pipeline ahead of the
+output register (S5). A row in S5 has already taken its configuration,
+because the slices read ``cfg_boundary``, and the end slices their open-end
+flags ``cfg_west_boundary`` and ``cfg_east_boundary``, registered copies one
+cycle behind the active copy, at the S4 and S5 edges in the cycles before.
+The copy therefore also loads in the cycle of the last flush row's output,
+and a stream whose first row follows a complete flush back to back (the row
+presented in that same cycle, decided in the next) runs with the new shape
+and boundary. A tile never changes shape or boundary in flight, whether the
+stream ends by a flush or by clearing ``ENABLE``.
+
+A write of ``SHAPE`` or ``BOUNDARY`` therefore takes effect at the start of
+the next stream. The one stream that keeps the previous copy is one whose
+first row is accepted while a row of the stream before it is still in the
+pipeline, up to and including S5, which only ``FLUSH_PARTIAL`` allows in
+practice. A load takes the shadow as it stands before a write in the same
+cycle, so the next stream is the first whose first row is presented after
+the cycle in which the write acts. ``ENABLE`` is not shadowed and acts at
+once.
 
 Clearing ``ENABLE`` aborts the stream. Rows already accepted drain and give
 their outputs, the unfinished plane is discarded, the sequencer returns to its
@@ -294,28 +310,54 @@ from the top's final layout and compares it with ``ID_REVISION``.
 Resets
 ------
 
-Each domain has its own active-low reset. Its synchronizer is two flops with
-an asynchronous clear, so the reset acts at the next edge and is released on
-the second. Every other flop has a synchronous reset or none, because no
-ASAP7 scan flop has an asynchronous one, and the synchronizer flops stay out
-of the scan chains. Only control flops are reset: valid bits,
-state machines, counters, configuration and status. Datapath registers are
-qualified by their valid bits. The top passes the core reset to every slice
-through a register in the south strip under that slice, so the slice port
-``rst_n`` is a synchronous input, one cycle behind the top's.
+Each domain has its own active-low reset. Its synchronizer is two plain
+flops in the domain's clock, with no reset of their own: the first samples
+the pin and the second follows it. The reset is therefore asserted and
+released at clock edges. The pin reaches only the D input of the first flop,
+and from the second flop the reset reaches every synchronously reset flop of
+its domain as an ordinary timed net, so all of them take it at one edge. No
+flop has an asynchronous reset, because no ASAP7 scan flop has one, and the
+synchronizer flops stay out of the scan chains. Only control flops are
+reset: valid bits, state machines, counters, configuration and status.
+Datapath registers are qualified by their valid bits. The top passes the
+core reset to every slice through a register in the south strip under that
+slice, so the slice port ``rst_n`` is a synchronous input, one cycle behind
+the top's.
+
+If a pin falls between edges ``c`` and ``c+1`` of its clock, the first flop
+takes it at ``c+1`` (``c+2`` if the fall meets that edge's setup window) and
+the domain's logic is reset at ``c+3`` (``c+4``). The slices are reset at
+``c+4`` (``c+5``). The logic leaves reset on the second or third edge after
+the pin rises.
 
 ``rst_n`` clears the whole ``clk`` domain: the pipeline, the sequencer,
 configuration, status and the core side of the register port. It must stay
 low for at least 4 cycles of ``reg_clk`` (40 ns). The core side of the
 handshake must not raise its acknowledge again for a request that it had
 already acknowledged before the reset until the ``reg_clk`` side has finished
-copying the read data, which takes at most three ``reg_clk`` edges after the
-acknowledge rose. The ``clk`` pipeline needs only 4 cycles, far less.
+copying the read data, which takes at most four ``reg_clk`` edges after the
+acknowledge rose (a metastable first stage of the acknowledge's synchronizer
+adds one). The 40 ns still cover them. The core's acknowledge and its
+request synchronizer take the reset at the same edge, so the core makes no
+access while it is in reset. An acknowledge raised after the fall, before
+that edge, rises at most three ``clk`` cycles after the fall. After the pin
+rises, the request passes the reset synchronizer and the request
+synchronizer again, so the core acknowledges a second time, and loads its
+read-data register, more than 40 ns and four ``clk`` cycles after the fall.
+That is after the fourth ``reg_clk`` edge that followed the first
+acknowledge. The ``clk`` pipeline needs only 4 cycles, far less.
 
 ``reg_rst_n`` clears the ``reg_clk`` side only: the registered request, the
 state machine, ``reg_ack`` and the holding register. It must stay low for at
-least 4 cycles of ``reg_clk``, which covers its own synchronizer and lets the
-core see the internal request fall before a new one can start.
+least 4 cycles of ``reg_clk`` (40 ns), and for at least 2 cycles of
+``reg_clk`` plus 5 cycles of ``clk``, which is the longer of the two when
+``clk`` runs below 250 MHz. The internal request is cleared at the third or
+fourth ``reg_clk`` edge after the fall, and the core drops its acknowledge
+at most 4 ``clk`` cycles later. The acknowledge synchronizer, which the reset
+has cleared, samples the core's acknowledge again at the third ``reg_clk``
+edge after the rise at the earliest, so it must find it low there, or a new
+transfer would take the old acknowledge. The first bound also covers the
+register reset's own synchronizer.
 
 The outcome of each reset at the ports, in mid-transfer, is listed in the
 interface manual.

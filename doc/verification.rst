@@ -90,6 +90,37 @@ compared in all 32 bits. Each of these five runs prints its counts of
 ``STATUS`` reads, clearing writes and resets in ``NOTE ERROR_ANY`` lines.
 With these reads the twelve runs take 2 to 3.5 s of Verilator time together.
 
+The bench patch ``eco/repair_bench.patch``, applied after release 1.2.1's,
+moves the bench's model to the repaired design and adds one test. The
+model loads the active copy in the cycle in which the last row is in the
+output register, takes the core reset at the third ``clk`` edge after
+``rst_n`` falls (rows due up to then must come out whole and correct, and
+none after), and clears ``reg_ack`` and ``reg_rdata`` from the third
+``reg_clk`` edge of a register reset, judging a transfer that completes at
+the first two edges like any other. At the end of ``streams``, six streams
+are each started in the cycle of the last flush row's output, with a shape
+and boundary written during the stream before (heights 3, 1, 128, 5, 2 and
+4 to 40), and are checked stencil by stencil with ``ACTIVE_SHAPE`` and
+``ACTIVE_BOUNDARY`` read. On the old load condition ``streams`` fails at the
+first of them, and on the old asynchronous synchronizer ``core_reset``,
+``reg_reset`` and ``both_resets`` fail. A load one cycle earlier still
+(with the last row in S4) passes every run, since the slices read the
+registered copies a cycle later, and no run starts a stream behind
+``FLUSH_PARTIAL`` while rows are still in the pipeline.
+
+``make reset-race`` (``tests/reset_race_tb.sv``, Icarus) runs a read of
+``BOUNDARY`` with a core reset of 40 ns falling 0 to 31 ns after the
+request's first ``clk`` edge, in 40 ps steps (776 cases). It models a reset
+net that reaches the request synchronizer 470 ps after the acknowledge flop:
+at an edge less than 470 ps after the domain reset rose, the
+synchronizer's flops take their non-reset values. It fails when
+``core_read_data`` changes while the core is in reset, when the read returns
+anything but the value from before the reset or, for a repeated access, 0,
+and when either domain reset changes between edges of its clock. On the old
+synchronizer 375 of 776 cases fail. The model never acts on the repaired
+one, so its pass rests on sign-off's timing of the reset net within a
+period.
+
 Results
 -------
 

@@ -1,58 +1,50 @@
 METAL_BUILD := build/metal
 METAL_SOURCE := $(METAL_BUILD)/source
-METAL_PATCHES := eco/error_summary_rtl.patch eco/error_summary_bench.patch
+METAL_PATCHES := eco/error_summary_rtl.patch eco/error_summary_bench.patch eco/repair_bench.patch
+# the copy names the checkout's commit in its results
+METAL_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(METAL_SOURCE)
 
-.PHONY: metal-source metal-synth
+# Release 1.2.1's top is a new base from its RTL: the checkout's rtl/, tb/
+# and model/ with release 1.2's and release 1.2.1's patches applied, built by
+# the top's flow in a copy of the checkout as speed grade 1200 is. The copy
+# takes the flow files that keep the revision tie pairs whole and add the
+# spare groups at the tree stage (speed grade 1200's), and the ECO that times
+# the top's own scan chain at its budget (the derivative's), each with the
+# file that it replaces beside it as release_NAME. The slice is release
+# 1.2's, which the copy finds as build/smu_slice.
+metal_overlay := flow/clock_tree.tcl=grade_1200/flow/clock_tree.tcl \
+  flow/erodium_smu/cts.tcl=grade_1200/flow/erodium_smu/cts.tcl \
+  flow/erodium_smu/floorplan.tcl=grade_1200/flow/erodium_smu/floorplan.tcl \
+  flow/erodium_smu/eco.tcl=h128/flow/erodium_smu/eco.tcl
+metal_overlay_files := $(foreach pair,$(metal_overlay),$(lastword $(subst =, ,$(pair))))
 
-# Release 1.2.1 is release 1.2's copy with its own patches applied after
-# release 1.2's, so that release 1.2 still builds from build/eco/source.
+.PHONY: metal-source metal-synth metal-top-place metal-top
+
 metal-source: private BUILD := $(METAL_BUILD)
-metal-source: eco-source
-	$(call stage,source,$(sort $(wildcard rtl/* tb/* model/*)) $(ECO_PATCHES) $(METAL_PATCHES),$(METAL_SOURCE)/rtl/smu_tie_pair.sv,{ \
-	  rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE) && cp -r rtl tb model $(METAL_SOURCE) \
-	  && for file in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 -d $(METAL_SOURCE) < $$file; done \
-	  && for folder in flow constraints sim; do ln -s $(CURDIR)/$$folder $(METAL_SOURCE)/$$folder; done; })
+metal-source:
+	$(call stage,source,$(sort $(wildcard rtl/* tb/* model/*)) $(ECO_PATCHES) $(METAL_PATCHES) $(metal_overlay_files) $(MAKEFILE_LIST),$(METAL_SOURCE)/Makefile,{ \
+	  mkdir -p $(METAL_SOURCE) && cd $(METAL_SOURCE) && rm -rf rtl tb model flow constraints sim scripts tests designs signoff grade_1200 h128 Makefile build && cd $(CURDIR) \
+	  && cp -r rtl tb model $(METAL_SOURCE) \
+	  && for file in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCE) < $$file; done \
+	  && cp -rs $(CURDIR)/flow $(METAL_SOURCE) \
+	  && for pair in $(metal_overlay); do \
+	    target=$(METAL_SOURCE)/$${pair%%=*}; \
+	    mv $$target $$(dirname $$target)/release_$$(basename $$target); \
+	    ln -s $(CURDIR)/$${pair#*=} $$target; \
+	  done \
+	  && for item in constraints sim scripts tests designs signoff grade_1200 h128 Makefile; do ln -s $(CURDIR)/$$item $(METAL_SOURCE)/$$item; done \
+	  && ln -s .. $(METAL_SOURCE)/build \
+	  && ln -sfn ../eco/smu_slice $(METAL_BUILD)/smu_slice; })
 
-# the patched top synthesised by the unchanged script, run in the copy; the
-# layout is not built from it, and equiv proves the layout equal to it
-metal-synth: private BUILD := $(METAL_BUILD)
+# the top synthesised in the copy, for CI and equiv
 metal-synth: metal-source
-	$(call stage,synth,$(sort $(wildcard $(METAL_SOURCE)/rtl/*)) flow/synth.tcl flow/clock_gate_map.v flow/platform.tcl flow/erodium_smu/config.tcl,$(METAL_BUILD)/erodium_smu/synth.v,{ \
-	  mkdir -p $(METAL_BUILD)/erodium_smu \
-	  && mkdir -p $(METAL_SOURCE)/build/erodium_smu && (cd $(METAL_SOURCE) && DESIGN=erodium_smu yosys -q -l build/erodium_smu/synth.log -c flow/synth.tcl > /dev/null) \
-	  && cp $(METAL_SOURCE)/build/erodium_smu/synth.v $(METAL_SOURCE)/build/erodium_smu/synth_stat.txt $(METAL_BUILD)/erodium_smu/; })
+	$(METAL_MAKE) top-synth
 
+# trial at placement against release 1.2's slice views
+metal-top-place: metal-source eco-slice
+	$(METAL_MAKE) top-report
+
+# to GDS with its timing views and abstract
 METAL_TOP := $(METAL_BUILD)/erodium_smu
-METAL_LIST := eco/error_summary_connections.txt
-
-.PHONY: metal-top-route metal-top-final metal-top-views metal-top
-
-# the committed connections applied to release 1.2's routed top, only
-# their nets routed again
-metal-top-route metal-top-final metal-top-views: private BUILD := $(METAL_TOP)
-metal-top-route: eco-top-final
-	$(call stage,metal,$(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(METAL_LIST) $(eco_slice_views) $(top_platform) flow/eco_route.tcl flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/metal.tcl $(TOP_FLOW)/metal_check.tcl $(top_flow_sdc),$(METAL_TOP)/metal.odb,METAL_LIST=$(METAL_LIST) $(TOP_OPENROAD) $(TOP_FLOW)/metal.tcl)
-
-# the GDS as release 1.2's, from this DEF
-metal_top_gds_merge := $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $(platform_dir)/KLayout/asap7.lyt --output $(METAL_TOP)/klayout.lyt \
-    --lef-files $(layout_lefs) $(abspath $(ECO_SLICE)/views/smu_slice.lef) --reference-dir $(METAL_TOP) \
-  && GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=erodium_smu \
-    -rd in_def=$(METAL_TOP)/final.def -rd in_files="$(cell_layouts) $(ECO_SLICE)/final.gds" -rd seal_file= \
-    -rd out_file=$(METAL_TOP)/final.gds -rd tech_file=$(METAL_TOP)/klayout.lyt -rd layer_map= \
-    -r $(FLOW_HOME)/util/def2stream.py
-
-metal-top-final: metal-top-route
-	$(call stage,final,$(METAL_TOP)/metal.odb $(ECO_SLICE)/final.gds $(eco_slice_views) $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/metal_final.tcl $(top_flow_sdc),$(METAL_TOP)/final.gds,{ $(TOP_OPENROAD) $(TOP_FLOW)/metal_final.tcl && $(metal_top_gds_merge); })
-
-metal-top-views: metal-top-final
-	$(call stage,views,$(METAL_TOP)/final.odb $(METAL_TOP)/final.spef $(eco_slice_views) $(top_platform) flow/outputs.tcl $(TOP_FLOW)/metal_views.tcl $(top_func_sdc),$(METAL_TOP)/views/erodium_smu_tt.lib,{ CORNER=SS $(TOP_OPENROAD) $(TOP_FLOW)/metal_views.tcl && CORNER=FF $(TOP_OPENROAD) $(TOP_FLOW)/metal_views.tcl && CORNER=TT $(TOP_OPENROAD) $(TOP_FLOW)/metal_views.tcl; })
-
-# with its resynthesised netlist, which equiv compares with the layout
-metal-top: metal-top-views metal-synth
-
-# the top's cells with its spare groups ringed and the used spares marked,
-# and the change's wiring close up (reports/spares.png, spares_zoom.png)
-.PHONY: metal-pictures
-metal-pictures: metal-top
-	LAYOUT_DIR=$(METAL_BUILD) ZOOM_AREA="222 0 272 9" METAL_LIST=$(METAL_LIST) DESIGN=erodium_smu $(OPENROAD) flow/spare_picture.tcl > $(METAL_TOP)/reports/spare_picture.log 2>&1
+metal-top: metal-source eco-slice
+	$(METAL_MAKE) top-views

@@ -50,15 +50,8 @@ yosys rename -wire
 opt -purge
 
 # flops take the first vt; every flop becomes a DFFHQN so that it has a scan
-# twin, except the reset synchronizers, whose asynchronous clear needs the
-# DFFASRHQN and which stay out of the chains
-set flop_dont_use_args {}
-foreach cell $dont_use_cells {
-  if {$cell ne "DFFASRHQN*"} {
-    lappend flop_dont_use_args -dont_use $cell
-  }
-}
-dfflibmap -liberty [seq_lib SS L] {*}$flop_dont_use_args
+# twin
+dfflibmap -liberty [seq_lib SS L] {*}$dont_use_args
 opt
 setundef -zero
 

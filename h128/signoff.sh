@@ -27,6 +27,7 @@ step h128_handoff_constraints h128 check-handoff-sdc HANDOFF=build/handoff HANDO
 step h128_slice_scan_shift h128 scan-shift DB=build/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice
 step h128_top_scan_shift h128 scan-shift DB=build/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
 step h128_four_state h128 four-state FOUR_STATE_FILES="$(make --no-print-directory -s h128-four-state-files)"
+step h128_reset_race h128 reset-race RESET_RACE_FILES="$(make --no-print-directory -s h128-four-state-files)"
 step h128_slice_ir_drop h128 ir-drop
 step h128_top_ir_drop h128 ir-drop LEVEL=erodium_smu
 step h128_flat_timing h128 flat-results

@@ -7,17 +7,13 @@ module smu_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  // asserted at once and released on the second edge; these two flops are
-  // the only ones with an asynchronous clear, since no ASAP7 scan flop has
-  // one, and they stay out of the scan chains
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // asserted and released at clock edges
+  // Both flops sample the pin without an asynchronous clear, so that the
+  // reset reaches every synchronously reset flop of the domain from the
+  // second one at one timed edge. They stay out of the scan chains.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n_in;
+    stage2_n <= stage1_n;
   end
 
   assign rst = ~stage2_n;

@@ -85,8 +85,10 @@ module smu_sequencer
   assign to_start = ~enable_next | flush_partial | flush_end;
 
   // active copy load
+  // A row in the output register has already taken its configuration, so
+  // the copy may load in that row's cycle, the last of a complete flush.
   assign pipe_busy = pipe_count != '0;
-  assign load_active = ~active & ~flush_busy & ~pipe_busy & ~accept;
+  assign load_active = ~active & ~flushing & ~accept & (pipe_count <= PIPE_COUNT_BITS'(1));
 
   // next state
   logic [7:0]                 row_next;

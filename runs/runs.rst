@@ -909,3 +909,14 @@ standard cells (banks and slices aside).
      - not read
      - not read
      - ``h128-rebuild-1.rst``
+   * - repair-1
+     - this commit
+     - top, three releases
+     - routed, sign-off timing only
+     - +21.0 / +11.4 / +41.4
+     - 0
+     - +9.9 / +10.4 / +10.05
+     - not read
+     - not read
+     - not read
+     - ``repair-1.rst``

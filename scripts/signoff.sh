@@ -34,12 +34,9 @@ step top_clock_tree make clock-tree LEVEL=erodium_smu
 step slice_spares make check-spares LEVEL=smu_slice
 step top_spares make check-spares LEVEL=erodium_smu
 step identification make check-identification
-step masks make check-masks
-
-# The ECO keeps release 1.1's floorplan, pins and power grid, so the bump
-# list and the placed top's floorplan are still release 1.1's.
 step bump_list make check-bumps
 step top_floorplan make check-top-floorplan
+step reset_race make reset-race
 
 # speed grade 1200: sign-off at both levels, then the own checks in the
 # grade's copy of the checkout, on its layouts
@@ -57,6 +54,7 @@ step grade_handoff_constraints make check-handoff-sdc HANDOFF=build/grade_1200/h
 step grade_slice_scan_shift grade scan-shift DB=build/smu_slice/final.odb SCAN_SHIFT_OUT=build/scan_shift/smu_slice
 step grade_top_scan_shift grade scan-shift DB=build/erodium_smu/final.odb SCAN_SHIFT_OUT=build/scan_shift/erodium_smu
 step grade_four_state grade four-state FOUR_STATE_FILES="$(make --no-print-directory -s grade-four-state-files)"
+step grade_reset_race grade reset-race RESET_RACE_FILES="$(make --no-print-directory -s grade-four-state-files)"
 step grade_slice_ir_drop grade ir-drop
 step grade_top_ir_drop grade ir-drop LEVEL=erodium_smu
 step grade_flat_timing grade flat-results

@@ -18,13 +18,13 @@ step model python3 build/metal/source/model/smu_model.py
 signoff_step top_function signoff/erodium_smu.toml --only lock,design,bench,coverage,mutants
 signoff_step slice_function signoff/smu_slice.toml --only lock,design,bench,coverage,mutants
 step slice_place make ci-place
-step top_synth make top-synth
 step metal_synth make metal-synth
 signoff_step slice_early signoff/smu_slice.toml --early build/smu_slice/place.odb
 signoff_step top_early signoff/erodium_smu.toml --early build/metal/erodium_smu/synth.v
 step floorplan make check-floorplan
 step scan_shift make scan-shift
 step four_state make four-state
+step reset_race make reset-race
 
 # speed grade 1200, beside release 1.2.1's inputs as released
 step release_inputs make check-release-inputs

@@ -28,20 +28,11 @@ sdc = ["constraints/erodium_smu_func.sdc"]
 name = "shift"
 sdc = ["constraints/erodium_smu_shift.sdc"]
 
-# release 1.2.1: the patched RTL synthesised again, and the layout changed
-# in metal alone
+# release 1.2.1's top, a new base from its RTL with release 1.2's slice
 [files]
 synth = "build/metal/erodium_smu/synth.v"
 odb = "build/metal/erodium_smu/final.odb"
 gds = "build/metal/erodium_smu/final.gds"
-
-# Release 1.2.1 is a change in metal alone on release 1.2's routed top, made
-# from its spare cells and revision ties. Its wiring stays on the signal
-# layers, M1 to M7, and M8 and M9 carry power alone.
-[frozen]
-start = "build/eco/erodium_smu/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9"]
 
 # bumps every 30 um on each rail, each fed along the 12 um of strap under its
 # pad, as the top's power grid stage writes them (make top-pdn,
@@ -63,7 +54,7 @@ scheme = "synchroniser"
 from = ["u_reg_core.core_ack", "u_reg_host.host_request"]
 reason = "four-phase request and acknowledge levels between reg_clk and clk"
 
-# resets asserted at once and released through two flops
+# resets taken by two plain flops, asserted and released at clock edges
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
@@ -96,9 +87,9 @@ reason = "the command is loaded in reg_clk with the request and held until the s
 [[fault]]
 name = "scan_pin_center"
 build = "openroad -no_init -exit -threads 1 tests/faults/scan_pin_center.tcl"
-command = "make check-top-floorplan OPENROAD='openroad -no_init -exit -threads 1' TOP_OPENROAD='DESIGN=erodium_smu openroad -no_init -exit -threads 1'"
+command = "make check-top-floorplan TOP_OPENROAD='DESIGN=erodium_smu openroad -no_init -exit -threads 1'"
 says = "not at slice 0"
-needs = ["build/erodium_smu/synth.v", "build/erodium_smu/floorplan.odb", "build/erodium_smu/pins.odb", "build/erodium_smu/pdn.odb", "build/erodium_smu/place.odb", "build/erodium_smu/repair.odb", "build/smu_slice/views/smu_slice.lef", "build/smu_slice/views/smu_slice_ss.lib", "build/smu_slice/views/smu_slice_ff.lib"]
+needs = ["build/metal/erodium_smu/repair.odb"]
 release = true
 
 # reg_ack without its reset, unknown after both resets
@@ -110,6 +101,16 @@ patch = "tests/faults/reg_ack_reset.patch"
 build = "make metal-source"
 command = "make four-state"
 says = "FAIL unknown reg_ack"
+release = true
+
+# the reset synchronizers with their asynchronous clear again, so a core
+# reset rises between clk edges and can reach the request synchronizer late
+[[fault]]
+name = "reset_async_assert"
+patch = "tests/faults/reset_async_assert.patch"
+build = "make metal-source"
+command = "make reset-race"
+says = "with core_rst high since"
 release = true
 
 # the first net of the east_out[0] wrap at a hundred times its resistance in release 1.2.1's top SPEF
@@ -127,7 +128,7 @@ name = "bump_moved"
 build = "python3 tests/faults/bump_moved.py"
 command = "make check-bumps"
 says = "is not the one that the grid stage wrote"
-needs = ["build/erodium_smu/power_sources.toml"]
+needs = ["build/metal/erodium_smu/power_sources.toml"]
 release = true
 
 # the core clock's reference register renamed in the top's functional

@@ -59,7 +59,7 @@ scheme = "synchroniser"
 from = ["u_reg_core.core_ack", "u_reg_host.host_request"]
 reason = "four-phase request and acknowledge levels between reg_clk and clk"
 
-# resets asserted at once and released through two flops
+# resets taken by two plain flops, asserted and released at clock edges
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]

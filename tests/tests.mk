@@ -1,5 +1,5 @@
-# gate-level scan shift, four-state reset, bump list, spare cell and
-# identification checks
+# gate-level scan shift, four-state reset, reset race, bump list, spare cell
+# and identification checks
 
 DB ?= build/smu_slice/place.odb
 # the slice under a top's chains; release 1.1: SLICE_DB=build/smu_slice/final.v
@@ -33,11 +33,39 @@ four-state:
 	    echo "four-state: FAIL, see $(FOUR_STATE_OUT)/sim.log"; exit 1; \
 	  fi
 
+# a core reset in the middle of a register read, swept across the clk period
+# and the transfer, with the request synchronizer taking a reset that arrives
+# between edges one edge late
+RESET_RACE_OUT ?= build/reset_race
+RESET_RACE_FILES ?= $(FOUR_STATE_FILES)
+RESET_RACE_TIMEOUT ?= 150
+
+.PHONY: reset-race
+
+reset-race:
+	@mkdir -p $(RESET_RACE_OUT)
+	@rm -f $(RESET_RACE_OUT)/reset_race.vvp $(RESET_RACE_OUT)/compile.log $(RESET_RACE_OUT)/sim.log
+	@test -n "$(RESET_RACE_FILES)" || { echo "reset-race: FAIL: no design files"; exit 1; }
+	@for file in $(RESET_RACE_FILES) sim/fakeregfile_128x64.sv $(FOUR_STATE_CELLS) tests/reset_race_tb.sv; do \
+	  test -f $$file || { echo "reset-race: FAIL: missing $$file"; exit 1; }; \
+	done
+	@iverilog -g2012 -s reset_race_tb -o $(RESET_RACE_OUT)/reset_race.vvp \
+	  $(RESET_RACE_FILES) sim/fakeregfile_128x64.sv -l $(FOUR_STATE_CELLS) tests/reset_race_tb.sv \
+	  > $(RESET_RACE_OUT)/compile.log 2>&1 \
+	  || { cat $(RESET_RACE_OUT)/compile.log; echo "reset-race: FAIL: compile"; exit 1; }
+	@status=0; \
+	  timeout $(RESET_RACE_TIMEOUT) vvp -n $(RESET_RACE_OUT)/reset_race.vvp > $(RESET_RACE_OUT)/sim.log 2>&1 || status=$$?; \
+	  grep -E "FAIL|PASS|ERROR|FATAL" $(RESET_RACE_OUT)/sim.log | head -20 || true; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "reset-race: FAIL: timed out after $(RESET_RACE_TIMEOUT) s"; exit 1; \
+	  elif [ $$status -ne 0 ] || grep -qE "FAIL|ERROR" $(RESET_RACE_OUT)/sim.log \
+	    || ! grep -q "^reset-race: PASS" $(RESET_RACE_OUT)/sim.log; then \
+	    echo "reset-race: FAIL, see $(RESET_RACE_OUT)/sim.log"; exit 1; \
+	  fi
+
 # the sign-off bump list against the one that the top's grid stage wrote
-# The ECO keeps release 1.1's floorplan and power grid, so the list is still
-# the one of release 1.1's grid stage.
 BUMPS_SIGNOFF ?= signoff/erodium_smu.toml
-BUMPS_GRID ?= build/erodium_smu/power_sources.toml
+BUMPS_GRID ?= $(layouts_erodium_smu)/erodium_smu/power_sources.toml
 
 .PHONY: check-bumps
 check-bumps:
@@ -94,30 +122,4 @@ check-identification:
 	    echo "$$verdict"; exit 1; \
 	  else \
 	    tail -5 $$log; echo "identification: FAIL: no verdict, see $$log"; exit 1; \
-	  fi
-
-# every GDS layer of two top layouts compared, for a change in metal alone
-MASKS_BEFORE ?= build/eco/erodium_smu/final.gds
-MASKS_AFTER ?= build/metal/erodium_smu/final.gds
-MASKS_OUT ?= build/masks
-MASKS_TIMEOUT ?= 1800
-
-.PHONY: check-masks
-check-masks:
-	@mkdir -p $(MASKS_OUT)
-	@log=$(MASKS_OUT)/masks.log; status=0; \
-	  rm -f $(MASKS_OUT)/masks.tsv; \
-	  timeout $(MASKS_TIMEOUT) $(PYTHON_EXE) scripts/compare_masks.py $(MASKS_BEFORE) $(MASKS_AFTER) \
-	    --tech $(platform_dir)/KLayout/asap7.lyt --out $(MASKS_OUT) --threads 4 > $$log 2>&1 \
-	    || status=$$?; \
-	  grep "^masks: " $$log | grep -v "^masks: \(PASS\|FAIL\): " || true; \
-	  verdict=$$(tail -1 $$log); \
-	  if [ $$status -eq 0 ] && [[ "$$verdict" == "masks: PASS: "* ]] && [ -s $(MASKS_OUT)/masks.tsv ]; then \
-	    echo "$$verdict"; \
-	  elif [ $$status -eq 124 ]; then \
-	    echo "masks: FAIL: timed out after $(MASKS_TIMEOUT) s"; exit 1; \
-	  elif [[ "$$verdict" == "masks: FAIL: "* ]]; then \
-	    echo "$$verdict"; exit 1; \
-	  else \
-	    tail -5 $$log; echo "masks: FAIL: no verdict or no table, see $$log"; exit 1; \
 	  fi

@@ -66,13 +66,13 @@ top_gds_merge := $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 top-final: top-fill
 	$(call stage,final,$(TOP_BUILD)/fill.odb $(top_slice_gds) $(top_platform) flow/summary.tcl flow/outputs.tcl $(TOP_FLOW)/final.tcl $(top_flow_sdc),$(TOP_BUILD)/final.gds,{ $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl && $(top_gds_merge); })
 
-# the placed top held to its floorplan targets
-# This stays on release 1.1's placed top, because the ECO moves neither the
-# slices nor the pins and keeps the floorplan as it is.
-check-top-floorplan: top-repair
-	@$(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/check_floorplan.log 2>&1 \
-	  || { grep FAIL $(TOP_BUILD)/check_floorplan.log | head -40; exit 1; }
-	@tail -1 $(TOP_BUILD)/check_floorplan.log
+# the placed top held to its floorplan targets, the layouts' own in a copy
+# (LAYOUTS=build) and release 1.2.1's otherwise
+top_floorplan_dir = $(layouts_erodium_smu)/erodium_smu
+check-top-floorplan: $(if $(filter build,$(LAYOUTS)),top-repair)
+	@CHECK_ODB=$(top_floorplan_dir)/repair.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(top_floorplan_dir)/check_floorplan.log 2>&1 \
+	  || { grep FAIL $(top_floorplan_dir)/check_floorplan.log | head -40; exit 1; }
+	@tail -1 $(top_floorplan_dir)/check_floorplan.log
 
 # the top's timing views and abstract, one corner a session
 top_view_corners := CORNER=SS $(TOP_OPENROAD) $(TOP_FLOW)/handoff.tcl \
@@ -103,24 +103,17 @@ top-handoff-sdc: BUILD := $(TOP_BUILD)
 top-handoff-sdc:
 	$(call stage,handoff_sdc,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef build/smu_slice/views/smu_slice_tt.lib $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(TOP_BUILD)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(TOP_BUILD),erodium_smu,build/smu_slice/views); })
 
-# release 1.2's constraints for chip integration, on the ECO's layouts
+# release 1.2's slice, which release 1.2.1 keeps
 # BUILD is set late here because eco.mk, which names the folders, comes after.
-.PHONY: eco-handoff-sdc eco-slice-handoff-sdc eco-top-handoff-sdc metal-top-handoff-sdc
-eco-handoff-sdc: eco-slice-handoff-sdc
-	@$(MAKE) --no-print-directory eco-top-handoff-sdc
-
+.PHONY: eco-slice-handoff-sdc metal-top-handoff-sdc
 eco-slice-handoff-sdc: private BUILD = $(ECO_SLICE)
 eco-slice-handoff-sdc: eco-slice
 	$(call stage,handoff_sdc,$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(platform) $(handoff_sdc_flow) $(all_sdc),$(ECO_SLICE)/handoff/smu_slice_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_SLICE),smu_slice,$(ECO_SLICE)/views); })
 
-eco-top-handoff-sdc: private BUILD = $(ECO_TOP)
-eco-top-handoff-sdc:
-	$(call stage,handoff_sdc,$(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(eco_slice_views) $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(ECO_TOP)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(ECO_TOP),erodium_smu,$(ECO_SLICE)/views); })
-
 # release 1.2.1's top, with release 1.2's slice
 metal-top-handoff-sdc: private BUILD = $(METAL_TOP)
 metal-top-handoff-sdc: metal-top
-	$(call stage,handoff_sdc,$(METAL_TOP)/final.odb $(METAL_TOP)/final.spef $(eco_slice_views) $(top_platform) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(METAL_TOP)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(METAL_TOP),erodium_smu,$(ECO_SLICE)/views); })
+	$(call stage,handoff_sdc,$(METAL_TOP)/final.odb $(METAL_TOP)/final.spef $(eco_slice_views) $(filter-out $(top_views),$(top_platform)) $(handoff_sdc_flow) $(top_func_sdc) constraints/erodium_smu_shift.sdc,$(METAL_TOP)/handoff/erodium_smu_shift.sdc,{ $(call handoff_sdc_modes,$(METAL_TOP),erodium_smu,$(ECO_SLICE)/views); })
 
 # each listed constraint file of the hand-off read in a plain OpenSTA
 # session with the package and the kit's Liberty
@@ -139,10 +132,9 @@ check-handoff-sdc:
 
 # what chip integration takes, for each level: GDS, abstract, Liberty at
 # SS, TT and FF, netlist, SPEF, the constraints of both modes and the spare
-# cell map, with the identification register's value, the masks that
-# release 1.2.1 changed, the flat timing of both levels and a manifest of
-# every file; release 1.2's slice from build/eco and release 1.2.1's top
-# from build/metal
+# cell map, with the identification register's value, the flat timing of
+# both levels and a manifest of every file; release 1.2's slice from
+# build/eco and release 1.2.1's top from build/metal
 HANDOFF := build/metal/handoff
 # Every stage is brought up to date with the checkout before the copy, so
 # the checkout's commit is the one that each file was built from.
@@ -153,10 +145,9 @@ handoff_copy = cp $(1) $(HANDOFF)/$(2) \
   && printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(2) '$(3)' $(4) $(5) $(6) $(handoff_commit) \
     $$(sha256sum < $(HANDOFF)/$(2) | cut -c1-64) >> $(HANDOFF)/MANIFEST.tsv
 
-# The release 1.1 slice views come first, because the ECO stages of the top
-# read them without naming them as a prerequisite. The spare maps and the
-# identification are written by their checks, which must pass.
-handoff: slice-views eco-layouts eco-slice-handoff-sdc metal-top-handoff-sdc flat-results check-spares check-identification check-masks
+# The spare maps and the identification are written by their checks, which
+# must pass.
+handoff: eco-slice-handoff-sdc metal-top-handoff-sdc flat-results check-spares check-identification
 	@test -n "$(handoff_commit)" || { echo "handoff: FAIL: no commit to name"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/smu_slice $(HANDOFF)/erodium_smu $(HANDOFF)/constraints $(HANDOFF)/flat
@@ -180,8 +171,6 @@ handoff: slice-views eco-layouts eco-slice-handoff-sdc metal-top-handoff-sdc fla
 	@$(call handoff_copy,$(METAL_TOP)/final.spef,erodium_smu/erodium_smu.spef,parasitics for every corner,erodium_smu,-,-)
 	@$(call handoff_copy,$(SPARES_OUT)/erodium_smu_spares.tsv,erodium_smu/erodium_smu_spares.tsv,spare cell map,erodium_smu,-,-)
 	@$(call handoff_copy,$(IDENTIFICATION_OUT)/identification.tsv,erodium_smu/identification.tsv,identification register 0x07,erodium_smu,-,-)
-
-	@$(call handoff_copy,$(MASKS_OUT)/masks.tsv,erodium_smu/masks.tsv,layers changed from release 1.2,erodium_smu,-,-)
 
 	@$(foreach mode,func shift, \
 	  $(call handoff_copy,$(ECO_SLICE)/handoff/smu_slice_$(mode).sdc,constraints/smu_slice_$(mode).sdc,constraints with the reference pin of each budget,smu_slice,-,$(mode)); \

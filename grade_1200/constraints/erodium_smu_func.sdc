@@ -57,13 +57,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # replaces the setup check that this delay would give
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
-# rst_n is asynchronous and reaches only the first stage of its two-flop
-# synchronizer, which must see it within one clk period
+# rst_n is asynchronous and reaches only the D input of its synchronizer's
+# first flop, which has no asynchronous clear and must see it within one clk
+# period. The second flop drives the domain's synchronous resets over timed
+# paths, so every flop takes the reset at one edge.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 833.333
 # an asynchronous input has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n is asynchronous and reaches only its synchronizer's first stage,
-# bounded like rst_n
+# reg_rst_n is asynchronous and reaches only the D input of its
+# synchronizer's first flop, bounded like rst_n
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 833.333
 # an asynchronous input has no hold relation to reg_clk
 set_false_path -hold -from [get_ports reg_rst_n]

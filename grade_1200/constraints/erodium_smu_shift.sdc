@@ -47,11 +47,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # replaces the setup check that this delay would give
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
-# rst_n is asynchronous and reaches only the first stage of its synchronizer
+# rst_n is asynchronous and reaches only the D input of its synchronizer's
+# first flop; the second flop drives the domain's resets over timed paths
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 833.333
 # an asynchronous input has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n is asynchronous and reaches only the first stage of its synchronizer
+# reg_rst_n is asynchronous and reaches only the D input of its
+# synchronizer's first flop, bounded like rst_n
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 833.333
 # an asynchronous input has no hold relation to reg_clk
 set_false_path -hold -from [get_ports reg_rst_n]

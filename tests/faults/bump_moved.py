@@ -2,7 +2,7 @@
 # along x in the list that the grid stage wrote
 from pathlib import Path
 
-path = Path("build/erodium_smu/power_sources.toml")
+path = Path("build/metal/erodium_smu/power_sources.toml")
 text = path.read_text()
 start = text.index('["M9", ', text.index("VDD"))
 end = text.index("]", start) + 1

@@ -1,4 +1,4 @@
-read_db build/erodium_smu/repair.odb
+read_db build/metal/erodium_smu/repair.odb
 set block [ord::get_db_block]
 set bterm [$block findBTerm {scan_in[0]}]
 set bpin [lindex [$bterm getBPins] 0]
@@ -15,4 +15,4 @@ odb::dbBPin_destroy $bpin
 set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin $layer $x $y0 [expr {$x + $width}] $y1
 $bpin setPlacementStatus FIRM
-write_db build/erodium_smu/repair.odb
+write_db build/metal/erodium_smu/repair.odb

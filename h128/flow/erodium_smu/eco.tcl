@@ -99,11 +99,19 @@ puts [format "eco: u_sequencer.valid on %s, %.1f ps from the port registers' mea
 set eco_hold_margin_ps 10
 set eco_setup_margin_ps 5
 
+# slew and capacitance with a margin
+# Routed again whole, the scan enable's branch into strip 3's
+# cfg_boundary flops read 0.323 ns at their SE pins in sign-off against the
+# 0.32 ns limit (release 1.2.1's top, run repair-1).
+repair_design -slew_margin 10 -cap_margin 10
+
 # The ingest paths lost up to 3 ps from the tree stage's estimate to the
 # routed top, so their delay cells are sized again on the routed
 # parasitics, to more than the margin since routing every net again below
-# moves them once more.
-ingest_delay_cells 11.5 0
+# moves them once more. At 11.5 ps the derivative's ingest_data[546] read
+# +9.5 ps of hold at FF in sign-off, under release 1.2.1's +10.1 ps that the
+# derivative keeps (run repair-1), so the target is 13.5 ps.
+ingest_delay_cells 13.5 0
 repair_hold $eco_hold_margin_ps
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
 detailed_placement

@@ -24,32 +24,77 @@ is in `doc/images/erodium_smu_metal_change.png` (run metal-27). The pictures
 are written by the final stages, `make eco-pictures` and `make
 metal-pictures`, and scaled down with ImageMagick.
 
-**Status: release 1.2.1 signed off; release 1.3 (speed grade 1200)
-released with one target listed; release 1.4 (derivative H128) with
-SIGNOFF PASS at the release bars at both levels and every own check
-passing on its development runs, its clean release run still to come.**
-Release 1.3 passed every sign-off and own check in run release-10 (`make
-signoff` with the release bars from a clean checkout of commit `21f029f`,
-39 of 39 steps), and is released with its slice's hold at FF listed in
-`tb/pending` after four attempts (+4.9 ps against release 1.2.1's +6.1 ps,
-section Release 1.3, below), as release 1.1 was released with the ingest
-repair's quarter. The derivative H128 (section Release 1.4, below) is
-release 1.2.1's function for tiles of up to 128 rows on 64-entry banks.
-Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (`make signoff` with the release bars from a
-clean checkout, SIGNOFF PASS at both levels, 17 of 17 own checks), and
-rebuilt by run release-10 with the same five final DEFs, after
-1.2 (commit `d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run
-release-4) and 1.0 (commit `12ce881`, run release-3). It adds `STATUS[3]`
-(`ERROR_ANY`) and metal revision 1 (`ID` 0x3D57_1201) to release 1.2's
-routed top in the metal layers alone, from eight of its spare cells and one
-revision tie, with every cell of release 1.2 in its place. `tb/pending`
-lists release 1.2.1's one open item, the ingest hold repair's quarter
-(Release 1.1, below), and the grade's one, the slice's hold. The figures of this README's
-release 1.2.1 sections come from commit `dfc5dc6`, and those of releases
-1.3 and 1.4 from the runs that their sections name.
-The RTL of the newest release is read from `build/metal/source`, which
-`make metal-source` makes by applying the patches in `eco/` to a copy of
-`rtl/`, `tb/` and `model/`.
+**Status: releases 1.2.1, 1.3 and 1.4 are being repaired and are not
+signed off in their repaired form.** Two faults of the RTL that the three
+releases share are mended (section Repair, below): a stream whose first row
+follows a complete flush back to back kept the old shape and boundary, and
+each reset synchronizer cleared asynchronously, so its reset reached the
+domain's flops at an untimed moment. The slices keep their layouts, and the
+three tops are laid out anew from the repaired RTL (run repair-1). Sign-off
+timing passes on all three new tops, but the whole sign-off at the release
+bars, flat timing and the own checks have not yet been run on them. The
+figures below from runs release-9, release-10 and h128-route-2 describe the
+layouts from before the repair. Before it, release 1.3 passed every sign-off
+and own check in run release-10 and was released with its slice's hold at
+FF listed in `tb/pending` (+4.9 ps against release 1.2.1's +6.1 ps), and the
+derivative H128 passed both sign-offs at the release bars on its
+development runs (h128-route-2). Release 1.2.1 is commit `dfc5dc6`, signed
+off by run release-9 and rebuilt by run release-10, after 1.2 (commit
+`d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run release-4) and 1.0
+(commit `12ce881`, run release-3). It adds `STATUS[3]` (`ERROR_ANY`) and
+metal revision 1 (`ID` 0x3D57_1201). `tb/pending` lists the ingest hold
+repair's quarter, the grade's slice hold and the derivative's release run.
+The RTL of release 1.2.1 is read from `build/metal/source`, which `make
+metal-source` makes by applying the patches in `eco/` to a copy of `rtl/`,
+`tb/` and `model/`; speed grade 1200 and the derivative apply their own
+patches after those.
+
+## Repair of releases 1.2.1, 1.3 and 1.4
+
+Both mends are in `rtl/` and reach all three releases through their
+patches (*Erodium-SMU specification*, sections Configuration and Resets;
+*Erodium-SMU interface*, sections Configuration and Resets).
+
+- The active copy of `SHAPE` and `BOUNDARY` now also loads in the cycle in
+  which the last row or flush row is in the output register, which has
+  already taken its configuration (`rtl/smu_sequencer.sv`).
+- Each reset synchronizer is two plain flops, so both resets are asserted
+  and released at clock edges and reach every synchronously reset flop over
+  timed paths (`rtl/smu_reset_sync.sv`). A reset now acts at the third edge
+  of its clock after its pin falls, two edges later than before, so
+  `out_valid` is low from the fourth `clk` edge and `reg_ack` and
+  `reg_rdata` from the third `reg_clk` edge, and `reg_rst_n` must stay low
+  for 2 `reg_clk` cycles plus 5 `clk` cycles as well as for 40 ns.
+
+The bench patch `eco/repair_bench.patch` moves the bench's model to the new
+counts and load rule and adds a flush-then-stream test to run `streams`;
+`make reset-race` simulates a core reset that reaches the request
+synchronizer late, with a planted fault (`reset_async_assert`) in the top's
+configuration (*Verification*). Each fails on the old RTL and passes on the
+repaired one.
+
+Release 1.2.1's top is no longer release 1.2's routed top changed in metal:
+it is a new base from its RTL (with release 1.2's and release 1.2.1's
+patches), built in a copy of the checkout by the top's flow with the
+revision pairs, spare groups and ECO of the grade's and the derivative's
+tops (`flow/metal.mk`), beside release 1.2's slice, which it keeps. The
+scripts and lists of release 1.2's top ECO and release 1.2.1's change in
+metal (`flow/erodium_smu/patch.tcl`, `metal*.tcl`, `flow/eco_netlist.tcl`,
+`flow/eco_patch.py`, `flow/eco_patch.tcl`,
+`eco/error_summary_connections.txt`, `scripts/compare_masks.py`) stay in
+the tree outside the build and CI; they run at commit `1adcda7`. Speed grade
+1200's and the derivative's tops are laid out again in their copies.
+
+Figures of run repair-1 (this commit's flow; sign-off's timing check alone,
+`--only timing`):
+
+| Figure | Release 1.2.1 | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| Slice final DEF | `139088538c2e`, equal to run release-10's | `2f12a831ccbe`, equal to run release-10's | `77453098b78b`, equal to run h128-route-2's |
+| Top cells at synthesis | 6,222 (6,212 before) | 6,217 | 6,176 |
+| Top setup at SS, sign-off | +21.0 ps | +11.4 ps | +41.4 ps |
+| Top hold at FF, sign-off | +9.9 ps (+10.1 before) | +10.4 ps | +10.05 ps (+10.1 before) |
+| Top slew, capacitance, fanout (sign-off's electrical check) | pass | pass | pass |
 
 ## Targets and results
 
@@ -355,7 +400,8 @@ for both releases (record `runs/release-10.rst`).
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (records
+This section describes release 1.2.1 as it was released, before the repair
+laid its top out anew (section Repair). Release 1.2.1 is commit `dfc5dc6`, signed off by run release-9 (records
 `runs/release-9.rst` and, for its development in runs metal-1 to metal-27,
 `runs/metal-1.rst`). It is release 1.2 with one read-only bit more,
 `STATUS[3]` (`ERROR_ANY`, 1 while any bit of `ERROR` is set), and metal
@@ -572,6 +618,13 @@ hand-off package.
 
 Open:
 
+- The repair of releases 1.2.1, 1.3 and 1.4 (section Repair): the three
+  new tops pass sign-off's timing check, but the sign-off at the release
+  bars of all six levels, flat timing of the three releases and the own
+  checks on the new tops have not been run, and `runs/signoff.csv` still
+  holds the old tops' figures. Release 1.2.1's new top reads +9.9 ps of
+  hold at FF and the derivative's +10.05 ps, both under the +10.1 ps that
+  release 1.2.1's old top read and that the derivative's plan holds it to.
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
 - Speed grade 1200: the slice's hold at FF is +4.9 ps, under release
@@ -674,16 +727,15 @@ platform in `$FLOW_HOME`, and `signoff`, the project's sign-off command.
 |---|---|
 | `make test` | the test command: model check, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` on both levels, for release 1.2.1, speed grade 1200 and the derivative H128, with the release input lists and the grade's and derivative's bench checks |
 | `make final slice-views` | the slice from synthesis to GDS and its views for the top |
-| `make top-final` | the top from synthesis to GDS through its ECO stage, with the slice's views (release 1.1) |
-| `make eco-layouts` | release 1.2: the patched sources, the top synthesised again, and both levels' ECO on release 1.1's layouts, with their views, in `build/eco` |
-| `make metal-top` | release 1.2.1: the sources with its patches, the top synthesised again, and the change in metal on release 1.2's routed top, with its views, in `build/metal` |
+| `make eco-slice` | release 1.2's slice: release 1.1's routed slice with its spare groups, and its views, in `build/eco/smu_slice` |
+| `make metal-top` | release 1.2.1's top: the copy in `build/metal/source` (the RTL with release 1.2's and 1.2.1's patches) and the top from synthesis to GDS with its views against release 1.2's slice, in `build/metal/erodium_smu` |
 | `make handoff` | the hand-off package in `build/metal/handoff` (release 1.2's slice, release 1.2.1's top), with `MANIFEST.tsv`, its constraints read back by `make check-handoff-sdc` |
 | `make signoff` | releases 1.2.1, 1.3 and 1.4 from a clean checkout, side by side on cores of their own, then `signoff` on all six levels and the project's own checks; `SIGNOFF_FLAGS=--release` runs the release bars |
-| `make scan-shift`, `make four-state`, `make flat-timing`, `make clock-tree`, `make targets`, `make ir-drop`, `make check-spares`, `make check-identification`, `make check-bumps`, `make check-handoff-sdc` | the project's own checks on release 1.2.1, whose slice is release 1.2's (`DB=` or `LEVEL=` choose the level, `LAYOUTS=build/eco` takes them to release 1.2 and `LAYOUTS=build` to release 1.1) |
-| `make check-masks` | release 1.2's top GDS against release 1.2.1's, layer by layer, in `build/masks/masks.tsv`; fails when a layer below M1 differs |
-| `make eco-pictures`, `make metal-pictures` | each level's cells with its spare groups ringed (release 1.2), and release 1.2.1's top with its used spares marked and its change close up |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make clock-tree`, `make targets`, `make ir-drop`, `make check-spares`, `make check-identification`, `make check-bumps`, `make check-handoff-sdc` | the project's own checks on release 1.2.1, whose slice is release 1.2's (`DB=` or `LEVEL=` choose the level) |
+| `make reset-race` | a core reset in mid-read with the request synchronizer taking it late, on release 1.2.1's RTL (`RESET_RACE_FILES=` for another release's copy) |
+| `make eco-pictures` | the slice's cells with its spare groups ringed |
 | `make ingest-hold` | the hold figures of the top's ingest paths, strip by strip, on its final layout at FF and SS |
-| `make top-synth` | the top's own logic with the slices as black boxes |
+| `make metal-synth` | release 1.2.1's top's own logic with the slices as black boxes, in its copy |
 | `signoff run signoff/smu_slice.toml` | sign-off of the slice (and `signoff/erodium_smu.toml` for the top) |
 | `make grade-layouts` | speed grade 1200: the copy in `build/grade_1200/source` and both levels to GDS with their views, in `build/grade_1200` |
 | `make grade-handoff` | the grade's hand-off package in `build/grade_1200/handoff`, after its flat timing, spares and identification |
