@@ -1,10 +1,10 @@
 {
   "top": "smu_slice",
   "files": [
-    "build/eco/source/rtl/smu_pkg.sv",
-    "build/eco/source/rtl/smu_clock_gate.sv",
-    "build/eco/source/rtl/smu_bank.sv",
-    "build/eco/source/rtl/smu_slice.sv"
+    "build/metal/source/rtl/smu_pkg.sv",
+    "build/metal/source/rtl/smu_clock_gate.sv",
+    "build/metal/source/rtl/smu_bank.sv",
+    "build/metal/source/rtl/smu_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,17 +22,17 @@
   "bench": {
     "top": "erodium_smu_tb",
     "files": [
-      "build/eco/source/rtl/smu_sync.sv",
-      "build/eco/source/rtl/smu_reset_sync.sv",
-      "build/eco/source/rtl/smu_ingest.sv",
-      "build/eco/source/rtl/smu_sequencer.sv",
-      "build/eco/source/rtl/smu_registers.sv",
-      "build/eco/source/rtl/smu_tie_pair.sv",
-      "build/eco/source/rtl/smu_reg_host.sv",
-      "build/eco/source/rtl/smu_reg_core.sv",
-      "build/eco/source/rtl/erodium_smu.sv",
-      "build/eco/source/tb/smu_tb_pkg.sv",
-      "build/eco/source/tb/erodium_smu_tb.sv"
+      "build/metal/source/rtl/smu_sync.sv",
+      "build/metal/source/rtl/smu_reset_sync.sv",
+      "build/metal/source/rtl/smu_ingest.sv",
+      "build/metal/source/rtl/smu_sequencer.sv",
+      "build/metal/source/rtl/smu_registers.sv",
+      "build/metal/source/rtl/smu_tie_pair.sv",
+      "build/metal/source/rtl/smu_reg_host.sv",
+      "build/metal/source/rtl/smu_reg_core.sv",
+      "build/metal/source/rtl/erodium_smu.sv",
+      "build/metal/source/tb/smu_tb_pkg.sv",
+      "build/metal/source/tb/erodium_smu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -54,7 +54,7 @@
     "instance": "dut.u_slice0"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/source/model/smu_model.py",
+  "model": "build/metal/source/model/smu_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],

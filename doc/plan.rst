@@ -788,6 +788,12 @@ The ECO stages (``flow/eco.mk``) start from release 1.1's final layouts and
 write release 1.2 into ``build/eco``. Runs eco-1 and eco-2 hold the ECO's
 development, and run release-8 its sign-off.
 
+Since release 1.2.1's top is laid out anew from its RTL (section Configuration
+and section Resets give the two repairs that made it so), ``make`` builds only
+the slice's stages of this table, and the copy of the sources is
+``build/metal/source``. The top's stages and ``eco-source`` stand outside the
+build and run at commit ``1adcda7``.
+
 =====================  ===================================================================
 Stage                  Content
 =====================  ===================================================================
