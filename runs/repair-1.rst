@@ -48,7 +48,18 @@ Electrical                   15 slews over,    pass              pass
                              then pass
 ===========================  ================  ================  ================
 
+Release 1.2.1's flat timing (``make flat-results``) is met::
+
+    func   SS setup worst      16.2  tns         0.0  at g_strip[7].u_ingest.u_capture_gate.u_icg/ENA
+    func   FF hold  worst       6.1  tns         0.0  at u_slice0/out_data[850]$_DFF_P_/D
+    func   SS setup     153.1  u_slice7/east_out -> u_slice0/west_in
+    func   SS setup     121.7  u_slice0/west_out -> u_slice7/east_in
+
+Every slice port group is positive in all eight instances. Setup is 16.9 ps
+thinner than the old top's +33.1 ps on the same kind of path, ``ingest_valid``
+to a far I1 clock gate.
+
 Not run on these layouts: the rest of sign-off (function, equivalence,
-layout, IR drop, DRC, LVS, faults, record), flat timing, the own checks and
-the hand-off packages. Both new hold figures are under the +10.1 ps of
+layout, IR drop, DRC, LVS, faults, record), flat timing of releases 1.3 and
+1.4, the own checks and the hand-off packages. Both new hold figures are under the +10.1 ps of
 release 1.2.1's old top.

@@ -31,8 +31,9 @@ follows a complete flush back to back kept the old shape and boundary, and
 each reset synchronizer cleared asynchronously, so its reset reached the
 domain's flops at an untimed moment. The slices keep their layouts, and the
 three tops are laid out anew from the repaired RTL (run repair-1). Sign-off
-timing passes on all three new tops, but the whole sign-off at the release
-bars, flat timing and the own checks have not yet been run on them. The
+timing passes on all three new tops and release 1.2.1's flat timing is met,
+but the whole sign-off at the release bars, the other releases' flat timing
+and the own checks have not yet been run on them. The
 figures below from runs release-9, release-10 and h128-route-2 describe the
 layouts from before the repair. Before it, release 1.3 passed every sign-off
 and own check in run release-10 and was released with its slice's hold at
@@ -95,6 +96,7 @@ Figures of run repair-1 (this commit's flow; sign-off's timing check alone,
 | Top setup at SS, sign-off | +21.0 ps | +11.4 ps | +41.4 ps |
 | Top hold at FF, sign-off | +9.9 ps (+10.1 before) | +10.4 ps | +10.05 ps (+10.1 before) |
 | Top slew, capacitance, fanout (sign-off's electrical check) | pass | pass | pass |
+| Flat timing (`make flat-results`) | met: func setup +16.2 ps at SS (+33.1 before), hold +6.1 ps at FF in both modes, wraps +153.1 and +121.7 ps, every slice port group positive in all eight instances | not run | not run |
 
 ## Targets and results
 
@@ -620,7 +622,7 @@ Open:
 
 - The repair of releases 1.2.1, 1.3 and 1.4 (section Repair): the three
   new tops pass sign-off's timing check, but the sign-off at the release
-  bars of all six levels, flat timing of the three releases and the own
+  bars of all six levels, flat timing of releases 1.3 and 1.4 and the own
   checks on the new tops have not been run, and `runs/signoff.csv` still
   holds the old tops' figures. Release 1.2.1's new top reads +9.9 ps of
   hold at FF and the derivative's +10.05 ps, both under the +10.1 ps that
