@@ -18,7 +18,11 @@ metal_overlay := flow/clock_tree.tcl=grade_1200/flow/clock_tree.tcl \
   flow/erodium_smu/eco.tcl=h128/flow/erodium_smu/eco.tcl
 metal_overlay_files := $(foreach pair,$(metal_overlay),$(lastword $(subst =, ,$(pair))))
 
-.PHONY: metal-source metal-synth metal-top-place metal-top
+.PHONY: metal-source metal-synth metal-top-place metal-top metal-overlay-files
+
+# for the release input list
+metal-overlay-files:
+	@echo $(metal_overlay_files)
 
 metal-source: private BUILD := $(METAL_BUILD)
 metal-source:

@@ -3,59 +3,59 @@ erodium_smu,bench_lanes,4
 erodium_smu,bench_latency_max_cycles,7
 erodium_smu,bench_latency_min_cycles,7
 erodium_smu,bench_stencils_per_cycle,32
-erodium_smu,cell_area_um2,2246.27
+erodium_smu,cell_area_um2,2307.31
 erodium_smu,core_area_um2,62544
 erodium_smu,die_area_um2,63741
-erodium_smu,excepted_endpoints,584
+erodium_smu,excepted_endpoints,576
 erodium_smu,exceptions,18
-erodium_smu,hold_slack_ns,0.010104
+erodium_smu,hold_slack_ns,0.01083
 erodium_smu,latency_spread_cycles,0
 erodium_smu,max_delays_ns,0.941176
 erodium_smu,period_ns,0.941176
 erodium_smu,power_mw,408.829
-erodium_smu,setup_slack_ns,0.038518
+erodium_smu,setup_slack_ns,0.017336
 erodium_smu,stencils_per_lane_cycle,1
-erodium_smu,synth_cells,6212
-erodium_smu,timed_endpoints,29082
-erodium_smu,wire_length_um,147096
+erodium_smu,synth_cells,6206
+erodium_smu,timed_endpoints,29078
+erodium_smu,wire_length_um,153410
 erodium_smu_1200,bench_lanes,4
 erodium_smu_1200,bench_latency_max_cycles,7
 erodium_smu_1200,bench_latency_min_cycles,7
 erodium_smu_1200,bench_stencils_per_cycle,32
-erodium_smu_1200,cell_area_um2,2304.4
+erodium_smu_1200,cell_area_um2,2312.27
 erodium_smu_1200,core_area_um2,62544
 erodium_smu_1200,die_area_um2,63741
-erodium_smu_1200,excepted_endpoints,584
+erodium_smu_1200,excepted_endpoints,576
 erodium_smu_1200,exceptions,18
-erodium_smu_1200,hold_slack_ns,0.011616
+erodium_smu_1200,hold_slack_ns,0.010378
 erodium_smu_1200,latency_spread_cycles,0
 erodium_smu_1200,max_delays_ns,0.833333
 erodium_smu_1200,period_ns,0.833333
 erodium_smu_1200,power_mw,460.724
-erodium_smu_1200,setup_slack_ns,0.014917
+erodium_smu_1200,setup_slack_ns,0.011443
 erodium_smu_1200,stencils_per_lane_cycle,1
-erodium_smu_1200,synth_cells,6205
-erodium_smu_1200,timed_endpoints,29066
-erodium_smu_1200,wire_length_um,156716
+erodium_smu_1200,synth_cells,6201
+erodium_smu_1200,timed_endpoints,29062
+erodium_smu_1200,wire_length_um,156869
 erodium_smu_h128,bench_lanes,4
 erodium_smu_h128,bench_latency_max_cycles,7
 erodium_smu_h128,bench_latency_min_cycles,7
 erodium_smu_h128,bench_stencils_per_cycle,32
-erodium_smu_h128,cell_area_um2,2243.21
+erodium_smu_h128,cell_area_um2,2301.35
 erodium_smu_h128,core_area_um2,55842.9
 erodium_smu_h128,die_area_um2,57024.5
-erodium_smu_h128,excepted_endpoints,576
+erodium_smu_h128,excepted_endpoints,568
 erodium_smu_h128,exceptions,18
-erodium_smu_h128,hold_slack_ns,0.010125
+erodium_smu_h128,hold_slack_ns,0.010515
 erodium_smu_h128,latency_spread_cycles,0
 erodium_smu_h128,max_delays_ns,0.941176
 erodium_smu_h128,period_ns,0.941176
 erodium_smu_h128,power_mw,409.307
-erodium_smu_h128,setup_slack_ns,0.020473
+erodium_smu_h128,setup_slack_ns,0.044763
 erodium_smu_h128,stencils_per_lane_cycle,1
-erodium_smu_h128,synth_cells,6176
-erodium_smu_h128,timed_endpoints,29022
-erodium_smu_h128,wire_length_um,154770
+erodium_smu_h128,synth_cells,6160
+erodium_smu_h128,timed_endpoints,29018
+erodium_smu_h128,wire_length_um,156098
 smu_slice,bench_lanes,4
 smu_slice,bench_latency_max_cycles,7
 smu_slice,bench_latency_min_cycles,7

@@ -9,10 +9,12 @@ cd "$(dirname "$0")/.."
 # Every file in these folders is an input of release 1.2.1's build, since
 # its make rules and scripts take some of them by pattern (rtl/smu_*.sv).
 # tb/pending lists open items and is read by no build step, and the
-# derivative's faults in tests/faults are named h128_*.
+# derivative's faults in tests/faults are named h128_*. The top's copy also
+# takes some of the grade's and the derivative's flow files.
 release_1_2_1() {
   find rtl tb model sim eco flow constraints scripts tests -type f \
     ! -path tb/pending ! -path 'tests/faults/h128_*'
+  make --no-print-directory -s metal-overlay-files | tr ' ' '\n'
   printf '%s\n' Makefile designs/smu_slice.json designs/erodium_smu.json \
     signoff/smu_slice.toml signoff/erodium_smu.toml \
     signoff/smu_slice.limits.toml signoff/erodium_smu.limits.toml

@@ -95,8 +95,10 @@ puts [format "eco: u_sequencer.valid on %s, %.1f ps from the port registers' mea
 # Routed, the wire into a leaf copy of the register tree took 84 ps at FF,
 # and seven register-file paths missed hold by up to 7.1 ps in flat timing.
 # Setup is repaired by threshold voltage alone, since a cell of another Vt
-# has the same layout but for its implant.
-set eco_hold_margin_ps 10
+# has the same layout but for its implant. At a 10 ps hold margin, sign-off
+# read +9.9 ps at FF on the scan paths between ingest registers, under the
+# +10.1 ps that release 1.2.1's top held before (run repair-1).
+set eco_hold_margin_ps 12
 set eco_setup_margin_ps 5
 
 # slew and capacitance with a margin
