@@ -165,7 +165,7 @@ signoff: metal-source
 	  taskset -c 10-14 $(MAKE) --no-print-directory h128-handoff > build/signoff_logs/build_1.4.log 2>&1 & derivative=$$!; \
 	  for job in release:$$release grade:$$grade derivative:$$derivative; do \
 	    wait $${job#*:} && echo "PASS build of the $${job%%:*} ($$(date -u +%H:%M))" \
-	      || { status=1; echo "FAIL build of the $${job%%:*}"; tail -15 build/signoff_logs/build_*.log; }; \
+	      || { status=1; echo "FAIL build of the $${job%%:*}"; tail -n 15 build/signoff_logs/build_*.log; }; \
 	  done; \
 	  [ $$status -eq 0 ] || exit 1; \
 	  taskset -c 0-7 bash scripts/signoff.sh > build/signoff_logs/steps_1.2.1_1.3.log 2>&1 & releases=$$!; \
