@@ -58,14 +58,14 @@ reason = "four-phase request and acknowledge levels between reg_clk and clk"
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.stage1_n", "u_reg_reset_sync.stage2_n"]
+to = ["u_reg_reset_sync.stage1_n"]
 modes = ["func"]
 reason = "the register port reset, an outside pin"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
+to = ["u_core_reset_sync.stage1_n"]
 modes = ["func"]
 reason = "the core reset, an outside pin"
 
