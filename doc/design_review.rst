@@ -249,7 +249,7 @@ and still fails, and a check named as "still to come" has not run yet.
      - the bench's flush-then-stream test in run ``streams``, six streams
        each started in the cycle of the last flush row's output, which
        fails on the old load condition and passes on the new one (run
-       repair-1)
+       repair-1), and sign-off of all six levels (run repair-2)
    * - S9
      - Core reset during a read, after the core's access. The reset,
        asserted asynchronously, reaches ``core_ack`` one edge before the
@@ -267,7 +267,9 @@ and still fails, and a check named as "still to come" has not run yet.
      - ``make reset-race``, which fails on the old synchronizer (375 of 776
        reset times) and passes on the new one, with the planted fault
        ``reset_async_assert`` restoring the asynchronous clear (run
-       repair-1); the bench's reset runs at the new counts
+       repair-1); the bench's reset runs at the new counts; sign-off's
+       crossings check with the resets reaching only the first flops (run
+       repair-2)
 
 Review of the derivative H128 plan (release 1.4)
 ------------------------------------------------

@@ -910,7 +910,7 @@ standard cells (banks and slices aside).
      - not read
      - ``h128-rebuild-1.rst``
    * - repair-1
-     - this commit
+     - ``d8524eb``
      - top, three releases
      - routed, sign-off timing only
      - +21.0 / +11.4 / +41.4
@@ -920,3 +920,14 @@ standard cells (banks and slices aside).
      - not read
      - not read
      - ``repair-1.rst``
+   * - repair-2
+     - ``a26bed5``, ``3aaeae3``
+     - all six levels, three releases
+     - release bars, in the development build folder
+     - +17.3 / +19.2 / +44.8 (tops); flat +11.8 / +6.9 / +43.4
+     - 0
+     - +10.8 / +10.7 / +10.5 (tops)
+     - not read
+     - pass (sign-off)
+     - 2,307.3 / 2,312.3 / 2,301.4
+     - ``repair-2.rst``

@@ -11,44 +11,40 @@ registers, the row and plane sequencer and a register port on its own clock.
 
 <img src="doc/images/erodium_smu_final.png" alt="routed erodium_smu" width="560">
 
-The routed top of release 1.2.1 (487.8 x 130.7 um, run metal-27, whose
-final DEF equals run release-9's): eight slices abreast, the top's own logic
-and clock trunk in the south strip, the output buffers and wrap repeaters in
-the north strip. The
-routed slice (58.2 x 116.4 um) is in `doc/images/smu_slice_final.png`. Each
-level's cells with its spare groups ringed in red are in
-`doc/images/smu_slice_spares.png` and `doc/images/erodium_smu_spares.png`,
-where the eight spares that release 1.2.1 uses are marked in blue, and
-release 1.2.1's change close up, its wiring drawn by layer over the cells,
-is in `doc/images/erodium_smu_metal_change.png` (run metal-27). The pictures
-are written by the final stages, `make eco-pictures` and `make
-metal-pictures`, and scaled down with ImageMagick.
+The routed top of release 1.2.1 (487.8 x 130.7 um), laid out anew from the
+repaired RTL (run repair-2): eight slices abreast, the top's own logic and
+clock trunk in the south strip, the output buffers and wrap repeaters in the
+north strip. The routed slice (58.2 x 116.4 um) is in
+`doc/images/smu_slice_final.png`. Each level's cells with its spare groups
+ringed in red are in `doc/images/smu_slice_spares.png` and
+`doc/images/erodium_smu_spares.png` (run repair-2, no spare used). A ring
+marks a group's mean place, so those of the north strip's groups stand
+below the strip, since their two flops sit on clock leaves in the south
+strip. The
+pictures are written by the final stages and by `make eco-pictures` and
+`flow/spare_picture.tcl`, and scaled down with ImageMagick.
 
-**Status: releases 1.2.1, 1.3 and 1.4 are being repaired and are not
-signed off in their repaired form.** Two faults of the RTL that the three
-releases share are mended (section Repair, below): a stream whose first row
-follows a complete flush back to back kept the old shape and boundary, and
-each reset synchronizer cleared asynchronously, so its reset reached the
-domain's flops at an untimed moment. The slices keep their layouts, and the
-three tops are laid out anew from the repaired RTL (run repair-1). Sign-off
-timing passes on all three new tops and release 1.2.1's flat timing is met,
-but the whole sign-off at the release bars, the other releases' flat timing
-and the own checks have not yet been run on them. The
-figures below from runs release-9, release-10 and h128-route-2 describe the
-layouts from before the repair. Before it, release 1.3 passed every sign-off
-and own check in run release-10 and was released with its slice's hold at
-FF listed in `tb/pending` (+4.9 ps against release 1.2.1's +6.1 ps), and the
-derivative H128 passed both sign-offs at the release bars on its
-development runs (h128-route-2). Release 1.2.1 is commit `dfc5dc6`, signed
-off by run release-9 and rebuilt by run release-10, after 1.2 (commit
-`d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run release-4) and 1.0
-(commit `12ce881`, run release-3). It adds `STATUS[3]` (`ERROR_ANY`) and
-metal revision 1 (`ID` 0x3D57_1201). `tb/pending` lists the ingest hold
-repair's quarter, the grade's slice hold and the derivative's release run.
-The RTL of release 1.2.1 is read from `build/metal/source`, which `make
-metal-source` makes by applying the patches in `eco/` to a copy of `rtl/`,
-`tb/` and `model/`; speed grade 1200 and the derivative apply their own
-patches after those.
+**Status: releases 1.2.1, 1.3 and 1.4 are repaired and give SIGNOFF PASS
+at the release bars at all six levels, with every own check passing (run
+repair-2).** Two faults of the RTL that the three releases share are mended
+(section Repair, below): a stream whose first row follows a complete flush
+back to back kept the old shape and boundary, and each reset synchronizer
+cleared asynchronously, so its reset reached the domain's flops at an
+untimed moment. The slices keep their layouts, and the three tops are laid
+out anew from the repaired RTL. Run repair-2 ran `make signoff` with the
+release bars in the development build folder, reusing its layouts; the
+clean release run from a fresh clone, which compares a rebuild's final DEF
+digests, has not been run on the repaired releases and stays listed in
+`tb/pending`, with release 1.3's slice hold (+4.9 ps against release
+1.2.1's +6.1 ps) and the ingest hold repair's quarter. Release 1.2.1 reads
+`ID` 0x3D57_1201, release 1.3 0x3D57_1300 and release 1.4 0x3D58_1400, as
+before the repair. Before the repair, release 1.2.1 was commit `dfc5dc6`,
+signed off by run release-9 and rebuilt by run release-10, after 1.2
+(commit `d6fdcdf`, run release-8), 1.1 (commit `c63d2c9`, run release-4)
+and 1.0 (commit `12ce881`, run release-3). The RTL of release 1.2.1 is read
+from `build/metal/source`, which `make metal-source` makes by applying the
+patches in `eco/` to a copy of `rtl/`, `tb/` and `model/`; speed grade 1200
+and the derivative apply their own patches after those.
 
 ## Repair of releases 1.2.1, 1.3 and 1.4
 
@@ -86,57 +82,77 @@ metal (`flow/erodium_smu/patch.tcl`, `metal*.tcl`, `flow/eco_netlist.tcl`,
 the tree outside the build and CI; they run at commit `1adcda7`. Speed grade
 1200's and the derivative's tops are laid out again in their copies.
 
-Figures of run repair-1 (this commit's flow; sign-off's timing check alone,
-`--only timing`):
+Two more changes came with the release run (run repair-2). The shared top
+ECO repairs hold to a 12 ps margin, since at 10 ps sign-off read release
+1.2.1's top at +9.9 ps and the derivative's at +10.05 ps, under the
++10.1 ps of release 1.2.1's old top. The grade's top ECO gives each ingest
+path under 20 ps of flow setup one LVT cell, since flat timing read
+`ingest_data[518]` at -0.5 ps where sign-off read the top at +11.4 ps.
+
+Figures of run repair-2 (`make signoff SIGNOFF_FLAGS=--release` in the
+development build folder at commit `a26bed5`, the two failed top sign-offs
+run again at the commit that corrected their reset crossing entries;
+sign-off's own figures, flat timing by `make flat-results`, IR drop by
+sign-off at the workload and by the own check, vectorless):
 
 | Figure | Release 1.2.1 | Release 1.3 | Release 1.4 |
 |---|---|---|---|
+| Sign-off at the release bars | SIGNOFF PASS: slice 31 checks, 6 of 6 planted faults; top 31 checks, 7 of 7 planted faults, `reset_async_assert` among them | SIGNOFF PASS: slice 30 checks; top 32 checks, 2 of 2 planted faults | SIGNOFF PASS: slice 30 checks, 2 of 2 planted faults; top 32 checks, 4 of 4 |
+| Own checks | 17 of 17 pass, with `reset-race` | 19 of 19 pass in the grade's copy, with `reset-race` | 21 of 21 pass in the derivative's copy, with `reset-race` |
 | Slice final DEF | `139088538c2e`, equal to run release-10's | `2f12a831ccbe`, equal to run release-10's | `77453098b78b`, equal to run h128-route-2's |
-| Top cells at synthesis | 6,222 (6,212 before) | 6,217 | 6,176 |
-| Top setup at SS, sign-off | +21.0 ps | +11.4 ps | +41.4 ps |
-| Top hold at FF, sign-off | +9.9 ps (+10.1 before) | +10.4 ps | +10.05 ps (+10.1 before) |
-| Top slew, capacitance, fanout (sign-off's electrical check) | pass | pass | pass |
-| Flat timing (`make flat-results`) | met: func setup +16.2 ps at SS (+33.1 before), hold +6.1 ps at FF in both modes, wraps +153.1 and +121.7 ps, every slice port group positive in all eight instances | not run | not run |
+| Top cells at synthesis (sign-off) | 6,206 | 6,201 | 6,160 |
+| Setup at SS: slice, top, flat | +12.6, +17.3, +11.8 ps | +3.6, +19.2, +6.9 ps | +19.4, +44.8, +43.4 ps |
+| Hold at FF: slice, top, flat | +6.1, +10.8, +6.1 ps | +4.9 (`tb/pending`), +10.7, +9.0 ps | +8.7, +10.5, +9.0 ps (`shift` +8.0 ps) |
+| Wraps, flat setup at SS | +149.0, +126.8 ps | +32.0, +13.4 ps | +81.6, +93.2 ps |
+| Slice port groups, flat | positive in all eight instances | positive in all eight instances | positive in all eight instances |
+| Top cell area, utilization | 2,307.3 um2, 90.4 % | 2,312.3 um2, 90.4 % | 2,301.4 um2, 89.7 % |
+| Top SLVT share | 1.5 % | 1.5 % | 1.9 % |
+| Top power at the workload | 408.9 mW | 460.8 mW | 409.4 mW |
+| Top IR drop, sign-off, VDD and VSS | 0.69, 0.81 % (limit 2.0 %) | 0.78, 0.91 % (limit 1.8 %) | 0.78, 0.90 % (limit 1.8 %) |
+| Top IR drop, own check, VDD and VSS | 0.900, 1.095 % (limit 2.0 %) | 0.997, 1.216 % | 0.976, 1.213 % |
+| Top clock-path slew at SS, limit 90 ps | 41.4 ps | 55.7 ps | 55.7 ps |
+| Top port skew at SS, limit 47.1 ps | 13.9 ps | 19.8 ps | 24.7 ps |
+| Top spares | 36 groups, 1.97 %, none used | 48 groups, 2.64 % | 39 groups, 2.15 % |
+| `ID` from the layout's revision pairs | 0x3D57_1201 | 0x3D57_1300 | 0x3D58_1400 |
 
 ## Targets and results
 
-Figures of release 1.2.1 from run release-9 (`make signoff` with the
-release bars from a clean checkout at commit `dfc5dc6` beside the locked
-limits, which rebuilt both levels from their RTL, then release 1.2's ECO
-and release 1.2.1's change in metal) unless the run column says otherwise.
-Release 1.2.1's slice is release 1.2's. Its comparison with release 1.2 is
-in its own section below.
+Figures of release 1.2.1 from run repair-2 (`make signoff` with the release
+bars in the development build folder, the top's sign-off run again at
+commit `3aaeae3`) unless the run column says otherwise. Release 1.2.1's
+slice is release 1.2's, whose layout the repair left as it was, and its
+top is laid out anew from the repaired RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 31 checks pass, the lock, frozen, equiv, rtl and gatesim checks among them, 18 of 18 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, release-9 |
-| Top sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 32 checks pass, the lock, frozen, equiv, rtl, gatesim, routing, DRC and levels checks among them, 21 of 21 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, release-9 |
-| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.6 ps at SS, hold +6.1 ps at FF, extracted | `signoff`, release-9 |
-| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +38.5 ps at SS, hold +10.1 ps at FF, extracted | `signoff`, release-9 |
-| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +33.1 ps at SS, hold +6.1 ps at FF in both modes; the wraps +133.0 and +122.6 ps; every slice port group positive in all eight instances | `make flat-timing`, release-9 |
+| Slice sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 31 checks pass, the lock, frozen, equiv, rtl and gatesim checks among them, 18 of 18 recorded figures compared, 6 of 6 planted faults caught | `signoff --release`, repair-2 |
+| Top sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS: 31 checks pass, the lock, equiv, rtl, gatesim, crossings, routing, DRC and levels checks among them, 21 of 21 recorded figures compared, 7 of 7 planted faults caught | `signoff --release`, repair-2 |
+| Core clock, slice | 1.0625 GHz at SS, hold at FF | setup +12.6 ps at SS, hold +6.1 ps at FF, extracted | `signoff`, repair-2 |
+| Core clock, top | 1.0625 GHz at SS, hold at FF | setup +17.3 ps at SS, hold +10.8 ps at FF, extracted | `signoff`, repair-2 |
+| Flat timing, both levels | met in all eight slice contexts, both modes | met: func setup +11.8 ps at SS, hold +6.1 ps at FF in both modes; the wraps +149.0 and +126.8 ps; every slice port group positive in all eight instances | `make flat-results`, repair-2 |
 | Rebudget | once, from flat timing | made once from flat-1; budgets before and after, and each instance's flat slack, in the specification | commit `301645e`, flat-7 |
-| Throughput | 32 stencils per cycle | 32.0 | bench `workload`, release-9 |
-| Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | release-9 |
+| Throughput | 32 stencils per cycle | 32.0 | bench `workload`, repair-2 |
+| Latency, ingest to output | at most 9, fixed | 7 in every run (min 7, max 7) | repair-2 |
 | Slice size | planned 24,000 cells | 6,033 cells and 8 banks at synthesis; plan corrected | `make synth`, commit `6829eda` |
-| Top's own size | planned 12,000 cells | 6,212 cells at synthesis of release 1.2.1 (6,221 in release 1.2, 6,179 in release 1.1); plan corrected | release-9 |
-| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, release-9 |
-| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.2 % routed with the spares | `make targets`, release-9 (routed), release-8 (floorplan) |
-| Channels between slices | at most 10 um | 2.1 um | `make targets`, release-9 |
-| SLVT share | at most 25 % of cells | slice 7.1 %, top 1.6 %, routed | `make targets`, release-9 |
-| Power at the workload | banks estimated at 2 mW each | slice 50.17 mW (banks 46.85 mW, their typical view's 5.9 mW each); top 408.8 mW, 7.46 mW of it in the top's own cells | `signoff`, release-9 |
-| Static IR drop | 1.0 % slice, 2.0 % top | sign-off at the workload's power: slice 0.690 % VDD, 0.675 % VSS; top 0.695 % VDD, 0.809 % VSS. Own check, vectorless: slice 0.852 % and 0.833 %, top 0.900 % and 1.095 % | `signoff`, `make ir-drop`, release-9 |
-| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 48.4 ps, at SS | `make clock-tree`, release-9 |
-| Clock slew at TT | at most 60 ps at register pins | slice 29.7 ps; top 26.9 ps | `signoff`, release-9 |
-| Port skew at SS | at most 47.1 ps | slice 22.3 ps; top 7.7 ps | `signoff`, release-9 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, release-9 |
-| Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, release-9 |
-| Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift`, release-9 |
-| Four-state after reset | no control output unknown | pass | `make four-state`, release-9 |
-| Hand-off constraints | load without the sign-off install and time every register | all four load in plain OpenSTA with every register clocked and no endpoint unconstrained (spare flops with their clock tied: 2 in the slice, 48 at the top): 5,235 and 5,241 slice endpoints timed in `func` and `shift`, 14,541 and 14,557 at the top | `make check-handoff-sdc`, release-9 |
+| Top's own size | planned 12,000 cells | 6,206 cells at synthesis, counted by sign-off; plan corrected | repair-2 |
+| Slice outline | at most 6,775 um2 | 6,774.1 um2 | `signoff`, repair-2 |
+| Slice utilization | 48 % at the start | 48.0 % at the floorplan, 56.2 % routed with the spares | `make targets`, repair-2 (routed), release-8 (floorplan) |
+| Channels between slices | at most 10 um | 2.1 um | `make targets`, repair-2 |
+| SLVT share | at most 25 % of cells | slice 7.1 %, top 1.5 %, routed | `make targets`, repair-2 |
+| Power at the workload | banks estimated at 2 mW each | slice 50.17 mW (banks 46.85 mW, their typical view's 5.9 mW each); top 408.9 mW, 7.52 mW of it in the top's own cells | `signoff`, repair-2 |
+| Static IR drop | 1.0 % slice, 2.0 % top | sign-off at the workload's power: slice 0.690 % VDD, 0.675 % VSS; top 0.695 % VDD, 0.809 % VSS. Own check, vectorless: slice 0.852 % and 0.833 %, top 0.900 % and 1.095 % | `signoff`, `make ir-drop`, repair-2 |
+| Clock-path slew | 90 ps at every tree pin, every corner (derived) | met: slice 68.7 ps, top 41.4 ps, at SS | `make clock-tree`, repair-2 |
+| Clock slew at TT | at most 60 ps at register pins | slice 29.7 ps; top 29.1 ps | `signoff`, repair-2 |
+| Port skew at SS | at most 47.1 ps | slice 22.3 ps; top 13.9 ps | `signoff`, repair-2 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 96.7 % and 95 %; top 93.3 % and 85 %; survivors in `doc/verification.rst` | `signoff`, repair-2 |
+| Coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff`, repair-2 |
+| Scan chains | every chain shifts | slice 2 chains, top 18 chains through both levels | `make scan-shift`, repair-2 |
+| Four-state after reset | no control output unknown | pass | `make four-state`, repair-2 |
+| Core reset in mid-read | a read returns the data from before the reset | 776 reset times across a read, the request synchronizer taking the reset late: pass | `make reset-race`, repair-2 |
+| Hand-off constraints | load without the sign-off install and time every register | all four load in plain OpenSTA with every register clocked and no endpoint unconstrained (spare flops with their clock tied: 2 in the slice, none at the top): 5,235 and 5,241 slice endpoints timed in `func` and `shift`, 14,539 and 14,555 at the top | `make check-handoff-sdc`, repair-2 |
 | ECO, frozen check | ports, pins, pin order, outline and placement of release 1.1 kept, the slice's logic too | kept at both levels; cells moved 0 and resized 0 at both | `signoff`, release-8 |
-| Change in metal, frozen check | ports, pins, pin order, outline, placement, base layers and clock tree of release 1.2's top kept | kept; cells removed, resized and moved 0; cells added 1, the revision `TIEHI` that release 1.2 already holds (Release 1.2.1, below); 19 nets routed again | `signoff`, release-9 |
-| Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 16.4 um and 2.36 %, top 22.6 um and 2.03 % | `make check-spares`, release-8 |
-| Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1201, revision 1 read from the tie pairs | `make check-identification`, release-9 |
+| Spare cells | a group within 20 um (slice) and 40 um (top) of every logic cell, about 2 % of the area | slice 25 groups, 2.36 %; top 36 groups, 1.97 %; every logic cell within reach (the check does not print the distance) | `make check-spares`, repair-2 |
+| Identification | `ID` reads the specified value, revision from the layout | 0x3D57_1201, revision 1 read from the tie pairs | `make check-identification`, repair-2 |
 
 ## Release 1.4, derivative H128
 
@@ -165,20 +181,23 @@ list script itself have changed among them.
 
 <img src="doc/images/h128_erodium_smu_final.png" alt="routed erodium_smu, derivative H128" width="560">
 
-The routed top of the derivative (487.8 x 116.9 um, run h128-route-2); its
+The routed top of the derivative (487.8 x 116.9 um), laid out anew from the
+repaired RTL (run repair-2); its
 slice (58.2 x 102.6 um) is in `doc/images/h128_smu_slice_final.png`. The
 pictures are the final stages' `reports/final.png`, scaled down with
 ImageMagick.
 
-**Not yet released**: both levels give SIGNOFF PASS at the release bars on
-the layouts of run h128-route-2 and every own check passes there, and a
-clean clone of commit `ae50e50` rebuilt both final DEFs equal to them in
-47 minutes (run h128-rebuild-1), but the clean `make signoff` that builds
-and signs off releases 1.2.1, 1.3 and 1.4 side by side has not been run, so
-the seven DEF digests of releases 1.2.1 and 1.3 have not yet been compared
-with run release-10's.
+**Release state**: both levels of the repaired derivative give SIGNOFF
+PASS at the release bars and every own check passes in its copy (run
+repair-2), in the development build folder. The clean `make signoff` from a
+fresh clone that builds and signs off releases 1.2.1, 1.3 and 1.4 side by
+side has not been run on the repaired releases (`tb/pending`). Before the
+repair, a clean clone of commit `ae50e50` rebuilt both final DEFs of run
+h128-route-2 in 47 minutes (run h128-rebuild-1).
 
-Figures of the derivative from run h128-route-2 (the slice at commit
+The table below describes the derivative's top as it was before the
+repair; the repaired top's figures are in section Repair. Figures of the
+derivative from run h128-route-2 (the slice at commit
 `fdcab89`, the top and flat timing with the top's ECO of commit
 `57a32ec`), release 1.2.1's from run release-9 unless marked. Sign-off
 figures are sign-off's own; flow timing is the flow's session on extracted
@@ -280,7 +299,8 @@ from the RTL, on new masks, that drops into release 1.2.1's place with the
 same outlines, pins, bumps, latency (7 cycles) and register map, and reads
 `ID` 0x3D57_1300 (specification, section Speed grade 1200). Both levels
 give SIGNOFF PASS at the release bars, flat timing is met and every own
-check passes (run release-10). It is released with one target listed: the
+check passes (run release-10, and with its top laid out anew from the
+repaired RTL, run repair-2). It is released with one target listed: the
 slice's hold at FF is +4.9 ps, under release 1.2.1's +6.1 ps, after four
 attempts (`tb/pending`). Its files are in `grade_1200/`: an RTL patch (I1 loads
 every cycle, so that `ingest_valid` reaches only the sequencer, and the
@@ -294,12 +314,15 @@ compared in CI (`make check-release-inputs`).
 
 <img src="doc/images/grade_1200_erodium_smu_final.png" alt="routed erodium_smu, speed grade 1200" width="560">
 
-The routed top of speed grade 1200 (run grade-route-6, commit `21f029f`);
+The routed top of speed grade 1200, laid out anew from the repaired RTL
+(run repair-2);
 its slice is in `doc/images/grade_1200_smu_slice_final.png` (run
 grade-route-4). The pictures are the final stages' `reports/final.png`,
 scaled down with ImageMagick.
 
-Figures of speed grade 1200 from runs grade-route-4 (slice, commit
+The table below describes the grade's top as it was before the repair;
+the repaired top's figures are in section Repair. Figures of speed grade
+1200 from runs grade-route-4 (slice, commit
 `d210fe8`) and grade-route-6 (top and flat, commit `21f029f`), whose final
 DEFs run release-10 rebuilt unchanged from a clean checkout of `21f029f`;
 release 1.2.1's from run release-9 unless marked. Flow timing is the flow's own
@@ -555,14 +578,14 @@ about 46 ps beyond a BUFx2 port buffer, and the kit's delay cells give at
 best 34 ps for 0.102 um2.
 
 `make handoff` builds the package of release 1.2.1 in
-`build/metal/handoff`: release 1.2's slice and release 1.2.1's top, listed
+`build/metal/handoff`: release 1.2's slice and release 1.2.1's repaired top, listed
 with each file's level, corner, mode, commit and SHA-256 in `MANIFEST.tsv`.
 Release 1.2's own package is that of commit `d6fdcdf`.
 
 | Level | Files |
 |---|---|
 | `smu_slice` | GDS (banks as empty cells), abstract LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on `clk`), netlist, SPEF, spare-cell map (instance, cell, place, orientation, use, tied pins, and the net on each pin of a used spare) |
-| `erodium_smu` | GDS with the slices merged, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, spare-cell map with the 8 used spares, the `ID` register's value with its fields (0x3D57_1201), the revision read from the layout's tie pairs, and the layers that differ from release 1.2's top (`masks.tsv`, the masks that release 1.2.1 needs) |
+| `erodium_smu` | GDS with the slices merged, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, spare-cell map (no spare used), and the `ID` register's value with its fields (0x3D57_1201), the revision read from the layout's tie pairs |
 | constraints | one file for each level and mode (`constraints/LEVEL_MODE.sdc`), each with the register that its port budgets count from named by `-reference_pin`, so that it loads in OpenSTA without the sign-off command; the `shift` files hold the scan enable at the scan flops' SE pins, so that every register is clocked; the slice's budget table before and after the rebudget is in the specification, section Rebudget |
 | flat timing | worst paths and the two wraps in `func` and `shift` at SS and FF, and each slice port group's flat slack in `u_slice0` to `u_slice7` |
 
@@ -617,63 +640,56 @@ at the release bars at each (run h128-route-2); the one rebudget from its
 first flat timing (run h128-flat-1); flat timing met in all eight
 instances and both modes; every own check passing on its layouts, and its
 hand-off package.
+For the repair of releases 1.2.1, 1.3 and 1.4: both mends in the RTL, a
+bench test and a reset-race simulation that each fail on the old RTL, with
+a planted fault; the three tops laid out anew from the repaired RTL beside
+their unchanged slices; SIGNOFF PASS at the release bars at all six levels,
+flat timing met in all eight instances and both modes for each release,
+every own check passing, and the three hand-off packages (run repair-2).
 
 Open:
 
-- The repair of releases 1.2.1, 1.3 and 1.4 (section Repair): the three
-  new tops pass sign-off's timing check, but the sign-off at the release
-  bars of all six levels, flat timing of releases 1.3 and 1.4 and the own
-  checks on the new tops have not been run, and `runs/signoff.csv` still
-  holds the old tops' figures. Release 1.2.1's new top reads +9.9 ps of
-  hold at FF and the derivative's +10.05 ps, both under the +10.1 ps that
-  release 1.2.1's old top read and that the derivative's plan holds it to.
 - The ingest hold repair's quarter of release 1.0's area, listed in
   `tb/pending` (31 % reached).
 - Speed grade 1200: the slice's hold at FF is +4.9 ps, under release
   1.2.1's +6.1 ps, on five west exchange inputs, after four attempts
   (`tb/pending`); release 1.3 is released with it listed.
-- The derivative H128: the clean release run, one `make signoff` with the
+- The clean release run from a fresh clone, one `make signoff` with the
   release bars that builds releases 1.2.1, 1.3 and 1.4 side by side and
-  signs off all six levels, has not been run. Until it has, the seven final
-  DEF digests of releases 1.2.1 and 1.3 are not compared with run
-  release-10's. The derivative's figures come from development runs whose
-  copy of the checkout was brought up to date by hand twice between stages
-  (run h128-route-2); a clean rebuild of the derivative alone gave the same
-  two final DEFs (run h128-rebuild-1).
+  signs off all six levels, has not been run on the repaired releases, so
+  no rebuild's final DEF digests are compared (`tb/pending`). Run repair-2
+  ran that target with the release bars in the development build folder,
+  whose layouts it reused.
 
 Weaknesses:
 
-- Release 1.2.1's change needed 13 masks (M1 to M7, V1 to V6), because
-  each touched net was routed again whole and every spare pin is on M1.
-  Routing only the new branches, and spare inputs brought up to an upper
-  layer, would cut that count in a later change.
-- The top rerouted 3.2 % of its nets, over the 2 % aimed at, most of them
-  for the hold repair's 47 buffers and their neighbours (run release-8).
-- 24 of the top's 36 spare groups, mostly in the north strip where no
-  clock tree runs, and one of the slice's 25 have their flops' clock pins
-  tied; a change that uses one of those flops must route it a clock (run
-  release-8).
-- A spare flop can stand up to 8 um from the rest of its group, where the
-  routed M2 wiring left room for it (run eco-2).
+- Release 1.2.1's repaired top is a new base, not a change in metal of
+  release 1.2's top, so it needs every mask of the top again.
+- The north strip has no clock tree, so the spare groups there keep their
+  two flops on clock leaves in the south strip, about 120 um from the rest
+  of their group, at all three repaired tops. In the slice a spare flop can
+  stand up to 8 um from the rest of its group, where the routed M2 wiring
+  left room for it (run eco-2).
 - The slice's hand-off constraints now count their port budgets from
   `s2_data[88]`, the functional register nearest the mean arrival, 0.25 to
   0.51 ps off the mean, while sign-off's own helper still takes the spare
   flop `spare_24_dff_0`, 0.2 to 0.3 ps from it.
-- The top's frozen check counts one added cell in release 1.2.1, the
-  revision pair's `TIEHI`, which release 1.2's layout holds in the same
-  place with no pin connected, so its `cells_added` is 1 where 0 was aimed
-  at; an `except` entry for it is refused as matching no change. The metal
-  stage's own comparison finds no cell added, removed, moved or resized.
-- The metal stage holds new wires to corner spacing only within the
-  change's area (its cells' box and 5 um round it), where the held shapes
-  are copied as routing obstructions, and its own rule check reads only that
-  area. A wire that the router takes beyond it would be found by sign-off's
-  routing check alone (run release-9 found none).
-- Hold margins are thin: +6.1 ps in the slice and +6.1 ps in
-  flat timing, on the slice's paths into its output registers, and
-  +10.1 ps at the top, with the 10 ps uncertainty in (run release-8). The
-  top's ECO aimed its hold repair at 10.5 ps and ended its two rounds at
-  10.1 ps (run eco-2).
+- Hold margins are thin: +6.1 ps in the slice and +6.1 ps in flat timing,
+  on the slice's paths into its output registers, and +10.8 ps at release
+  1.2.1's top, +10.7 ps at the grade's and +10.5 ps at the derivative's,
+  with the 10 ps uncertainty in (run repair-2).
+- Flat setup at SS is thinner on the repaired tops: +11.8 ps for release
+  1.2.1 (+33.1 ps before the repair) and +6.9 ps for the grade, both on
+  ingest paths. Flat timing reads the ingest paths about 12 ps thinner than
+  sign-off reads them at the top through the slices' views, and the grade's
+  top ECO holds them to 20 ps of flow setup by one LVT cell each (run
+  repair-2).
+- Four weaknesses of the repair's verification (*Verification*): a load one
+  cycle earlier also passes every bench run; no run starts a stream behind
+  `FLUSH_PARTIAL` with rows still in the pipeline; `reset-race` passes on
+  the repaired RTL only as long as sign-off times the reset net within a
+  period; and below 250 MHz of `clk`, `reg_rst_n` must stay low longer than
+  40 ns.
 - The ingest paths still hold 1,030 repair cells of 73.41 um2 and the
   port buffers' 29.86 um2 of excess, 31 % of release 1.0's repair
   (release-4), because the ports' 0 ps hold budget counts from a reference
@@ -688,7 +704,7 @@ Weaknesses:
   workload (56.2 mW a slice and 458.7 mW at the top; 0.852 % and 1.095 %
   at worst, release-8); sign-off's IR check takes the workload's power.
 - The DRC deck samples windows: 36 of 72 in the slice, 138 of 686 at the
-  top (run release-8).
+  top (run repair-2).
 - The banks have a typical view only, so their arcs and power are
   estimates at every corner, and their arcs derated by 10 %.
 - The `shift` hand-off files hold the scan enable at the scan flops, so an
@@ -704,18 +720,17 @@ Weaknesses:
   check had nothing to judge in run release-10.
 - The derivative keeps its own copies of release 1.2.1's scripts where one
   must work otherwise (the slice's floorplan, grid, global route and ECO,
-  the top's grid and ECO, the floorplan check), because release 1.2.1's
-  files are held by their digests. A fix in one of release 1.2.1's scripts
-  does not reach the derivative's copy of it.
+  the top's grid, the floorplan check), because release 1.2.1's files are
+  held by their digests. A fix in one of release 1.2.1's scripts does not
+  reach the derivative's copy of it. The derivative's top ECO is also
+  release 1.2.1's since the repair, so a change to it moves both tops.
 - In the derivative's flat timing, `u_slice0`'s `cfg_west_boundary` uses
   291.9 ps of the outside against its 260 ps budget: it comes straight
   from a register at the top's centre, not from the I2 copy under the
   slice, and the rebudget's first flat timing read 122.4 ps for the group.
   Flat timing has +264.1 ps on it, so the budget holds only with the
   slice's own margin (run h128-route-2).
-- The derivative's hold margins are thin at the top: +10.1 ps at FF in
-  sign-off, release 1.2.1's figure to the tenth, and +7.3 ps flat in
-  `shift`.
+- The derivative's flat hold is +8.0 ps in `shift` (run repair-2).
 - The derivative's slice has 15.0 % SLVT cells, twice release 1.2.1's
   7.1 %, from the ECO's setup repair by threshold voltage.
 
